@@ -1,0 +1,57 @@
+# Placement of autoharp_sbc at the slow corner
+
+source build/tech/kit.tcl
+set out_dir $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
+
+# Read the views and the power grid
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_liberty $lib_slow
+foreach lib $sram_libs {
+  read_liberty $lib
+}
+read_db $out_dir/3_pdn.odb
+
+# Functional constraints, wire values and cell lists
+read_sdc constraints/func.sdc
+source $rc_file
+set_dont_use $dont_use_logic
+
+# Keep tie cells off their neighbours, whose poly can break npc.2 beside them
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Place for timing with room for buffers and routes around the macros
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+
+# Buffer the ports, and the test controls that case analysis leaves out where they drive logic
+buffer_ports
+foreach port {scan_en test_mode} {
+  set net [get_nets -of_objects [get_ports $port]]
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  }
+}
+
+# Repair slew, load and fanout, the scan enable's tree included, and again after legalizing
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+# Report timing in the functional mode
+set mode func
+source flow/timing_report.tcl
+
+write_db $out_dir/4_place.odb
+write_def $out_dir/4_place.def

@@ -1,0 +1,75 @@
+# Autoharp-SBC sign-off
+
+include = ["signoff/autoharp_sbc.limits.toml", "signoff/autoharp_sbc.power.toml"]
+design = "design.json"
+
+# The layout under judgement; -D layout=build/flow/4_place.def judges the placed design
+[vars]
+layout = "build/flow/6_final.def"
+
+[files]
+synth = "build/synth/autoharp_sbc.v"
+def = "$layout"
+gds = "build/flow/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SCAN_MEM_CHAINS = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { SCAN_MEM_CHAINS = "1" }
+
+# SRAMs, with the flow's run-time views
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/tech/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+lib = { typical = "build/tech/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib = { typical = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "the SRAM views limit these pins to 0.04 ns, which no cell of the library drives; they are held to the constraints' 0.75 ns"
+
+# Scan, added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into 16 chains after the first placement"
+
+# Crossings between clk_bus and clk_mem, all inside the memory port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_memory_port.u_*_fifo.wr_gray", "u_memory_port.u_*_fifo.rd_gray", "u_memory_port.bus_ack", "u_memory_port.mem_ack"]
+reason = "Gray-coded pointers of the five async_fifo instances and the flags of the reset handshake, each bit through its own two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_memory_port.u_*_fifo.g_row[*].word"]
+reason = "async_fifo rows are written a clock before the write pointer moves and read only behind the synchronized pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_bus_n"]
+to = ["u_reset_sync_bus.u_release.meta", "u_reset_sync_bus.u_release.q", "u_memory_port.u_bus_reset_mem.u_release.meta", "u_memory_port.u_bus_reset_mem.u_release.q"]
+modes = ["func"]
+reason = "asserted asynchronously, released through reset_sync in the bus domain and, for the memory side's view, in the memory domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mem_n"]
+to = ["u_reset_sync_mem.u_release.meta", "u_reset_sync_mem.u_release.q", "u_memory_port.u_mem_reset_bus.u_release.meta", "u_memory_port.u_mem_reset_bus.u_release.q"]
+modes = ["func"]
+reason = "asserted asynchronously, released through reset_sync in the memory domain and, for the bus side's view, in the bus domain"
