@@ -1,0 +1,11 @@
+============
+Autoharp-SBC
+============
+
+Autoharp-SBC is a snooping bus controller between four ACE cores and an
+AXI4 memory port, built as one hard block on sky130hd at 100 MHz.
+
+- `Specification <spec.html>`_, with the floorplan and clocking
+- `Interface <interface.html>`_, the ports, registers and ordering outcomes
+- `Integration notes <integration.html>`_ for the chip team
+- `Design review <design_review.html>`_ and the tests that cover it

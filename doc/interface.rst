@@ -1,0 +1,757 @@
+================================
+Autoharp-SBC interface
+================================
+
+This document specifies what you see at the ports of ``autoharp_sbc`` and
+in its configuration window, fully enough to verify the block from its pins.
+The behaviour behind the pins is in the specification.
+
+Ports
+-----
+
+Each input is registered before use and each output comes from a register.
+No combinational path crosses the block. All ports are sampled and
+driven on the rising edge of their clock.
+
+.. list-table:: Clocks, resets, test and status (north edge)
+   :header-rows: 1
+   :widths: 26 7 7 10 50
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk_bus``
+     - 1
+     - in
+     -
+     - Main clock, 100 MHz (25 MHz in scan shift)
+   * - ``clk_mem``
+     - 1
+     - in
+     -
+     - Memory-port clock, 100 MHz, asynchronous to ``clk_bus`` (25 MHz in
+       scan shift)
+   * - ``rst_bus_n``
+     - 1
+     - in
+     - async
+     - Bus-domain reset, active low, asserted asynchronously
+   * - ``rst_mem_n``
+     - 1
+     - in
+     - async
+     - Memory-domain reset, active low, asserted asynchronously
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - Scan shift enable, also the test enable of the clock gates
+   * - ``test_mode``
+     - 1
+     - in
+     - both
+     - 1 in scan test. Passes the reset pins straight to the logic and holds
+       the macros' chip selects inactive.
+   * - ``scan_in``
+     - 16
+     - in
+     - by chain
+     - Scan chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - by chain
+     - Scan chain outputs (0 in the RTL, connected in the layout)
+   * - ``status_lockstep_mismatch``
+     - 2
+     - out
+     - ``clk_bus``
+     - Bit *p* set when the cores of enabled pair *p* differed
+   * - ``status_tag_corrected``
+     - 1
+     - out
+     - ``clk_bus``
+     - A tag word had a single error, which was corrected
+   * - ``status_tag_uncorrectable``
+     - 1
+     - out
+     - ``clk_bus``
+     - A tag word had a double error and became Unknown
+
+The core ports carry the ACE signal names after their prefix (for example
+``core0_araddr``). All of them are on ``clk_bus``.
+
+.. list-table:: Core port edges
+   :header-rows: 1
+
+   * - Prefix
+     - Edge
+   * - ``core0_``
+     - West, upper half
+   * - ``core1_``
+     - West, lower half
+   * - ``core2_``
+     - East, upper half
+   * - ``core3_``
+     - East, lower half
+
+.. list-table:: Signals of each core port
+   :header-rows: 1
+   :widths: 16 7 7 70
+
+   * - Name
+     - Width
+     - Dir
+     - Meaning
+   * - ``awid``
+     - 4
+     - in
+     - Write ID
+   * - ``awaddr``
+     - 32
+     - in
+     - Write address, line aligned
+   * - ``awlen``, ``awsize``, ``awburst``
+     - 8, 3, 2
+     - in
+     - Must be 3, 3 and INCR or WRAP for a line write
+   * - ``awlock``, ``awcache``, ``awprot``
+     - 1, 4, 3
+     - in
+     - ``awlock`` must be 0. ``awcache`` and ``awprot`` are not used.
+   * - ``awsnoop``, ``awdomain``, ``awbar``
+     - 3, 2, 2
+     - in
+     - Write transaction encoding
+   * - ``awuser``
+     - 1
+     - in
+     - L1 way of a WriteBack, WriteClean or Evict
+   * - ``awvalid``, ``awready``
+     - 1, 1
+     - in, out
+     - Write address handshake
+   * - ``wdata``, ``wstrb``, ``wlast``
+     - 64, 8, 1
+     - in
+     - Write data, byte strobes, last beat
+   * - ``wvalid``, ``wready``
+     - 1, 1
+     - in, out
+     - Write data handshake
+   * - ``bid``, ``bresp``
+     - 4, 2
+     - out
+     - Write response ID and response
+   * - ``bvalid``, ``bready``
+     - 1, 1
+     - out, in
+     - Write response handshake
+   * - ``wack``
+     - 1
+     - in
+     - Write acknowledge pulse
+   * - ``arid``
+     - 4
+     - in
+     - Read ID
+   * - ``araddr``
+     - 32
+     - in
+     - Read address, line aligned
+   * - ``arlen``, ``arsize``, ``arburst``
+     - 8, 3, 2
+     - in
+     - Must be 3, 3 and INCR or WRAP for a line read
+   * - ``arlock``, ``arcache``, ``arprot``
+     - 1, 4, 3
+     - in
+     - ``arlock`` must be 0. ``arprot`` is passed to ACPROT. ``arcache``
+       is not used.
+   * - ``arsnoop``, ``ardomain``, ``arbar``
+     - 4, 2, 2
+     - in
+     - Read transaction encoding
+   * - ``aruser``
+     - 1
+     - in
+     - L1 way of a refill
+   * - ``arvalid``, ``arready``
+     - 1, 1
+     - in, out
+     - Read address handshake
+   * - ``rid``, ``rdata``, ``rresp``, ``rlast``
+     - 4, 64, 4, 1
+     - out
+     - Read data. ``rresp[1:0]`` response, ``[2]`` PassDirty, ``[3]``
+       IsShared
+   * - ``rvalid``, ``rready``
+     - 1, 1
+     - out, in
+     - Read data handshake. ``rready`` must be held at 1.
+   * - ``rack``
+     - 1
+     - in
+     - Read acknowledge pulse
+   * - ``acvalid``, ``acready``
+     - 1, 1
+     - out, in
+     - Snoop address handshake
+   * - ``acaddr``, ``acsnoop``, ``acprot``
+     - 32, 4, 3
+     - out
+     - Snooped line (bits 4:0 zero), snoop type, the requester's ARPROT
+   * - ``crvalid``, ``crready``
+     - 1, 1
+     - in, out
+     - Snoop response handshake. ``crready`` is 1 outside reset.
+   * - ``crresp``
+     - 5
+     - in
+     - DataTransfer [0], Error [1], PassDirty [2], IsShared [3], WasUnique [4]
+   * - ``cdvalid``, ``cdready``
+     - 1, 1
+     - in, out
+     - Snoop data handshake
+   * - ``cddata``, ``cdlast``
+     - 64, 1
+     - in
+     - Snoop data and last beat
+
+.. list-table:: Memory port (south edge, ``clk_mem``)
+   :header-rows: 1
+   :widths: 22 9 7 62
+
+   * - Name
+     - Width
+     - Dir
+     - Meaning
+   * - ``mem_awid``, ``mem_arid``
+     - 7, 7
+     - out
+     - WBQ index for writes, OQ index for reads (0 to ``OQ_DEPTH`` − 1)
+   * - ``mem_awaddr``, ``mem_araddr``
+     - 32, 32
+     - out
+     - Line address, bits 4:0 zero
+   * - ``mem_awlen``, ``mem_arlen``
+     - 8, 8
+     - out
+     - 3
+   * - ``mem_awsize``, ``mem_arsize``
+     - 3, 3
+     - out
+     - 3 (8 bytes)
+   * - ``mem_awburst``, ``mem_arburst``
+     - 2, 2
+     - out
+     - INCR (01)
+   * - ``mem_awlock``, ``mem_arlock``
+     - 1, 1
+     - out
+     - 0
+   * - ``mem_awcache``, ``mem_arcache``
+     - 4, 4
+     - out
+     - 0011
+   * - ``mem_awprot``, ``mem_arprot``
+     - 3, 3
+     - out
+     - 000
+   * - ``mem_awvalid``, ``mem_awready``
+     - 1, 1
+     - out, in
+     - Write address handshake
+   * - ``mem_wdata``, ``mem_wstrb``, ``mem_wlast``
+     - 64, 8, 1
+     - out
+     - Write data with the stored strobes of the line, last beat
+   * - ``mem_wvalid``, ``mem_wready``
+     - 1, 1
+     - out, in
+     - Write data handshake
+   * - ``mem_bid``, ``mem_bresp``
+     - 7, 2
+     - in
+     - Write response
+   * - ``mem_bvalid``, ``mem_bready``
+     - 1, 1
+     - in, out
+     - Write response handshake
+   * - ``mem_arvalid``, ``mem_arready``
+     - 1, 1
+     - out, in
+     - Read address handshake
+   * - ``mem_rid``, ``mem_rdata``, ``mem_rresp``, ``mem_rlast``
+     - 7, 64, 2, 1
+     - in
+     - Read data
+   * - ``mem_rvalid``, ``mem_rready``
+     - 1, 1
+     - in, out
+     - Read data handshake
+
+Input and output delays are 4.0 ns on the core ports and the north ports and
+5.0 ns on the memory port, counted from the mean clock arrival at the
+registers.
+
+Accepted transactions
+---------------------
+
+A data transaction is one aligned line: AxLEN = 3, AxSIZE = 3, AxBURST
+INCR or WRAP, ``addr[4:0]`` = 0, AxLOCK = 0 and AxBAR = 00. With a start at
+beat 0, WRAP and INCR return the same beat order. CleanUnique, MakeUnique and
+Evict ignore AxLEN and AxSIZE.
+
+.. list-table:: Read channel
+   :header-rows: 1
+
+   * - Transaction
+     - ARDOMAIN
+     - ARSNOOP
+     - R beats
+   * - ReadNoSnoop
+     - 00 or 11
+     - 0000
+     - 4
+   * - ReadOnce
+     - 01 or 10
+     - 0000
+     - 4
+   * - ReadShared
+     - 01 or 10
+     - 0001
+     - 4
+   * - ReadClean
+     - 01 or 10
+     - 0010
+     - 4
+   * - ReadUnique
+     - 01 or 10
+     - 0111
+     - 4
+   * - CleanUnique
+     - 01 or 10
+     - 1011
+     - 1, zero data
+   * - MakeUnique
+     - 01 or 10
+     - 1100
+     - 1, zero data
+
+.. list-table:: Write channel
+   :header-rows: 1
+
+   * - Transaction
+     - AWDOMAIN
+     - AWSNOOP
+     - W beats
+   * - WriteNoSnoop
+     - 00 or 11
+     - 000
+     - 4
+   * - WriteClean
+     - 01 or 10
+     - 010
+     - 4
+   * - WriteBack
+     - 01 or 10
+     - 011
+     - 4
+   * - Evict
+     - 01 or 10
+     - 100
+     - none
+
+Any other request is refused with no other effect. A refused read returns
+ARLEN + 1 beats of zero data with RRESP[1:0] = SLVERR and RRESP[3:2] = 00.
+A refused read with a dataless encoding (ARSNOOP 1000, 1001, 1011, 1100 or
+1101 with a shareable domain), a barrier (ARBAR not 00) or a DVM encoding (ARSNOOP 1110 or 1111) returns one beat. A refused
+write has its AWLEN + 1 W beats taken and dropped (none for a barrier or an
+Evict encoding) and gets BRESP = SLVERR. Refusal covers exclusive accesses
+(AxLOCK = 1), barriers, DVM, WriteUnique, WriteLineUnique, WriteEvict,
+CleanShared, CleanInvalid and MakeInvalid issued by a core, FIXED bursts,
+and any data transaction that is not a whole aligned line.
+
+The ACE snoops that you see on AC are ReadOnce, ReadShared, ReadClean,
+ReadUnique, CleanInvalid and MakeInvalid, as the specification's transaction
+table gives them.
+
+Channel behaviour
+-----------------
+
+Each core has slots in both tables. The request slot table gives core *c* one
+cycle per entry naming it, and the data slot table 4 cycles per entry. Both
+are set through the configuration window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Channel
+     - Behaviour
+   * - AW, AR
+     - AWREADY is high while the port's write entry is free and ARREADY while
+       one of its two read entries is free. A handshake places the request in
+       the port's queue. When AR and AW handshake in the same cycle, the
+       write is older. A write can be taken ahead of older reads, and a read
+       is never taken ahead of an older write.
+   * - W
+     - WREADY is high only in the four cycles of the core's data slot chosen
+       for that write, for the oldest accepted write still awaiting data. A
+       beat not taken in the slot is taken in the core's next slot. WLAST must
+       be on the fourth beat.
+   * - B
+     - One response per write, in the order the writes were accepted,
+       whatever their IDs. BVALID rises after the write's last beat is in the
+       writeback buffer, for an Evict after its tag write, and for a
+       configuration write after decoding. BREADY is honoured.
+   * - R
+     - A line returns in one data slot of the core. For a slot starting in
+       cycle *s*, the beats are on the pins in cycles *s* + 2 to *s* + 5,
+       with RLAST on the fourth. Lines of different IDs return in any order,
+       and lines with one ID return in acceptance order. RRESP is the same on
+       all beats of a line. The beats are sent whatever RREADY is.
+   * - AC
+     - ACVALID is at the snooped core's pins in cycle 6 after the request's
+       slot when the core has no older AC to accept. ACVALID and the payload
+       hold until ACREADY. Each core has an 8-entry AC queue.
+   * - CR
+     - CRREADY is 1 whenever the bus domain is out of reset and its tags are
+       initialised. CRs must come in AC order.
+   * - CD
+     - CDREADY is high only in the four cycles of the core's data slot chosen
+       for that CD, for the oldest CR with DataTransfer = 1 whose data has not
+       arrived. CDLAST must be on the fourth beat.
+   * - RACK, WACK
+     - Single-cycle pulses. RACK frees the read's ordering-queue entry.
+
+The choice in a data slot is CD, then W, then R, except that a W or R that has
+been passed over in two consecutive slots of its core goes first. The bounds
+that follow are in the specification, section Latency bounds.
+
+Rules the cores must keep
+-------------------------
+
+The controller relies on these rules. Breaking one of them can lose
+coherence or deadlock the bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - No.
+     - Rule
+   * - 1
+     - RREADY is held at 1 outside reset.
+   * - 2
+     - A core gives its CR without waiting for CDREADY and without waiting
+       for its own reads. It may hold the CR for a line only while its own
+       WriteBack or WriteClean of that line is in progress.
+   * - 3
+     - A core accepts each AC within a bounded time that does not depend on
+       its own outstanding transactions.
+   * - 4
+     - The WriteBack or Evict of a valid victim is handshaken on AW before
+       the AR of the refill that replaces it, or in the same cycle. The way
+       travels in ``awuser[0]`` and ``aruser[0]``.
+   * - 5
+     - A core has at most one outstanding transaction per line. A write is
+       outstanding until WACK and a read until RACK.
+   * - 6
+     - A dirty line leaves a cache only by WriteBack or by a snoop response
+       with PassDirty. A clean line may be dropped silently.
+   * - 7
+     - RACK follows the last R beat of each read and WACK each B, including
+       refused ones.
+   * - 8
+     - The configuration window is mapped non-cacheable and is accessed with
+       ReadNoSnoop and WriteNoSnoop.
+   * - 9
+     - Before a pairing change, software cleans and invalidates the caches of
+       both cores of the pair. A paired secondary runs in lockstep with its
+       primary from the boundary at which the pairing takes effect.
+   * - 10
+     - WVALID and CDVALID are high in the cycles that WREADY and CDREADY are
+       high, and a line then moves in one slot. This is needed for the
+       latency bounds, not for correctness.
+
+These events increment the saturating protocol-error count in the read-back:
+an R beat sent while RREADY is low, a CR with PassDirty = 1 and DataTransfer =
+0, a CR with no AC waiting for it, a W or CD line whose last beat is not the
+fourth, and a RACK or WACK with no transaction waiting for it. The
+controller does not otherwise act on them.
+
+Memory port
+-----------
+
+The memory port issues one INCR burst of four beats per line. Each
+outstanding transaction has a distinct ID on its channel. A write burst's AW
+and its four W beats are all present on the memory side before AWVALID rises,
+and the W beats follow without gaps while ``mem_wready`` is high. ``mem_rready`` and
+``mem_bready`` fall only when the crossing FIFOs are full.
+
+The memory subsystem must keep these rules.
+
+- It accepts bursts of INCR, length 4, 8-byte beats, and may return responses
+  of different IDs in any order, with read beats of different IDs
+  interleaved.
+- Once it has given B for a write, any read it accepts later returns that
+  data.
+- It is reset with ``rst_mem_n`` and gives no response after a reset to a
+  transaction accepted before it.
+- For the full line rate it takes one burst on each channel every 4 cycles.
+
+An error on R is returned to the core on all beats of the line. An error on
+B sets the sticky memory-write-error bit in the read-back, because the core
+has already received its B.
+
+Configuration window
+--------------------
+
+A write anywhere in 0xFFFF_F000 to 0xFFFF_FFFF is a configuration write and
+a read there is a configuration read. Neither reaches memory, touches a tag
+or snoops. Window accesses obey the one-line rule. A configuration read
+returns RRESP[3:2] = 00.
+
+.. list-table:: Window offsets
+   :header-rows: 1
+
+   * - Offset
+     - Write
+     - Read
+   * - 0x000
+     - Configuration packet
+     - Read-back
+   * - 0x020
+     - Error-injection register
+     - Error-injection register in beat 0, zero in beats 1 to 3
+   * - Any other
+     - SLVERR
+     - SLVERR, zero data
+
+.. list-table:: Packet (write to offset 0x000)
+   :header-rows: 1
+   :widths: 12 14 24 50
+
+   * - Beat
+     - Bits
+     - Field
+     - Written when
+   * - 0
+     - 31:0
+     - Request slot table, entry *i* in bits 2 *i* + 1 : 2 *i* (core number)
+     - ``wstrb[3:0]`` of beat 0 are all 1
+   * - 0
+     - 63:32
+     - Data slot table, entry *i* in bits 33 + 2 *i* : 32 + 2 *i*
+     - ``wstrb[7:4]`` of beat 0 are all 1
+   * - 1
+     - 1:0
+     - Pairing enables. Bit 0 pairs cores 0 and 1, bit 1 cores 2 and 3.
+     - ``wstrb[0]`` of beat 1 is 1
+   * - 1
+     - 63:2
+     - Ignored
+     -
+   * - 2, 3
+     - 63:0
+     - Ignored
+     -
+
+A packet updates the shadow copies once its last beat is in. It is refused
+with BRESP = SLVERR, and the shadow is left unchanged, when the resulting
+shadow leaves any core that is not the secondary of an enabled pair without
+at least one request slot and one data slot. Otherwise BRESP is OKAY. The
+shadow takes effect at the first 64-cycle boundary at which, for each pair
+whose enable changes, neither core has an outstanding transaction or a snoop
+in its AC queue and none of the pair's four tag banks holds a valid word.
+When no enable changes, it takes effect at the next boundary. Tables and
+pairing always change together.
+
+.. list-table:: Error-injection register (offset 0x020, beat 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - Bank (2 x core + way)
+   * - 3
+     - Arm. 1 arms, 0 disarms. Clears after the error is applied.
+   * - 31:4
+     - Zero
+   * - 58:32
+     - XOR mask for bits 26:0 of the bank's next port-0 word write
+   * - 63:59
+     - Zero
+
+The register is written only when all eight strobes of beat 0 are set. The
+error is applied once, after the check bits are computed, to the next tag
+write of that bank, which can be a lookup write, a correction or an
+initialisation write. Beats 1 to 3 are ignored and the response is OKAY.
+
+.. list-table:: Read-back (read of offset 0x000)
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 31:0
+     - Active request slot table
+   * - 0
+     - 63:32
+     - Active data slot table
+   * - 1
+     - 1:0
+     - Active pairing enables
+   * - 1
+     - 3:2
+     - ``status_lockstep_mismatch``
+   * - 1
+     - 4
+     - ``status_tag_corrected``
+   * - 1
+     - 5
+     - ``status_tag_uncorrectable``
+   * - 1
+     - 6
+     - Memory write error (a B with BRESP other than OKAY), sticky
+   * - 1
+     - 15:8
+     - Protocol-error count, saturating at 255
+   * - 2
+     - 31:0
+     - Shadow request slot table
+   * - 2
+     - 63:32
+     - Shadow data slot table
+   * - 3
+     - 1:0
+     - Shadow pairing enables
+   * - 3
+     - 2
+     - A shadow change is waiting to take effect
+   * - 3
+     - 15:8
+     - Bit 8 + *b* set when tag bank *b* holds no valid word
+
+All other bits read as 0. Reset gives both tables 0, 1, 2, 3 repeated (0xE4E4_E4E4
+in each half of beat 0 and beat 2), no pairing, a disarmed injection register
+and zero counts and flags.
+
+Status flags
+------------
+
+The three status outputs and the read-back flags are sticky and are cleared
+only by ``rst_bus_n``. ``status_lockstep_mismatch[p]`` rises within 3
+``clk_bus`` cycles of the first cycle in which an inbound signal of core 2
+*p* + 1 differs from core 2 *p* while pair *p* is enabled.
+``status_tag_corrected`` rises in the cycle after the S5 of the request whose
+lookup found a single error, and ``status_tag_uncorrectable`` likewise for a
+double error.
+
+Reset at the ports
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - While ``rst_bus_n`` is low or the tags initialise
+     - While ``rst_mem_n`` is low
+   * - Core AWREADY, ARREADY, WREADY, CDREADY, CRREADY
+     - 0
+     - Unchanged
+   * - Core BVALID, RVALID, ACVALID
+     - 0
+     - Unchanged
+   * - Status outputs
+     - 0
+     - Unchanged
+   * - ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``
+     - May finish a burst already started
+     - 0
+   * - ``mem_rready``, ``mem_bready``
+     - Take responses, which are discarded
+     - 0
+
+The core ports are ready within 260 ``clk_bus`` cycles after ``rst_bus_n``
+rises, and a request can be given in the first cycle that READY is high. The
+memory port resumes within 8 ``clk_mem`` cycles after ``rst_mem_n`` rises and
+first reissues, in age order, the transactions that the reset interrupted.
+After a bus reset the memory port issues nothing new until all responses to
+transactions issued before the reset have arrived. Each reset must last at
+least 16 cycles of each clock, and both clocks must run during it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Reads or upgrades of one line from two cores
+     - The one accepted first in S1 holds the line until its RACK. The other
+       is retried and listed, takes the line by handoff after that RACK, and
+       sees its tag writes. Listed cores are served in list order.
+   * - Requests to one line in consecutive slots
+     - The second compares against the first's entry in S1 and is retried.
+   * - A write, then a read of the same line, from one core
+     - The read is accepted after the write and its memory read waits for
+       the write. The read returns the written data.
+   * - A read of a line while the same core's write of it passes the read
+     - Excluded by the one-transaction-per-line rule. If it happens, the
+       order is free.
+   * - WriteBack crossing a snoop of its line
+     - The write is accepted, its core holds the CR until B, and the read
+       then takes CD data or waits for the write before reading memory.
+       The read returns the written data either way.
+   * - A read and writes to its line accepted after its last CR
+     - The order is free. The read may return the data before or after them.
+   * - Two writes of one line from one core
+     - The later joins the earlier while it is not started, and its bytes
+       win where both are strobed.
+   * - Writes of one line from two cores
+     - Overlapping bytes end in the order the writes were accepted in S1.
+   * - A write arriving when the queued write of its line has started
+     - It is queued behind, and memory receives the two in order.
+   * - A join and the start of that entry's memory write in one cycle
+     - The join wins and the start waits.
+   * - Reads with the same ARID
+     - R lines return in acceptance order. Different IDs return in any order.
+   * - Writes with the same or different AWIDs
+     - B responses return in acceptance order.
+   * - Snoops to one core for different lines
+     - CRs come in AC order and CDs in CR order.
+   * - AR and AW handshake in the same cycle
+     - The write is older and is accepted first.
+   * - Configuration packet and traffic
+     - Requests in flight finish normally. From the boundary at which the
+       shadow takes effect, all slots follow the new tables.
+   * - Packets from two cores
+     - Decoded in the order their data complete. Each is checked against the
+       shadow left by the other, and the later one's fields win.
+   * - Pairing change and outstanding transactions or cached lines
+     - The change waits. Nothing is refused for this.
+   * - Error injection and tag writes
+     - The mask hits the next port-0 write of the selected bank, whichever
+       request issues it.
+   * - Snoops while an AC queue is nearly full
+     - Reads are retried, and the cores take turns in the order of the AC
+       wait list. Writes continue.
+   * - Memory reset with transactions in flight
+     - Interrupted transactions are reissued in age order with the others.
+       A read still waits for the writes of its line that it waited for
+       before.
+   * - Bus reset with memory bursts started
+     - Started bursts finish at memory and their responses are discarded.
+       Writes acknowledged to a core but not yet issued are lost.
+   * - Refill through a way whose word is Unknown
+     - A refill by that core through that way replaces the word.
