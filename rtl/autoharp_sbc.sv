@@ -1,7 +1,7 @@
 // Autoharp-SBC snooping bus controller
 
 module autoharp_sbc #(
-  parameter int OQ_DEPTH = 64
+  parameter int OQ_DEPTH = 52
 ) (
   // clocks and resets
   input  logic         clk_bus,
