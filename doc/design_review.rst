@@ -3,10 +3,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements by reviewers who had no part
-in it. Each finding below has its failing case, its severity and the fix now
-in the specification. R1 to R16 come from the first review and C1 to C6 from
-the second. None of the covering tests or models has been run yet, and
-the last column marks each of them as planned.
+in it. Each row below has its failing case, its severity and the fix now in
+the specification. R1 to R16 come from the first review, C1 to C6 from the
+second, and M1 to M3 were found by the protocol models. The last column names
+the bench run (``+test=`` of the testbench), model or check that covers the
+case, and "planned" marks a case that nothing covers yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,148 +25,168 @@ the last column marks each of them as planned.
      - Shared and Unique count as possibly dirty, all WriteBacks and
        WriteCleans write memory, a read snoops the holders and reads memory
        only if no CR carries data.
-     - test=coherence, the message model (planned)
+     - test=coherence, the message model
    * - R2
      - With a full AW skid, a refill was accepted before its victim's
        WriteBack and overwrote the victim's tag.
      - blocks
      - One request queue for AR and AW in arrival order, and a read never
        passes an older write.
-     - test=coherence, the pipeline model (planned)
+     - test=coherence, the pipeline model
    * - R3
      - A retried WriteBack waited for an entry that waited for the writer's
        CR, which waited for the WriteBack.
      - blocks
      - Writes are never retried and may pass waiting reads. The read waits
        for the write in the memory-read rule.
-     - test=writes, test=retry, the message model (planned)
+     - test=coherence, test=retry, the message model
    * - R4
      - Six snoops reached one core within 7 cycles and had nowhere to wait.
      - likely
      - An 8-entry AC queue per core, and reads are retried while a queue has
        fewer than 6 free entries.
-     - test=retry, test=workload (planned)
+     - test=retry, test=workload
    * - R5
      - A one-word WriteNoSnoop reached memory with every strobe set.
      - likely
      - 32 strobes per WBQ entry, byte-masked buffer writes, ``mem_wstrb``
        from the stored strobes.
-     - test=writes (planned)
+     - test=writes
    * - R6
      - A WriteClean replaced buffer data that the memory port had already
        read, and the new data did not reach memory.
      - likely
-     - An entry is started at its first beat read, and a later write of the
-       line queues behind it.
-     - test=writes (planned)
+     - An entry is started when the memory port takes it, and a later write
+       of the line queues behind it.
+     - test=writes
    * - R7
      - Three cores on one lock line, and a retried core was refused without
        end.
      - blocks
-     - Ordered retry list per line with handoff, per-core reservations, and
-       no read retry on a WBQ match.
-     - test=retry, test=random, the pipeline model (planned)
+     - Retry lists with handoff, per-core OQ reservations, and no read retry
+       on a WBQ match.
+     - test=retry, test=random, the pipeline model
    * - R8
      - Two adjacent slots of one core registered its next request before the
        previous one's retry was known.
      - likely
      - A core does not use a slot while its previous request is in S1.
-     - test=config, test=retry, the pipeline model (planned)
+     - test=retry, the pipeline model
    * - R9
      - A double error in a dirty line's tag was overwritten by another line's
        request, and the line was lost.
      - likely
      - The word becomes Unknown with valid check bits, matches every tag,
        and is replaced only by its own core's transaction through that way.
-     - test=ecc (planned)
+     - test=ecc
    * - R10
      - Tables switched before the pairing, and a read of the new secondary had
        no data slot to return in.
      - likely
      - Tables and pairing apply together at a 64-cycle boundary, and the
        refusal rule checks the combined result.
-     - test=config, test=lockstep (planned)
+     - test=config, test=lockstep
    * - R11
      - A bus reset emptied the W FIFO under a started burst, and all later
        writes hung.
      - likely
      - Issue registers on the memory side hold each burst from before VALID
        and are cleared only by ``rst_mem_n``.
-     - test=reset_bus (planned)
+     - test=reset_bus, test=reset_both
    * - R12
      - The top tag row's port-0 pins faced the north core edge with no room
        to route.
      - blocks
      - A north band of at least 60 um, 40 um margins and a channel on each
        macro face.
-     - floorplan check script and the placed layout (planned)
+     - ``scripts/check_floorplan.py``
    * - R13
      - A registered combine and an AC skid put ACVALID at the pins in cycle
        8.
      - likely
      - Combine and decision share S4 and S5 loads the AC queues, so ACVALID
        is at the pins in cycle 6.
-     - test=coherence and setup timing at sign-off (planned)
+     - setup timing at sign-off. A bench check of the ACVALID cycle is
+       planned.
    * - R14
      - At 1.4:1 the core was 2,931 um wide for a 2,912 um buffer row.
      - likely
-     - The buffer row sets the width (2,993.22 um) and the height follows from
+     - The buffer row sets the width (2,992.76 um) and the height follows from
        55 % utilization after scan.
-     - floorplan check script (planned)
+     - ``scripts/check_floorplan.py``
    * - R15
      - FB.lo clk0 and WB.hi clk1 were 3.5 mm from the clock pin, leaving too
        little of the 4.0 ns cap.
      - likely
-     - FB.lo in MY and WB.hi in R180 bring all macro clock pins within
-       3.1 mm, with a latency budget per segment.
-     - clock-tree insertion check (planned)
+     - FB.lo in MY and WB.hi in R180 turn the outer clock pins inward, with a
+       latency budget per segment.
+     - the clock-tree check (``scripts/check_clock.tcl``)
    * - R16
      - 16 chains on two clocks of very different flop counts cannot all be
        within 10 %.
      - minor
      - The 10 % rule applies among chains of one clock, and the ``clk_mem``
-       chain count is set at RTL freeze.
-     - floorplan check script (planned)
+       chain count follows from the flop counts.
+     - ``scripts/check_floorplan.py``
    * - C1
      - A late CR of an old snoop rewrote the holder's tag after that core's
        newer refill of the way.
      - blocks
-     - No tag write at CR time. All tag writes are made in S5, in request
-       order.
-     - the pipeline model, test=coherence (planned)
+     - Fixed. Tag writes are made only in S5.
+     - the pipeline model, test=coherence
    * - C2
      - Waiting reads filled the common request skid, so no core could issue
        the WriteBack that a snoop needed.
      - blocks
-     - A write entry that reads cannot use, writes pass waiting reads, and a
-       read never passes an older write.
-     - test=retry, test=random, the pipeline model (planned)
+     - Fixed. One write entry that reads cannot use, and S0 admits writes
+       as in M2.
+     - test=coherence, test=random, the message model
    * - C3
      - A WriteBack crossed a read's snoop, and the read fetched memory before
        the write arrived.
      - blocks
-     - The memory read waits until all CRs are in and no WBQ entry that held
-       the line at that time is left.
-     - the message model, test=coherence, test=writes (planned)
+     - Fixed by the memory-read rule.
+     - the message model, test=coherence, test=writes
    * - C4
      - After unpairing, the odd core kept cached lines that no tag recorded.
      - blocks
-     - A pairing change waits until the valid-word counts of the pair's four
-       banks are zero, and software flushes both caches first. Nothing is
-       refused.
-     - test=lockstep, test=config (planned)
+     - Fixed. A pairing change waits for the pair's tag banks to be empty.
+     - test=config, test=lockstep
    * - C5
      - A write issued before a bus reset completed after a newer write made
        after the reset and overwrote it.
      - likely
-     - After a bus reset the memory side takes no new transaction until all
-       responses to the earlier ones have arrived.
-     - test=reset_bus, test=reset_both (planned)
+     - Fixed. The memory side drains the responses from before the reset
+       before it takes new transactions.
+     - test=reset_bus, test=reset_both
    * - C6
      - The asynchronous bus reset cleared the FIFO pointers while the memory
-       side was loading issue registers.
+       side was reading them.
      - likely
-     - The reset request is synchronized to ``clk_mem``, loads stop, the stop
-       is acknowledged, and only then are the pointers cleared. The minimum
-       reset length covers the handshake.
-     - test=reset_bus, test=reset_both (planned)
+     - Fixed. A bus-reset handshake runs before the FIFO pointers clear.
+     - test=reset_bus, test=reset_both
+   * - M1
+     - A write joined a WBQ entry whose data were still arriving. The older
+       write's beats came in a later data slot than the newer one's, and
+       memory kept stale bytes.
+     - blocks
+     - A write joins only an entry whose data are complete, that is neither
+       started nor offered to the memory port and that has had fewer than
+       3 joins.
+     - the message model, test=writes
+   * - M2
+     - Two ReadOnce requests held the last two WBQ entries as reservations
+       while the snooped cores held their CRs for their own WriteBacks,
+       which S0 would not admit without two spare entries.
+     - blocks
+     - S0 admits a write when at least one entry is spare beyond the
+       reservations and beyond a write already in S1. Reserving reads still
+       need two.
+     - the message model. A bench test is planned.
+   * - M3
+     - A write joined the oldest entry of its line while a younger entry of
+       the line was queued behind it, and memory received the bytes out of
+       order.
+     - blocks
+     - A write joins only the youngest valid entry of its line.
+     - the message model, test=writes

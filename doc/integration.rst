@@ -25,7 +25,7 @@ Clocks
    * - ``clk_mem``
      - 100 MHz, asynchronous to ``clk_bus``, also clocking the memory subsystem
      - 25 MHz
-     - Planned at 3.5 ns or less, reported in the timing abstract
+     - No cap, reported in the timing abstract
 
 Both clock pins are at the north centre. The two clocks cross only inside
 the block, through synchronized FIFOs and handshakes. You need no timing
@@ -49,7 +49,9 @@ the two domains. You can reset either domain alone.
   ``rst_mem_n``, so that no response to an earlier transaction arrives
   afterwards.
 
-In scan test, ``test_mode`` passes both reset pins straight to the logic.
+In scan test, ``test_mode`` passes both reset pins straight to the logic,
+so the tester controls the resets and scan shifting cannot reset a
+flip-flop.
 
 Port budgets
 ------------
@@ -75,10 +77,11 @@ Port budgets
 
 The delays are counted from the mean clock arrival at the block's port
 registers, with 0.3 ns of setup uncertainty and 50 ps of hold uncertainty.
-All ports are registered inside the block. Core-port pins are on met3,
-grouped by channel (AW, W, B, AR, R, AC, CR, CD from north to south). The
-memory pins are on met2, with R under the west half, AR and B in the middle
-and AW and W under the east half.
+All outputs come from registers inside the block. Core-port pins are on
+met3, core 0 and core 2 in the upper half of their edge and core 1 and core 3
+in the lower half, above the buffer row. The memory pins are on met2, with AR
+and R under the west half of the south edge and AW, W and B under the east
+half. The specification, section Floorplan, gives the exact regions.
 
 Rules for the cores
 -------------------
@@ -87,15 +90,17 @@ The cores must keep the rules listed in the interface specification, section
 Rules the cores must keep. In short, they hold RREADY high, give CR without
 waiting for CDREADY or for their own reads, accept AC within a bounded time,
 issue a victim's WriteBack or Evict before its refill, keep one outstanding
-transaction per line, and send RACK and WACK for each transaction. They must
-not issue exclusive accesses, barriers or DVM, which are refused with
-SLVERR. Software maps the configuration window (0xFFFF_F000 to 0xFFFF_FFFF)
-non-cacheable and flushes both caches of a pair before it changes the
-pairing.
+transaction per line, send RACK and WACK for each transaction, and do not
+write a coherently used line with WriteNoSnoop. They must not issue
+exclusive accesses, barriers or DVM, which are refused with SLVERR. Software
+maps the configuration window (0xFFFF_F000 to 0xFFFF_FFFF) non-cacheable and
+flushes both caches of a pair before it changes the pairing.
 
 The latency bounds in the specification assume that each core accepts an AC
-within 2 cycles, answers within 8 and sends RACK within 2. If your cores are
-slower, compute the bounds again from the formulas given there.
+within 2 cycles, answers within 8 and sends RACK within 2. The block keeps
+no order among cores whose reads wait for a nearly full AC queue, so the
+bounds hold only while the cores answer snoops that quickly. If your cores
+are slower, compute the bounds again from the formulas given there.
 
 Memory subsystem
 ----------------
@@ -106,8 +111,9 @@ responses across IDs and interleave read beats. Once it has given B for a
 write, any read it accepts later must return that data. For the full line
 rate it must accept a burst on each channel every 4 ``clk_mem`` cycles. The
 bounds in the specification assume 20 cycles from address to last response.
-Write errors cannot reach the cores, which have already had their B, and are
-kept as a sticky bit in the configuration read-back.
+A read error reaches the core as SLVERR with zero data. Write errors cannot
+reach the cores, which have already had their B, and are kept as a sticky
+bit in the configuration read-back.
 
 Power
 -----
@@ -125,8 +131,9 @@ Scan
 
 There are 16 chains, each on one clock, with ``scan_in[15:0]`` and
 ``scan_out[15:0]`` on the north edge. Shift at 25 MHz on both clocks with
-``scan_en`` and ``test_mode`` at 1, and keep both at 0 in function. The chain
-lengths and the number of ``clk_mem`` chains are delivered with the netlist.
+``scan_en`` and ``test_mode`` at 1, and keep both at 0 in function. One chain
+is on ``clk_mem`` and fifteen on ``clk_bus``. The chain lengths are delivered
+with the netlist.
 
 Hand-off views
 --------------

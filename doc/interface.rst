@@ -9,9 +9,9 @@ The behaviour behind the pins is in the specification.
 Ports
 -----
 
-Each input is registered before use and each output comes from a register.
-No combinational path crosses the block. All ports are sampled and
-driven on the rising edge of their clock.
+Each output comes from a register, and no combinational path runs from an
+input to an output. All ports are sampled and driven on the rising edge of
+their clock.
 
 .. list-table:: Clocks, resets, test and status (north edge)
    :header-rows: 1
@@ -52,8 +52,8 @@ driven on the rising edge of their clock.
      - 1
      - in
      - both
-     - 1 in scan test. Passes the reset pins straight to the logic and holds
-       the macros' chip selects inactive.
+     - 1 in scan test. Passes the reset pins straight to the logic, so that
+       scan shifting cannot reset a flip-flop.
    * - ``scan_in``
      - 16
      - in
@@ -120,7 +120,7 @@ The core ports carry the ACE signal names after their prefix (for example
    * - ``awlock``, ``awcache``, ``awprot``
      - 1, 4, 3
      - in
-     - ``awlock`` must be 0. ``awcache`` and ``awprot`` are not used.
+     - ``awlock`` = 1 is refused. ``awcache`` and ``awprot`` are not used.
    * - ``awsnoop``, ``awdomain``, ``awbar``
      - 3, 2, 2
      - in
@@ -168,8 +168,8 @@ The core ports carry the ACE signal names after their prefix (for example
    * - ``arlock``, ``arcache``, ``arprot``
      - 1, 4, 3
      - in
-     - ``arlock`` must be 0. ``arprot`` is passed to ACPROT. ``arcache``
-       is not used.
+     - ``arlock`` = 1 is refused. ``arprot`` is passed to ACPROT.
+       ``arcache`` is not used.
    * - ``arsnoop``, ``ardomain``, ``arbar``
      - 4, 2, 2
      - in
@@ -210,7 +210,8 @@ The core ports carry the ACE signal names after their prefix (for example
    * - ``crresp``
      - 5
      - in
-     - DataTransfer [0], Error [1], PassDirty [2], IsShared [3], WasUnique [4]
+     - DataTransfer [0], PassDirty [2], IsShared [3]. Error [1] and
+       WasUnique [4] are not used.
    * - ``cdvalid``, ``cdready``
      - 1, 1
      - in, out
@@ -267,7 +268,8 @@ The core ports carry the ACE signal names after their prefix (for example
    * - ``mem_wdata``, ``mem_wstrb``, ``mem_wlast``
      - 64, 8, 1
      - out
-     - Write data with the stored strobes of the line, last beat
+     - Write data with the stored strobes of the line, last beat, all from
+       registers
    * - ``mem_wvalid``, ``mem_wready``
      - 1, 1
      - out, in
@@ -303,7 +305,7 @@ Accepted transactions
 A data transaction is one aligned line: AxLEN = 3, AxSIZE = 3, AxBURST
 INCR or WRAP, ``addr[4:0]`` = 0, AxLOCK = 0 and AxBAR = 00. With a start at
 beat 0, WRAP and INCR return the same beat order. CleanUnique, MakeUnique and
-Evict ignore AxLEN and AxSIZE.
+Evict ignore AxLEN and AxSIZE but must meet the other conditions.
 
 .. list-table:: Read channel
    :header-rows: 1
@@ -365,15 +367,19 @@ Evict ignore AxLEN and AxSIZE.
      - 100
      - none
 
-Any other request is refused with no other effect. A refused read returns
-ARLEN + 1 beats of zero data with RRESP[1:0] = SLVERR and RRESP[3:2] = 00.
-A refused read with a dataless encoding (ARSNOOP 1000, 1001, 1011, 1100 or
-1101 with a shareable domain), a barrier (ARBAR not 00) or a DVM encoding (ARSNOOP 1110 or 1111) returns one beat. A refused
-write has its AWLEN + 1 W beats taken and dropped (none for a barrier or an
-Evict encoding) and gets BRESP = SLVERR. Refusal covers exclusive accesses
-(AxLOCK = 1), barriers, DVM, WriteUnique, WriteLineUnique, WriteEvict,
-CleanShared, CleanInvalid and MakeInvalid issued by a core, FIXED bursts,
-and any data transaction that is not a whole aligned line.
+Any other request is refused with no other effect. Refusal covers exclusive
+accesses (AxLOCK = 1), FIXED bursts, barriers (AxBAR not 00), DVM,
+WriteUnique, WriteLineUnique, WriteEvict, CleanShared, CleanInvalid and
+MakeInvalid issued by a core, any encoding outside the tables above, any data
+transaction that is not a whole aligned line, an Evict to the configuration
+window and a window read other than a data read of offset 0x000.
+
+A refused read returns 4 beats of zero data with RRESP[1:0] = SLVERR and
+RRESP[3:2] = 00, whatever its ARLEN and ARSNOOP. A refused write gets BRESP
+= SLVERR. Its W beats are taken and dropped up to and including the beat
+with WLAST, except for an Evict encoding (AWSNOOP 100) or a barrier, which
+have no W beats. A refused request is still subject to the admission and
+retry rules of its channel.
 
 The ACE snoops that you see on AC are ReadOnce, ReadShared, ReadClean,
 ReadUnique, CleanInvalid and MakeInvalid, as the specification's transaction
@@ -399,21 +405,26 @@ are set through the configuration window.
        write is older. A write can be taken ahead of older reads, and a read
        is never taken ahead of an older write.
    * - W
-     - WREADY is high only in the four cycles of the core's data slot chosen
-       for that write, for the oldest accepted write still awaiting data. A
-       beat not taken in the slot is taken in the core's next slot. WLAST must
-       be on the fourth beat.
+     - WREADY is high only in the core's data slot chosen for that write,
+       from its first cycle, for the oldest accepted write still awaiting
+       data. A beat not taken in the slot is taken in the core's next slot.
+       WLAST must be on the fourth beat.
    * - B
      - One response per write, in the order the writes were accepted,
-       whatever their IDs. BVALID rises after the write's last beat is in the
-       writeback buffer, for an Evict after its tag write, and for a
-       configuration write after decoding. BREADY is honoured.
+       whatever their IDs. The response is queued once the write's last beat
+       is in the writeback buffer, for a configuration write once it is
+       decoded, for a refused write with data at WLAST, and for an Evict or a
+       refused write without data 5 cycles after S1, and BVALID follows a
+       cycle later. BREADY is honoured, and up to 4 responses wait.
    * - R
      - A line returns in one data slot of the core. For a slot starting in
-       cycle *s*, the beats are on the pins in cycles *s* + 2 to *s* + 5,
-       with RLAST on the fourth. Lines of different IDs return in any order,
-       and lines with one ID return in acceptance order. RRESP is the same on
-       all beats of a line. The beats are sent whatever RREADY is.
+       cycle *s*, the beats are on the pins in cycles *s* + 3 to *s* + 6,
+       with RLAST on the fourth. A dataless response has one beat, in cycle
+       *s* + 3. Lines of different IDs return in any order, and lines with
+       one ID return in acceptance order. RRESP is the same on all beats of a
+       line. The beats are sent whatever RREADY is. At most 4 lines of a
+       core wait for RACK, and no further line is sent until one is
+       acknowledged.
    * - AC
      - ACVALID is at the snooped core's pins in cycle 6 after the request's
        slot when the core has no older AC to accept. ACVALID and the payload
@@ -422,15 +433,16 @@ are set through the configuration window.
      - CRREADY is 1 whenever the bus domain is out of reset and its tags are
        initialised. CRs must come in AC order.
    * - CD
-     - CDREADY is high only in the four cycles of the core's data slot chosen
-       for that CD, for the oldest CR with DataTransfer = 1 whose data has not
-       arrived. CDLAST must be on the fourth beat.
+     - CDREADY is high only in the core's data slot chosen for that CD, from
+       its first cycle, for the oldest CR with DataTransfer = 1 whose data
+       has not arrived. CDLAST must be on the fourth beat.
    * - RACK, WACK
      - Single-cycle pulses. RACK frees the read's ordering-queue entry.
 
-The choice in a data slot is CD, then W, then R, except that a W or R that has
-been passed over in two consecutive slots of its core goes first. The bounds
-that follow are in the specification, section Latency bounds.
+The choice in a data slot is CD, then W, then R, except that a line left
+unfinished goes first, and then a W or R that has been passed over in two
+consecutive slots of its core (W before R). The bounds that follow are in the
+specification, section Latency bounds.
 
 Rules the cores must keep
 -------------------------
@@ -477,21 +489,25 @@ coherence or deadlock the bus.
      - WVALID and CDVALID are high in the cycles that WREADY and CDREADY are
        high, and a line then moves in one slot. This is needed for the
        latency bounds, not for correctness.
+   * - 11
+     - A core does not write a line with WriteNoSnoop while that line is
+       accessed coherently. A stream of such writes could hold a coherent
+       read of the line back without end, because a memory read waits for
+       every queued write of its line.
 
-These events increment the saturating protocol-error count in the read-back:
-an R beat sent while RREADY is low, a CR with PassDirty = 1 and DataTransfer =
-0, a CR with no AC waiting for it, a W or CD line whose last beat is not the
-fourth, and a RACK or WACK with no transaction waiting for it. The
-controller does not otherwise act on them.
+The controller does not detect a broken rule. An R beat sent while RREADY is
+low is lost, a CR with no snoop outstanding at that core is ignored, and a
+CR with PassDirty = 1 and DataTransfer = 0 counts as PassDirty = 0.
 
 Memory port
 -----------
 
 The memory port issues one INCR burst of four beats per line. Each
-outstanding transaction has a distinct ID on its channel. A write burst's AW
-and its four W beats are all present on the memory side before AWVALID rises,
-and the W beats follow without gaps while ``mem_wready`` is high. ``mem_rready`` and
-``mem_bready`` fall only when the crossing FIFOs are full.
+outstanding transaction has a distinct ID on its channel (the OQ index for
+reads, the WBQ index for writes). A write burst's AW and its four W beats are
+all held on the memory side before AWVALID rises. WVALID rises a cycle after
+AWVALID, and the W beats follow without gaps while ``mem_wready`` is high.
+``mem_rready`` and ``mem_bready`` fall only when the crossing FIFOs are full.
 
 The memory subsystem must keep these rules.
 
@@ -504,17 +520,19 @@ The memory subsystem must keep these rules.
   transaction accepted before it.
 - For the full line rate it takes one burst on each channel every 4 cycles.
 
-An error on R is returned to the core on all beats of the line. An error on
-B sets the sticky memory-write-error bit in the read-back, because the core
-has already received its B.
+An error response (SLVERR or DECERR) on any R beat of a line is returned to
+the core as SLVERR with zero data on all four beats. A B other than OKAY sets
+the sticky memory-write-error bit in the read-back, because the core has
+already received its B.
 
 Configuration window
 --------------------
 
-A write anywhere in 0xFFFF_F000 to 0xFFFF_FFFF is a configuration write and
-a read there is a configuration read. Neither reaches memory, touches a tag
-or snoops. Window accesses obey the one-line rule. A configuration read
-returns RRESP[3:2] = 00.
+A write of any accepted kind except Evict anywhere in 0xFFFF_F000 to
+0xFFFF_FFFF is a configuration write, and a data read of offset 0x000 is a
+configuration read. Neither reaches memory, touches a tag or snoops. Window
+accesses obey the one-line rule. A configuration read returns RRESP = OKAY
+with RRESP[3:2] = 00.
 
 .. list-table:: Window offsets
    :header-rows: 1
@@ -527,10 +545,10 @@ returns RRESP[3:2] = 00.
      - Read-back
    * - 0x020
      - Error-injection register
-     - Error-injection register in beat 0, zero in beats 1 to 3
+     - Refused (SLVERR, zero data)
    * - Any other
-     - SLVERR
-     - SLVERR, zero data
+     - SLVERR, nothing written
+     - Refused (SLVERR, zero data)
 
 .. list-table:: Packet (write to offset 0x000)
    :header-rows: 1
@@ -561,15 +579,21 @@ returns RRESP[3:2] = 00.
      - Ignored
      -
 
-A packet updates the shadow copies once its last beat is in. It is refused
-with BRESP = SLVERR, and the shadow is left unchanged, when the resulting
-shadow leaves any core that is not the secondary of an enabled pair without
-at least one request slot and one data slot. Otherwise BRESP is OKAY. The
-shadow takes effect at the first 64-cycle boundary at which, for each pair
-whose enable changes, neither core has an outstanding transaction or a snoop
-in its AC queue and none of the pair's four tag banks holds a valid word.
-When no enable changes, it takes effect at the next boundary. Tables and
-pairing always change together.
+A packet updates the shadow copies once its last beat is in (two cycles
+later when that falls in cycle 61 or 62 of the round). Only one packet is in
+flight: a core's packet data are not taken while another core's packet waits
+for its B. A packet is refused with BRESP = SLVERR, and the shadow is left
+unchanged, when the resulting shadow leaves any core that is not the
+secondary of an enabled pair without at least one request slot and one data
+slot. Otherwise BRESP is OKAY.
+
+The shadow takes effect at the first 64-cycle boundary before which, in
+cycle 61, for each pair whose enable changes, neither core of the pair is
+busy and none of the pair's four tag banks holds a valid word. A core is busy
+while it has a request queued, an AC queue entry in use, an outstanding read
+(until RACK), a write or snoop data job, a B queued or a B taken whose WACK
+has not come. When no enable changes, the shadow takes effect at the next
+boundary. Tables and pairing always change together.
 
 .. list-table:: Error-injection register (offset 0x020, beat 0)
    :header-rows: 1
@@ -579,7 +603,8 @@ pairing always change together.
    * - 2:0
      - Bank (2 x core + way)
    * - 3
-     - Arm. 1 arms, 0 disarms. Clears after the error is applied.
+     - Arm. 1 arms the bank, 0 disarms it. The bank disarms after the error
+       is applied.
    * - 31:4
      - Zero
    * - 58:32
@@ -590,7 +615,11 @@ pairing always change together.
 The register is written only when all eight strobes of beat 0 are set. The
 error is applied once, after the check bits are computed, to the next tag
 write of that bank, which can be a lookup write, a correction or an
-initialisation write. Beats 1 to 3 are ignored and the response is OKAY.
+initialisation write. The error is seen by the first lookup that reads the
+macro afterwards, the lookup of a request whose slot is at least 5 cycles
+after the slot of the request that made the write. Lookups that are forwarded
+that write see the intended word. Beats 1 to 3 are ignored and the response
+is OKAY.
 
 .. list-table:: Read-back (read of offset 0x000)
    :header-rows: 1
@@ -620,9 +649,6 @@ initialisation write. Beats 1 to 3 are ignored and the response is OKAY.
    * - 1
      - 6
      - Memory write error (a B with BRESP other than OKAY), sticky
-   * - 1
-     - 15:8
-     - Protocol-error count, saturating at 255
    * - 2
      - 31:0
      - Shadow request slot table
@@ -634,22 +660,22 @@ initialisation write. Beats 1 to 3 are ignored and the response is OKAY.
      - Shadow pairing enables
    * - 3
      - 2
-     - A shadow change is waiting to take effect
+     - The shadow differs from the active copy, so a change is waiting
    * - 3
      - 15:8
      - Bit 8 + *b* set when tag bank *b* holds no valid word
 
 All other bits read as 0. Reset gives both tables 0, 1, 2, 3 repeated (0xE4E4_E4E4
 in each half of beat 0 and beat 2), no pairing, a disarmed injection register
-and zero counts and flags.
+and zero flags.
 
 Status flags
 ------------
 
 The three status outputs and the read-back flags are sticky and are cleared
-only by ``rst_bus_n``. ``status_lockstep_mismatch[p]`` rises within 3
-``clk_bus`` cycles of the first cycle in which an inbound signal of core 2
-*p* + 1 differs from core 2 *p* while pair *p* is enabled.
+only by ``rst_bus_n``. ``status_lockstep_mismatch[p]`` rises in the second
+``clk_bus`` cycle after the first cycle in which an inbound signal of core
+2 *p* + 1 differs from core 2 *p* while pair *p* is enabled.
 ``status_tag_corrected`` rises in the cycle after the S5 of the request whose
 lookup found a single error, and ``status_tag_uncorrectable`` likewise for a
 double error.
@@ -683,7 +709,8 @@ Reset at the ports
 The core ports are ready within 260 ``clk_bus`` cycles after ``rst_bus_n``
 rises, and a request can be given in the first cycle that READY is high. The
 memory port resumes within 8 ``clk_mem`` cycles after ``rst_mem_n`` rises and
-first reissues, in age order, the transactions that the reset interrupted.
+reissues the transactions that the reset interrupted, reads oldest first
+and writes with the entries of each line in order.
 After a bus reset the memory port issues nothing new until all responses to
 transactions issued before the reset have arrived. Each reset must last at
 least 16 cycles of each clock, and both clocks must run during it.
@@ -702,7 +729,8 @@ Where requests meet
        is retried and listed, takes the line by handoff after that RACK, and
        sees its tag writes. Listed cores are served in list order.
    * - Requests to one line in consecutive slots
-     - The second compares against the first's entry in S1 and is retried.
+     - The second compares against the first's entry in S1. A second read
+       is retried, and a second write joins the first or queues behind it.
    * - A write, then a read of the same line, from one core
      - The read is accepted after the write and its memory read waits for
        the write. The read returns the written data.
@@ -713,17 +741,23 @@ Where requests meet
      - The write is accepted, its core holds the CR until B, and the read
        then takes CD data or waits for the write before reading memory.
        The read returns the written data either way.
-   * - A read and writes to its line accepted after its last CR
-     - The order is free. The read may return the data before or after them.
+   * - A read and a write of its line accepted after its last CR
+     - If the write is accepted before the memory read is issued, the read
+       waits for its B and returns the written data. Once the memory read is
+       issued, the order is free. WriteNoSnoop to a coherently used line is
+       excluded by the cores' rules.
    * - Two writes of one line from one core
-     - The later joins the earlier while it is not started, and its bytes
-       win where both are strobed.
+     - The later joins the earlier's entry when that entry's data are
+       complete, it is not started and it has had fewer than 3 joins, and
+       is otherwise queued behind it. Either way its bytes win where both
+       are strobed.
    * - Writes of one line from two cores
      - Overlapping bytes end in the order the writes were accepted in S1.
    * - A write arriving when the queued write of its line has started
      - It is queued behind, and memory receives the two in order.
-   * - A join and the start of that entry's memory write in one cycle
-     - The join wins and the start waits.
+   * - A write of a line whose entry is being offered to the memory port
+     - The entry takes no join. The write is queued behind and memory
+       receives the two in order.
    * - Reads with the same ARID
      - R lines return in acceptance order. Different IDs return in any order.
    * - Writes with the same or different AWIDs
@@ -736,20 +770,22 @@ Where requests meet
      - Requests in flight finish normally. From the boundary at which the
        shadow takes effect, all slots follow the new tables.
    * - Packets from two cores
-     - Decoded in the order their data complete. Each is checked against the
-       shadow left by the other, and the later one's fields win.
+     - One packet is taken at a time, and the other's data wait for its B.
+       Each is checked against the shadow left by the other, and the later
+       one's fields win.
    * - Pairing change and outstanding transactions or cached lines
      - The change waits. Nothing is refused for this.
    * - Error injection and tag writes
      - The mask hits the next port-0 write of the selected bank, whichever
        request issues it.
    * - Snoops while an AC queue is nearly full
-     - Reads are retried, and the cores take turns in the order of the AC
-       wait list. Writes continue.
+     - Every read is retried until each AC queue has at most 2 entries in
+       use. The cores are then served as their slots come, in no other
+       order. Writes continue.
    * - Memory reset with transactions in flight
-     - Interrupted transactions are reissued in age order with the others.
-       A read still waits for the writes of its line that it waited for
-       before.
+     - Interrupted transactions are reissued with the others, reads oldest
+       first and writes of one line in order. A read still waits for every
+       queued write of its line.
    * - Bus reset with memory bursts started
      - Started bursts finish at memory and their responses are discarded.
        Writes acknowledged to a core but not yet issued are lost.

@@ -12,11 +12,11 @@ is one flat level on sky130hd at 100 MHz, with about 78,000 standard cells and
 Requests and data travel on separate phases. The request phase accepts one
 request per cycle and looks each request up in eight duplicate-tag banks
 that mirror the cores' L1 data caches. The data phase moves one 32-byte line
-(four 64-bit beats) every 4 cycles. Each phase is arbitrated from a separate
-slot table. The latency of each core therefore has a bound that you can
-compute from the tables (see `Latency bounds`_). What is seen at the pins is
-specified in the interface specification. This document specifies the
-behaviour behind the pins and the physical plan.
+(four 64-bit beats) every 4 cycles. Each phase is arbitrated from its own
+slot table, so you can compute a latency bound for each core from the tables
+(see `Latency bounds`_). What you see at the pins is specified in the
+interface specification. This document specifies the behaviour behind the
+pins and the physical plan.
 
 Units
 -----
@@ -31,41 +31,41 @@ Units
    * - ``core_port``
      - 4
      - ACE slave of one core. A request queue with one write entry and two
-       read entries in arrival order, a write queue of 4 entries from
-       acceptance to B, the R output registers, an 8-entry AC queue, CR and
-       CD capture, and the data-slot choice for that core.
+       read entries in arrival order, the R output registers, an 8-entry AC
+       queue, CR and CD capture, and a B queue of 4 entries.
    * - ``lockstep_compare``
      - 2
      - Compares all inbound signals of cores 0 and 1 (and of cores 2 and 3)
        in each cycle that the pair is enabled and sets a sticky mismatch flag.
    * - ``request_phase``
      - 1
-     - Request slot table, the pipeline S0 to S5, the retry rules, the AC
-       wait list, the lookup broadcast, tag-write ordering and the per-bank
-       counts of valid words.
+     - Request slot table, the pipeline S0 to S5, the write admission in S0,
+       retry rules 2 and 4, and the lookup broadcast.
    * - ``ordering_queue``
      - 1
-     - ``OQ_DEPTH`` entries in age order (age matrix). Holds all
-       outstanding reads and upgrades by line, compares a new line with all
-       entries in S1, and keeps the ordered retry list of each line.
+     - ``OQ_DEPTH`` entries in age order (age matrix). Holds every
+       outstanding read by line, compares a new line with all entries in S1,
+       keeps the retry lists and the per-core reservations, and offers
+       memory reads and ready lines.
    * - ``writeback_queue``
      - 1
      - ``OQ_DEPTH`` entries for lines on their way to memory, each with 32
-       byte strobes. Its addresses are checked in S1 and by the memory-read
-       rule.
+       byte strobes, the room count and the probe of the memory-read rule.
    * - ``tag_bank``
      - 8
      - One L1 way of one core. Wraps a 256x32 SRAM with the lookup capture
-       registers, SEC-DED correction, the tag compare and the forwarding
-       registers of its last two writes.
+       registers, SEC-DED correction, the tag compare, the forwarding
+       registers and the error-injection mask.
    * - ``snoop_combine``
      - 1
      - Combines the eight bank results in S4, applies the centre forwarding
-       rule, and gives the snoop decision and the tag words to write.
+       rule, gives the snoop decision and the tag words to write, keeps the
+       valid-word counts, and matches each CR to its snoop.
    * - ``data_phase``
      - 1
-     - Data slot table and the 64-bit crossbar between the core ports and the
-       two line buffers. Returns lines out of order by ID.
+     - Data slot table, the choice of transfer in each slot, the W job
+       queues, the snoop data queues, the RACK queues and the 64-bit crossbar
+       between the core ports and the two line buffers.
    * - ``line_buffer``
      - 2
      - Fill buffer and writeback buffer. Each wraps two 512x32 SRAMs as one
@@ -76,9 +76,8 @@ Units
        B, the issue registers and the reset handshakes.
    * - ``config_decoder``
      - 1
-     - Decodes packets written to the configuration window, holds the shadow
-       and active tables and pairing, the error-injection register and the
-       read-back.
+     - Slot counter, shadow and active tables and pairing, the
+       error-injection register, the status flags and the read-back.
    * - wrappers
      -
      - ``sram_256x32``, ``sram_512x32``, ``clock_gate``, ``sync_cell``,
@@ -116,8 +115,9 @@ lines of each buffer are used.
 
 Both clock pins of each macro are on ``clk_bus``. The port-0 read data of the
 macros are unused. The macros come with typical timing only and give read
-data after the falling edge. Figures that rest on their timing are
-therefore estimates.
+data after the falling edge, so figures that rest on their timing are
+estimates. The line buffers drive every macro input (chip selects, masks,
+addresses and data) straight from registers.
 
 Lines, sets and tag words
 -------------------------
@@ -149,7 +149,8 @@ position has bit *k* set, and is stored in word bit 21 + *k*. Word bit 26 is
 the XOR of word bits 25:0. On a read, a non-zero syndrome with wrong overall
 parity is a single error at the syndrome position (an error in bit 26 alone
 gives a zero syndrome), a non-zero syndrome with correct parity is a double
-error, and a syndrome above 26 is treated as a double error.
+error, and a syndrome above 26 is treated as a double error. The all-zero
+word is Invalid with valid check bits.
 
 The duplicate tags cannot see a store to a Unique line, because ACE needs no
 transaction for it. They therefore treat Shared and Unique as possibly dirty,
@@ -184,9 +185,9 @@ domain leaves reset.
      - 1
      - The line is compared with all OQ and WBQ entries and the request is
        accepted or retried in this cycle. An accepted read is given an OQ
-       entry, an accepted write joins or allocates a WBQ entry, and the
-       request leaves the port at the end of the cycle. The set index is
-       driven to port 1 of all eight banks.
+       entry, an accepted write joins or allocates a WBQ entry and pushes a
+       W job, and the request leaves the port at the end of the cycle. The
+       set and tag are driven to port 1 of all eight banks.
    * - S2
      - 2
      - SRAM read. The data leave the macro after the falling edge and are
@@ -198,19 +199,20 @@ domain leaves reset.
    * - S4
      - 4
      - The eight results cross to the centre, the centre forwarding rule is
-       applied, and the snoop decision is made: which cores to snoop, whether
-       memory may be read, and the tag words to be written.
+       applied, and the snoop decision is made: which cores to snoop and
+       the tag words to be written.
    * - S5
      - 5
      - The snoops are loaded into the AC queues of the snooped cores, all tag
        writes of the request are issued on port 0 of their banks, and the
-       valid-word counts are updated. ACVALID is at the snooped cores' pins in
-       cycle 6.
+       ordering-queue entry takes the decision. ACVALID is at the snooped
+       cores' pins in cycle 6.
 
 An entry allocated in S1 is written at the end of that cycle. The next
-request's S1 compares against it, and back-to-back requests to one line see
+request's S1 compares against it, so back-to-back requests to one line see
 each other. A core does not use a slot while its previous request is in S1,
-because S0 cannot yet know whether that request will be retried.
+because S0 cannot yet know whether that request will be retried. A retried
+request also reads the banks, and its result is dropped after S1.
 
 Tag writes
 ~~~~~~~~~~
@@ -218,9 +220,10 @@ Tag writes
 The tag words that a request changes are written in its S5, for the
 requester's way and for the snooped holders, in request order. Nothing is
 written when a CR arrives, because a late CR could otherwise overwrite the
-word of a newer refill. A word with a single-bit error is written back corrected in the
-same S5 unless that request writes the bank anyway. A word with a double error
-is written as the raw tag bits with state Unknown and fresh check bits.
+word of a newer refill. A word with a single-bit error is written back
+corrected in the same S5 unless that request writes the bank anyway. A word
+with a double error is written as the raw tag bits with state Unknown and
+fresh check bits.
 
 Lookup forwarding
 ~~~~~~~~~~~~~~~~~
@@ -239,26 +242,28 @@ write issued in cycle *u* or later. These writes are forwarded as follows.
      - Where it is forwarded
    * - *u*, *u* + 1, *u* + 2
      - 4, 3 or 2 requests ahead of Y
-     - In the bank in S3. The bank keeps its last two port-0 writes and sees
-       the current one, and replaces the read word when bank and set match.
+     - In the bank in S3. The bank keeps its previous port-0 write, captures
+       the one issued in Y's S2 and sees the one issued in Y's S3, and
+       replaces the read word when the set matches.
    * - *u* + 3
      - The request directly ahead of Y
      - At the centre in S4. ``snoop_combine`` compares that request's S5
        writes (bank, set, word) with Y's set and re-evaluates the result of
        each matching bank for Y.
 
-When several writes match, the newest wins.
+When several writes match, the newest wins. A forwarded word carries no
+error flag.
 
 Valid-word counts
 ~~~~~~~~~~~~~~~~~
 
-Each bank has a 9-bit count of its words that are not Invalid. S5 increments
-it for a write that turns an Invalid word into any other state and decrements
-it for the reverse, using the corrected old word as seen by the request.
-When the old word had a double error, it is counted as Invalid. The count
-can then be too high but not too low. The counts saturate at 0 and 511.
-Initialisation sets them to zero. Their only use is the pairing rule in
-`Configuration`_.
+Each bank has a 9-bit count of its words that are not Invalid (Unknown
+counts). S5 increments it for a write that turns an Invalid word into any
+other state and decrements it for the reverse, using the old word as the
+request saw it after correction and forwarding. When the old word had a
+double error, it is counted as Invalid, so the count can be too high but not
+too low. The counts saturate at 0 and 511 and are zero after reset. They
+serve the pairing rule in `Configuration`_ and the read-back.
 
 Transactions
 ------------
@@ -266,7 +271,7 @@ Transactions
 The requester is core *r* using way *w* (``aruser[0]`` or ``awuser[0]``),
 with set *s* and tag *t*. A *holder* is a bank of another core whose word at
 *s* is valid with tag *t*, or is Unknown. The requester's banks are not
-snooped. The encodings and what other requests receive are listed in
+snooped. The encodings and the handling of other requests are listed in
 the interface specification.
 
 .. list-table::
@@ -363,26 +368,28 @@ The following rules complete the table.
 - A holder word in state Unknown is snooped but is not rewritten by another
   core's request. Only core *r*'s own WriteBack, WriteClean, Evict or refill
   through that way replaces it.
-- Holders of a ReadShared or ReadClean are written Shared even when a holder
-  then answers IsShared = 0.
+- A Unique holder of a ReadShared or ReadClean is written Shared, even when
+  it then answers IsShared = 0. A Shared holder is left as it is.
 - RRESP[3] is 0 for ReadShared and ReadClean when there is no holder.
 - RRESP[2] is 1 only for ReadShared and ReadUnique whose data came from a CD
-  with CRRESP[2] = 1. For ReadOnce, ReadClean and CleanUnique, a CR with
-  PassDirty = 1 makes the controller write that CD line to memory itself. This
-  snoop writeback takes a WBQ entry with all 32 strobes set, allocated when
-  the CR arrives, and the requester receives PassDirty = 0.
-- A CR with PassDirty = 1 and DataTransfer = 0 is ignored apart from the
-  protocol-error count.
-- A CR with CRRESP[1] (Error) = 1 makes the requester's RRESP[1:0] SLVERR.
-  CRRESP[4] (WasUnique) is not used.
-- When a memory read returns an error, RRESP[1:0] on each beat of the line is
-  the most severe response among its beats (DECERR above SLVERR above OKAY).
+  with CRRESP[2] = 1. For ReadOnce and ReadClean, a CR with DataTransfer = 1
+  and PassDirty = 1 makes the controller write that CD line to memory as
+  well as to the fill buffer, and the requester receives PassDirty = 0. For
+  CleanUnique such a line goes to memory only, and other CD lines of a
+  CleanUnique or MakeUnique are dropped. This *snoop writeback* takes a WBQ
+  entry with all 32 strobes set, allocated in the first cycle of the CD
+  transfer.
+- A CR with PassDirty = 1 and DataTransfer = 0 is treated as having
+  PassDirty = 0. CRRESP[1] (Error) and CRRESP[4] (WasUnique) are not used. A
+  CR that arrives at a core with no snoop outstanding is ignored.
+- When any beat of a memory read returns SLVERR or DECERR, all four beats of
+  the line are returned with zero data and RRESP[1:0] = SLVERR.
 - Memory is read for a data-carrying read exactly when no CR of it carried
   data or nothing was snooped. With an Unknown holder the core is snooped
   first, and memory is read only when its CR carries no data.
 - Reads of the configuration window and refused reads snoop nothing, write
-  no tag and read no memory. They take an OQ entry for ID order and RACK, but
-  their line is not compared, and they are ready in S5.
+  no tag and read no memory. They take an OQ entry for ID order and RACK,
+  are never compared with other lines, and are ready at allocation.
 
 Retry and ordering rules
 ------------------------
@@ -394,73 +401,67 @@ The request queue of each core holds one write and two reads in arrival
 order. AWREADY is high while the write entry is free and ARREADY while a read
 entry is free. When AR and AW handshake in the same cycle, the write counts as
 older. S0 is offered the write entry when it is valid, even ahead of older
-waiting reads, and otherwise the oldest read, provided no write older than that
-read is queued. A read therefore never passes an older write, and waiting
-reads cannot fill the entry that a write needs. Without that entry, a core
-whose WriteBack is needed to answer a snoop could deadlock all cores.
+waiting reads, and otherwise the oldest read. A read never passes an older
+write, because the next read is offered only after the write has left.
+Waiting reads cannot fill the entry that a write needs. Without that entry, a
+core whose WriteBack is needed to answer a snoop could deadlock all cores.
 
 Read retry rules
 ~~~~~~~~~~~~~~~~
 
-Only reads and upgrades are retried. A retried request stays at the head of
-its core's reads and is presented again at a later slot. S1 retries a read
-when any of these rules applies.
+Only reads are retried. A retried read stays at the head of its core's reads
+and is presented again at a later slot. S1 retries a read when any of these
+rules applies.
 
 1. **Line conflict.** Its line matches a valid OQ entry, including one in
-   handoff whose list head is another core. The core is appended to that
-   entry's retry list if it is not in it already, whatever the other rules
-   say. Window reads and refused reads skip this rule.
-2. **AC level.** (a) Some core's AC queue has fewer than 6 free entries, or
-   (b) the AC wait list is not empty and its head is another core.
-3. **OQ space.** The core has used its ``OQ_DEPTH/8`` reserved entries and
-   the common pool of ``OQ_DEPTH/2`` entries is empty.
+   handoff whose list head is another core. The core then starts to wait on
+   that entry if it does not wait already, whatever the other rules say.
+   Window reads and refused reads skip this rule.
+2. **AC level.** Some core's AC queue has fewer than 6 free entries.
+3. **OQ space.** The core has used its reserved entries and the shared pool
+   is full, or no entry is free.
 4. **Snoop-writeback room.** It is a ReadOnce, ReadClean or CleanUnique, and
-   neither a reserved WBQ entry of the core nor two pool WBQ entries are
-   free beyond the reservations.
+   fewer than 2 WBQ entries are spare beyond the entries in use and the
+   reservations.
 
 An AC queue entry is in use from S5 until its CR arrives, or until the last
-CD beat when the CR carried data. A read passes rule 2a only while each queue
+CD beat when the CR carried data. A read passes rule 2 only while each queue
 has at most 2 entries in use, and at most 5 more can then arrive from the
-requests in S1 to S5. The queue of 8 cannot overflow. A core whose read is retried by rule
-2 is appended to the AC wait list if it is not in it. The head leaves the list
-when its read is accepted, and also at any slot of its core that does not end
-with its read retried by rule 2a alone. A head that leaves and is retried by
-rule 2 in the same slot goes to the tail. While the head's read waits for the
-level, no other core can add a snoop. The queues drain and the head is
-served. The list is what keeps rule 2 from starving one core.
+requests in S1 to S5, so the queue of 8 cannot overflow. Rule 2 keeps no
+order among the cores that it retries. See `Request acceptance`_ for what
+this means for the bound.
 
 A read of a line that has a WBQ entry is accepted normally. The memory-read
 rule below makes it wait.
 
-Handoff
-~~~~~~~
+Retry lists and handoff
+~~~~~~~~~~~~~~~~~~~~~~~
 
-When an OQ entry with a non-empty retry list frees (at RACK), it stays valid
-in *handoff* state, holding the line and the list. Only a read of the list's
-head core for that line can take it, and that read re-allocates the entry in
-place with the rest of the list. Other reads of the line are retried by
-rule 1. The head's read is still subject to rules 2 to 4, and the entry waits
-in handoff until it passes them.
+A retried read stays at the head of its core's reads, so a core waits on one
+line at a time. The retry lists are therefore kept per core: each core holds
+the index of the entry that it waits on, and the order in which the cores
+began to wait gives each line's list. The list's head is the core that began
+to wait first.
 
-Reservations
-~~~~~~~~~~~~
+When an entry that a core waits on frees (at RACK), it stays valid in
+*handoff* state and keeps the line. Only a read of the head core for that
+line can take it, and that read re-allocates the entry in place. The other
+cores keep waiting on it in their order. Other reads of the line are retried
+by rule 1. The head's read is still subject to rules 2 to 4, and the entry
+stays in handoff until it passes them.
 
-Each core has ``OQ_DEPTH/8`` OQ entries reserved, and the other
-``OQ_DEPTH/2`` form a common pool. A new entry is charged to the core's
-reserved entries first and then to the pool. An entry in handoff stays
-charged to the core that held it until the head takes it, when the charge
-moves to the head (reserved first, then pool, else rule 3).
+Ordering-queue reservations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The WBQ is divided the same way, with ``OQ_DEPTH/8`` entries reserved per core
-and ``OQ_DEPTH/2`` in the pool. An entry is charged to the writing core, or
-for a snoop writeback to the core whose read it serves. Each ReadOnce, ReadClean
-or CleanUnique reserves one WBQ entry, charged like an entry, from S1 until
-its last CR is in, and turns the reservation into an entry only if a CR passes dirty data. The
-"two pool entries" in rule 4 and in the write check cover the request in S1
-in the same cycle, which can take one entry after the check was made. Both
-reservations follow the credit scheme of "NOC: Networks on Chip SoC
-Interconnection Structures", section Flow Control Schemes (flow control with
-resource reservation).
+Each core has ``OQ_DEPTH/8`` entries reserved (integer division). The shared
+pool holds ``OQ_DEPTH`` − 4 x (``OQ_DEPTH/8``) − 4 entries, and the last 4
+entries cover the handoff entries, which are charged to no core (at most one
+per head core). A core's new entry is charged to its reserve first and then
+to the pool. At ``OQ_DEPTH`` = 52 this gives 6 reserved entries per core and
+a pool of 24.
+
+Configuration reads and refused reads take an entry like any other read.
+They are subject to rules 2 and 3 but never conflict.
 
 Writes
 ~~~~~~
@@ -468,83 +469,128 @@ Writes
 WriteBack, WriteClean, Evict, WriteNoSnoop and configuration writes are never
 retried. A core holds its CR for a line while its own WriteBack or WriteClean
 of that line is in progress, and a retried write would deadlock against the
-snoop. S0 takes a write only when the core's write queue has a free entry and,
-for WriteBack, WriteClean and WriteNoSnoop, a reserved WBQ entry of the core
-or two pool entries are free beyond the reservations. Otherwise the slot is
-not used.
+snoop.
 
-In S1 a WriteBack, WriteClean or WriteNoSnoop *joins* the newest WBQ entry of
-its line when that entry is not started, has taken fewer than 3 joins, and
-all writes still waiting for data in it come from the joining write's core.
-Otherwise
-it allocates a new entry, which is *queued behind* the older entries of the
-line. The same-core condition keeps the data of overlapping bytes in S1
-order, because one core's W lines arrive in its acceptance order. The join
-limit keeps an entry from being held back without end. Evict and
-configuration writes take no WBQ entry.
+The writeback queue counts its valid entries plus the open reservations
+and registers two flags from that count, which does not yet include the
+request in S1: *room* when at least 2 entries are free beyond it, and *write
+room* when at least 1 is. S0 registers a write of any kind only when the
+core's W job queue has a free entry and write room is set, or room while S1
+holds a write that needs a WBQ entry. A write is therefore admitted when at
+least one entry is spare beyond the reservations and beyond a write already
+in S1. Rule 4 reads room for the reserving read in S1, which so needs two
+spare entries. There are no per-core WBQ reservations.
 
-An entry holds its line address, 32 strobes, a count of joined writes whose
-data is not yet in, and the flags started, issued, done and snoop writeback.
-It is *startable* when its pending count is zero, it is not started, and no
-older entry of its line is valid. It is *started* once the memory port has
-read its first beat from the buffer. When a join and a start fall in one
-cycle, the join wins and the start waits. Join data overwrite older bytes in
-the buffer through the byte masks and OR their strobes into the entry when
-they are written. The memory port starts the oldest startable entry and
-sends ``mem_wstrb`` from the stored strobes. The entry frees at the memory's
-B.
+Each ReadOnce, ReadClean or CleanUnique reserves one WBQ entry from S1. The
+reservation is released when the request snoops nothing, or once its last CR
+is in and its snoop data (if any) are done. A snoop writeback takes its own
+entry when its CD transfer starts.
+
+In S1 a WriteBack, WriteClean or WriteNoSnoop *joins* a WBQ entry only when
+that entry is the youngest valid entry of the line, its data are complete,
+it is not started and not offered to the memory port, and it has had fewer
+than 3 joins. Otherwise the write allocates a new entry, *queued behind* the
+youngest entry of the line. Evict, configuration writes and refused writes
+take no WBQ entry.
+
+An entry holds its line address, 32 strobes, a pending flag (a write's data
+is not yet in), a join count, a started flag and a link to the next entry of
+its line. It is *startable* when it is valid, not pending, not started and
+no older entry of its line is valid. The memory port takes startable entries
+round robin by index, and the links keep the entries of one line in order.
+An entry is started when the memory port takes it, the cycle before the
+first beat is read from the buffer. Write data overwrite older bytes in the
+buffer through the byte masks and OR their strobes into the entry when the
+last beat is written. The memory port sends ``mem_wstrb`` from the stored
+strobes, and the entry frees at the memory's B.
 
 Memory-read rule
 ~~~~~~~~~~~~~~~~
 
-A memory read of a line is issued only when all of these hold.
+A memory read of a line is issued only when every CR of the request is in
+(a request that snoops nothing passes this in S5) and no valid WBQ entry
+holds the line, of any age. The ordering queue offers the oldest entry
+that waits for memory. The memory port probes the WBQ with that line in a
+registered compare and takes the read in the next cycle if the probe found
+no entry and the AR path has room. Reads behind an offered read wait for it.
 
-a. All CRs of the request are in. A request that snoops nothing passes this
-   in S5.
-b. No WBQ entry that was valid for the line when (a) first held is still
-   valid.
-c. The AR FIFO has room.
-
-Rule (b) covers a WriteBack that crosses the read's snoop. The crossing
-WriteBack is accepted before its core answers the snoop and is therefore in
-the WBQ when the last CR arrives. Writes accepted later are not waited for, which
-keeps a stream of writes to one line from holding a read back. The memory
-port issues eligible reads oldest first.
+The second condition covers a WriteBack that crosses the read's snoop. A write accepted
+after the read's last CR also holds the read back until its B. Non-coherent
+writes (WriteNoSnoop) to a line that is being accessed coherently are
+outside the supported use (see the cores' rules in the interface
+specification), and that is what keeps a stream of writes from starving a
+read.
 
 Data phase
 ----------
 
-In the data slot of core *c*, exactly one line transfer of core *c* is
-served. It is chosen in the cycle before the slot starts, in the order CD
-(oldest owed CD), W (oldest accepted write awaiting data), then R (oldest
-ready read whose older reads with the same ID are done). Each core port
-counts, for W and for R, the consecutive slots of the core in which a
-transfer of that kind was waiting and was not served. A kind whose count has
-reached 2 goes ahead of CD, W before R when both have. A transfer that a core
-left unfinished continues first in the core's next slot.
+In the data slot of core *c*, at most one line transfer of core *c* is
+served. It is chosen in the last cycle of the previous slot, in this order.
 
-For a slot that starts in cycle *s*, WREADY or CDREADY is high in cycles *s*
-to *s* + 3, and R beats are at the pins in cycles *s* + 2 to *s* + 5. A
-dataless response (CleanUnique, MakeUnique, refused dataless request) uses a
-slot for its single beat. A refused read with ARLEN + 1 beats sends 4 beats
-per slot. The fill buffer's port 0 takes CD beats ahead of memory fill beats.
-A CD for a snoop writeback is written to the writeback buffer, and also to
-the fill buffer when the requester needs the data.
+1. A CD line that the core left unfinished in an earlier slot.
+2. A W line that the core left unfinished.
+3. W, when W was passed over in the core's two previous slots.
+4. R, when R was passed over in the core's two previous slots.
+5. CD (the oldest owed CD line).
+6. W (the oldest accepted write that awaits data).
+7. R (a ready line of the core).
+
+The passed-over counts are kept per core for W and for R. A count rises in
+each slot of the core in which that kind was waiting and not chosen, stops
+at 2, and clears when the kind is chosen or nothing of it waits. A data slot
+of a paired secondary is not used.
+
+An R line is ready when its entry is ready and every older read of the core
+with the same ID has started on R. Among ready lines the core's lines are
+served round robin by OQ index. An R transfer is chosen only while fewer than
+4 lines of the core wait for RACK. A dataless response (CleanUnique,
+MakeUnique) uses a slot for its single beat.
+
+For a slot that starts in cycle *s*, WREADY or CDREADY is high from cycle
+*s* for as many cycles as beats are due, at most to *s* + 3, and R beats are
+at the pins in cycles *s* + 3 to *s* + 6. A beat not taken in the slot is
+taken in the core's next slot, where the transfer continues first. The fill
+buffer's port 0 takes CD beats ahead of memory fill beats.
+
+Each core has a W job queue of 4 entries, pushed in S1 for every accepted
+write and popped when its B is queued. B is queued once the last W beat is
+in the writeback buffer, once a configuration packet is decoded, at WLAST
+for a refused write with data, and 5 cycles after S1 for an Evict and a
+refused write without data. The core port holds up to 4 B responses. Only
+one configuration packet is in flight at a time: a W transfer of a packet
+is not chosen while another core's packet waits for its B.
 
 Memory port
 -----------
 
-The memory port moves whole lines as INCR bursts of four 64-bit beats with
-IDs equal to the OQ index (reads) or the WBQ index (writes). The asynchronous
-FIFOs use Gray pointers through ``sync_cell`` and have these depths: AR 4,
-AW 4, W 8 beats, R 8 beats, B 4. Before it raises ARVALID or AWVALID, the
-memory side copies the burst into issue registers that only ``rst_mem_n``
-clears. There is one read issue register and two write issue sets (address
-and four beats each) used alternately. The memory side loads one write burst
-while it sends another. A write burst is started only when AW and
-all four W beats are on the memory side. A burst counts as started once its
-issue registers are loaded. R beats of different IDs may interleave, and a
-beat count is kept per OQ entry.
+The memory port moves whole lines as INCR bursts of four 64-bit beats.
+
+.. list-table:: Fixed fields of the memory port
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - AxLEN, AxSIZE, AxBURST
+     - 3, 3 (8 bytes), INCR
+   * - AxLOCK, AxCACHE, AxPROT
+     - 0, 0011, 000
+   * - ARID
+     - OQ index of the read
+   * - AWID
+     - WBQ index of the write
+
+The asynchronous FIFOs use Gray pointers through ``sync_cell`` and have
+these depths: AR 4, AW 4, W 8 beats, R 8 beats, B 4. The bus side takes a
+write only when the W FIFO has room for its four beats, reads them from the
+writeback buffer and pushes AW a cycle after the start. The memory side
+copies a write's address into its AW issue register and its four beats into
+four beat registers, and raises AWVALID and WVALID together only when all
+of them are held and the previous burst has finished. A beat register is
+refilled from the FIFO as its beat leaves. ``mem_wdata``, ``mem_wstrb`` and
+``mem_wlast`` come from registers. The memory side copies each read into
+the AR issue register before ARVALID. Only ``rst_mem_n`` clears the issue
+registers. R beats of different IDs may interleave, and a beat count is kept
+per OQ entry.
 
 Latency bounds
 --------------
@@ -564,13 +610,13 @@ item 4.
    * - Symbol
      - Meaning
      - Reset tables, assumed figures
-   * - G\ :sub:`c`
-     - Longest distance in cycles between consecutive request slots of core
-       *c*, cyclically over 16 entries
+   * - G
+     - Longest distance in cycles between consecutive request slots of the
+       core, cyclically over 16 entries
      - 4
-   * - D\ :sub:`c`
+   * - D
      - Longest distance in cycles between consecutive data-slot starts of
-       core *c* (a multiple of 4, at most 64)
+       the core (a multiple of 4, at most 64)
      - 16
    * - A
      - Longest time a core takes to accept an AC that is at its pins
@@ -588,30 +634,30 @@ item 4.
 
 The bounds rest on these assumptions about the cores and the memory. The
 cores keep RREADY and BREADY high, give WVALID and CDVALID in each cycle
-that WREADY or CDREADY is high, answer each snoop within A + C without
-waiting for CDREADY or for their own reads, and hold a CR only for their own
-WriteBack or WriteClean of the line. The memory takes a burst on each channel
-every 4 cycles and answers within L. A crossing costs at most 4 cycles each
-way. ``clk_bus`` and ``clk_mem`` both run at 100 MHz, and cycles of the two
-clocks are added directly.
+that WREADY or CDREADY is high, take each AC within A and answer it within
+C without waiting for CDREADY or for their own reads, and hold a CR only for
+their own WriteBack or WriteClean of the line. The memory takes a burst on
+each channel every 4 cycles and answers within L. A crossing costs at most 4
+cycles each way. ``clk_bus`` and ``clk_mem`` both run at 100 MHz, and cycles
+of the two clocks are added directly.
 
 Snoop issue
 ~~~~~~~~~~~
 
 The snoop decision is loaded into the AC queue in S5 and ACVALID is at the
 pins in cycle 6 after the slot, which meets the requirement of 6 cycles.
-The derivation is the stage table. Moving the combine into S4 with the
-decision, and loading the AC queues directly from S5 with ACVALID driven from
-the queue's head register, leaves no stage to spare. When the snooped core
-still has older ACs to accept, each of them adds at most A.
+The combine and the decision share S4, and S5 loads the AC queues directly
+with ACVALID driven from the queue's head register, so no stage is left to
+spare. When the snooped core still has older ACs to accept, each of them
+adds at most A.
 
 Data-phase bound
 ~~~~~~~~~~~~~~~~
 
-A ready line that is the core's oldest eligible R waits at most D\ :sub:`c`
-for the next choice. Under the counting rule it can be passed over by at most
-two CDs and one aged W. It is chosen within four slots of its core, and
-its last beat is at the pins 5 cycles after that slot starts.
+With no transfer left unfinished, a waiting R line can be passed over in at
+most three slots of its core (two CDs and then an aged W) before the R count
+wins. Its last beat is at the pins 6 cycles after the start of the slot that
+serves it.
 
 .. list-table::
    :header-rows: 1
@@ -620,90 +666,98 @@ its last beat is at the pins 5 cycles after that slot starts.
      - Bound
      - Reset tables
    * - R, ready line, nothing else waiting in the core
-     - D\ :sub:`c` + 5 from ready to last beat
-     - 21
+     - D + 6 from ready to last beat
+     - 22
    * - R, ready line, worst case
-     - 4 D\ :sub:`c` + 5
-     - 69
+     - 4 D + 6
+     - 70
    * - W, oldest write of the core
-     - 3 D\ :sub:`c` + 3 from acceptance to last beat
+     - 3 D + 3 from acceptance to last beat
      - 51
-   * - CD, with *j* older CDs owed by the core
-     - (2 *j* + 3) D\ :sub:`c` + 3 from the CR
+   * - CD, with *j* older CD lines owed by the core
+     - (2 *j* + 3) D + 3 from the CR
      - 51 for *j* = 0
 
-Each further ready R line of the same core ahead of it adds one slot of that
-core (D\ :sub:`c`).
+Each further ready R line of the same core that the round robin serves first
+adds one R transfer of that core, and a core with 4 lines waiting for RACK
+adds the time to its oldest RACK.
 
 Request acceptance
 ~~~~~~~~~~~~~~~~~~
 
 A request at the head of its core's queue is registered in S0 at the core's
-next slot, at most G\ :sub:`c` − 1 cycles later, and is accepted at the end of
-S1. With no retry, the bound is G\ :sub:`c` cycles (4 with the reset tables).
-Each retry costs one more slot distance. The retries are bounded as follows.
+next slot, at most G − 1 cycles later, and is accepted at the end of S1.
+With no retry, the bound is G cycles (4 with the reset tables). Each retry
+costs one more slot distance. The retries are bounded as follows.
 
 *Line conflict.* The holding time H of a line runs from the read's S1 to the
 cycle after its RACK:
 
   H = 5 + A + C + max(T\ :sub:`CD` + 1, T\ :sub:`X` + T\ :sub:`M`) + T\ :sub:`R` + K + 1
 
-where T\ :sub:`CD` = 3 D + 3 is the CD bound, T\ :sub:`X` = (3 D + 3) + (L + 12)
-is the wait for a crossing write's data and memory write, T\ :sub:`M` = L + 12 is
-the memory read path and T\ :sub:`R` = 4 D + 5. With the reset tables and the
-assumed figures, H = 5 + 2 + 8 + 115 + 69 + 2 + 1 = 202 cycles. A core on the
-retry list has at most the holder and two listed cores ahead of it. Each of
-them holds the line for at most H after taking it at its next slot. The
-wait is therefore at most 3 (H + G) = 618 cycles.
+where T\ :sub:`CD` = 3 D + 3 is the CD bound, T\ :sub:`X` = (3 D + 3) + (L +
+14) is the wait for a crossing write's data and memory write (buffer read,
+crossings, W register and B), T\ :sub:`M` = L + 13 is the memory read path
+(probe, crossings and fill) and T\ :sub:`R` = 4 D + 6. With the reset tables
+and the assumed figures, H = 5 + 2 + 8 + 118 + 70 + 2 + 1 = 206 cycles. A
+core waiting on a line has at most the holder and two waiting cores ahead of
+it. Each of them holds the line for at most H after taking it at its next
+slot, so the wait is at most 3 (H + G) = 630 cycles.
 
-*AC level.* When rule 2a trips, at most five entries of the fullest queue
+*AC level.* When rule 2 trips, at most five entries of the fullest queue
 must finish. That takes at most T\ :sub:`D` = 5 + A + C + 11 D + 3 = 194
-cycles, because a core serves at least two CDs in any four of its slots.
-Each head of the AC wait list therefore holds it for at most T\ :sub:`D` +
-G = 198 cycles, and a core with three heads ahead of it waits at most
-4 x 198 = 792 cycles.
+cycles, because a core serves at least two CD lines in any four of its
+slots, and the retried read is presented again within G. Rule 2 keeps no
+order among the cores it retries, and the bound counts one drain before a
+line conflict and one at the handoff. It therefore holds only while the cores
+take AC and answer CR within A and C and no other core's accepted reads
+bring an AC queue back to the threshold before the waiting core's slot.
 
-*Space.* Rules 3 and 4 and the write check cannot block a core that still
-has a free reserved entry, and its reserved entries free when its own
-transactions finish. The bound below assumes the core has fewer than ``OQ_DEPTH/8`` reads and
-``OQ_DEPTH/8`` WBQ entries outstanding and fewer than 4 writes unfinished.
-Otherwise add the time for its oldest transaction of that kind to finish.
+*Space.* Rule 3 cannot block a core that has a free reserved entry, and its
+reserved entries free when its own reads finish. Rule 4 and the write check
+wait for WBQ entries, which free at the memory's B. The bound assumes that
+the core has fewer than ``OQ_DEPTH/8`` reads outstanding and that WBQ room
+is set. Otherwise add the time for the oldest transaction of that kind to
+finish.
 
-A read can meet the AC wait list, then a line conflict, then the wait list
-again at the handoff. Its acceptance bound is
+Under these assumptions the acceptance bound of a read is
 
-  G + 2 x 792 + 618 = 2,206 cycles (about 22 us)
+  G + 2 (T\ :sub:`D` + G) + 3 (H + G) = 4 + 396 + 630 = 1,030 cycles (about 10 us)
 
-with the reset tables and the assumed figures, and a write's is G = 4 cycles.
-The random test checks each request against this bound, computed from the
-A, C, K and L of its core and memory models. Each burst queued ahead of a
-memory access adds 4 cycles to L, and each CD owed ahead adds 2 D to
-T\ :sub:`CD`.
+with the reset tables and the assumed figures, and a write's is G = 4
+cycles. The random test checks each request against this bound, computed
+from the A, C, K and L of its core and memory models. Each burst queued
+ahead of a memory access adds 4 cycles to L, and each CD owed ahead adds 2 D
+to T\ :sub:`CD`.
 
 Configuration
 -------------
 
 Writes from any core port to the window 0xFFFF_F000 to 0xFFFF_FFFF are
 configuration packets. They do not reach memory, touch no tag and snoop
-nothing. Reads of the window return the read-back. The packet is the line
+nothing. Reads of offset 0x000 return the read-back. The packet is the line
 written to offset 0x000. Its beat 0 carries the request and data slot tables
 and its beat 1 the two pairing enables, and a field is written only when all
 its bytes are strobed. Offset 0x020 is the error-injection register. The bit
 layout is in the interface specification, section Configuration window.
 
-A packet updates shadow copies of the tables and pairing when it is decoded,
-after its last W beat. If the resulting shadow leaves a core that is not the
-secondary of an enabled pair without at least one request slot and one data
-slot, the packet is refused with SLVERR and the shadow is unchanged. Packets
-are decoded in the order their data complete, and each is checked against the
-shadow left by the one before.
+A packet is decoded after its last W beat, except in cycles 61 and 62 of the
+64-cycle round, when it waits two cycles. Only one packet is in flight at a
+time. If the resulting shadow leaves a core that is not the secondary of an
+enabled pair without at least one request slot and one data slot, the packet
+is refused with SLVERR and the shadow is unchanged. Otherwise the shadow is
+updated and B is OKAY. Each packet is checked against the shadow left by the
+one before.
 
-Shadow tables and pairing take effect together at the first boundary at which
-both of these hold for each pair whose enable changes.
+In cycle 61 of each round the decoder checks each pair whose enable differs
+between the shadow and the active copy. When, for each such pair, both of
+these hold, the shadow tables and pairing all take effect at the next
+boundary.
 
-- Neither core of the pair has an outstanding transaction or an AC queue
-  entry in use. A read is outstanding until its RACK, a write until its B
-  handshake and WACK.
+- Neither core of the pair is busy. A core is busy while it has a request
+  queued at its port, an AC queue entry in use or a snoop outstanding, an OQ
+  entry (handoff entries aside), a W or CD job, a line waiting for RACK, a B
+  response queued, or a B taken whose WACK has not come.
 - The valid-word counts of all four banks of the pair are zero.
 
 The second condition means that software must clean and invalidate both
@@ -721,13 +775,13 @@ Lockstep
 --------
 
 In pair *p* (cores 2 *p* and 2 *p* + 1) the even core is the primary. While
-the pair is enabled, the odd core's port logic is idle and its slots are not
-used. All inbound signals of the odd core are compared with the primary's in
-each cycle, and any difference sets ``status_lockstep_mismatch[p]`` within 3
-cycles. The flag stays set until ``rst_bus_n``. Both cores receive the
-primary's outputs, READY signals included. Comparison starts at the boundary
-at which the pairing takes effect and stops at the boundary at which it is
-removed.
+the pair is enabled, the odd core's port logic is held idle and its slots are
+not used. All inbound signals of the odd core are compared with the
+primary's in each cycle, and any difference sets
+``status_lockstep_mismatch[p]`` 2 cycles later. The flag stays set until
+``rst_bus_n``. Both cores receive the primary's outputs, READY signals
+included. Comparison covers the cycles from the boundary at which the pairing
+takes effect to the boundary at which it is removed.
 
 ECC and error injection
 -----------------------
@@ -742,18 +796,23 @@ memory is read when the snoop brings no data. Only a transaction of its core
 through that way replaces it, because writing another core's result over it
 could drop the only record of a dirty line.
 
-A write to window offset 0x020 arms a one-shot error. The XOR mask in beat 0
-bits [58:32] is applied to the next port-0 write of the selected bank after
-the check bits are computed, and the arm bit then clears. A mask with one bit
-set produces a single error at the next lookup of that word, and a mask with
-two bits set a double error. Initialisation writes are port-0 writes and can
-be hit. The valid-word count uses the intended word.
+A write to window offset 0x020 with arm = 1 arms a one-shot error in the
+selected bank, and a write with arm = 0 disarms it. The XOR mask is applied
+to the next port-0 write of that bank after the check bits are computed,
+and the bank then disarms. Initialisation writes are port-0 writes and can
+be hit. The forwarding paths and the valid-word count use the intended word,
+so a lookup forwarded that write sees no error. The first lookup that reads
+the macro after the write sees it, which is the lookup of a request whose
+slot is at least 5 cycles after the slot of the request that made the write.
+A mask with one bit set then gives a single error and a mask with two bits a
+double error.
 
 Resets
 ------
 
 Each domain has an active-low reset, asserted asynchronously and released
-through ``reset_sync``. Both clocks must run during either reset.
+through ``reset_sync`` (two flip-flops). Both clocks must run during either
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -763,45 +822,44 @@ through ``reset_sync``. Both clocks must run during either reset.
      - Behaviour
    * - ``rst_bus_n`` alone
      - All outstanding transactions are dropped, including writes already
-       acknowledged to a core but not yet in memory. The bus side holds its
-       FIFO pointers and sends a reset request to ``clk_mem``. The memory
-       side finishes the issue-register load in progress, stops loading,
-       clears its FIFO pointers and acknowledges. The bus side clears its
-       FIFO pointers only when the acknowledge arrives. The memory side
-       finishes the bursts it has started, discards all responses to
-       transactions issued before the reset, and takes no new transaction from
-       the FIFOs until all those responses have arrived. After release, the
-       bus side writes all eight banks Invalid (256 cycles), and the core
-       ports become ready.
+       acknowledged to a core but not yet in memory. The memory side sees
+       the reset through its own synchronizer, clears its FIFO pointers,
+       drops the write beats and address of a burst not yet started, and
+       acknowledges. The bus side holds its FIFO pointers until the
+       acknowledge arrives and only then clears them. The memory side
+       finishes a burst whose VALID is already high, accepts and discards
+       every response to a transaction issued before the reset, and takes
+       nothing new from the FIFOs until all of them have arrived. After
+       release, the bus side writes all eight banks Invalid (256 cycles),
+       and the core ports become ready.
    * - ``rst_mem_n`` alone
      - All transactions in flight on the memory port are lost and the memory
        side is cleared, issue registers included. The bus side sees the
-       synchronized reset, stops using the FIFOs, clears its pointers, marks
-       issued reads without their last beat and started writes without
-       their B as not issued, and acknowledges. Once the memory side is
-       out of reset and has seen the acknowledge, the bus side issues those
-       transactions again in age order. The core ports stay ready.
+       synchronized reset, holds its FIFO pointers at zero, stops reading the
+       writeback buffer and acknowledges. Once the memory side is out of
+       reset and the handshake has cleared, OQ entries whose memory read was
+       taken but not filled wait for memory again, and WBQ entries that were
+       started and have no B become startable again. Reads are reissued
+       oldest first, and writes round robin with the entries of one line in
+       order. The core ports stay ready.
    * - Both
      - Everything is cleared. Nothing is replayed and nothing is discarded.
        If one reset is released first, the single-reset rule of the other
        applies for the remaining time.
 
 The bus-reset handshake exists because clearing the write pointers while
-the memory side is loading issue registers could corrupt them. The memory side
+the memory side reads them could corrupt a transaction. The memory side
 holds new transactions after a bus reset because the memory may complete a
 write issued before the reset after a newer write of the same line, whose ID
 differs. Holding them also keeps a late response from being taken for a new
 transaction with the same ID.
 
 The minimum length of either reset is 16 cycles of each clock (160 ns at
-100 MHz). The bus-reset handshake needs at most 8 ``clk_mem`` cycles (3 to
-synchronize the request, 4 to finish a load, 1 to acknowledge) and 4
-``clk_bus`` cycles (3 to synchronize the acknowledge, 1 to clear), 12 in
-all. The memory-reset handshake needs at most 6 ``clk_bus`` cycles before
-the memory side may leave reset. A ``reset_sync`` needs 2 cycles. The core
-ports are ready at most 260 ``clk_bus`` cycles after ``rst_bus_n`` rises (2
-to synchronize, 256 to initialise the tags, 2 to raise READY). The memory
-port is ready at most 8 ``clk_mem`` cycles after ``rst_mem_n`` rises.
+100 MHz). The requests and acknowledges of both handshakes pass through
+two-flop synchronizers and take a few cycles of each clock, well within
+that length. A ``reset_sync`` needs 2 cycles. The core ports are ready at
+most 260 ``clk_bus`` cycles after ``rst_bus_n`` rises (2 to synchronize, 256
+to initialise the tags, 2 to raise READY).
 
 Clocking
 --------
@@ -824,13 +882,13 @@ Clocking
 
 ``clk_bus`` and ``clk_mem`` cross only through the FIFOs and the two
 reset handshakes, all behind ``sync_cell``. Register groups that share an
-enable (OQ entries, WBQ entries, AC queue entries, configuration tables,
-issue registers) are gated through ``clock_gate``
-(sky130_fd_sc_hd__sdlclkp_1), whose test enable is ``scan_en``. No other
-logic sits on a clock path. Mode ``shift`` holds ``scan_en`` and
-``test_mode`` at 1 and mode ``func`` holds both at 0. ``test_mode`` makes
-each ``reset_sync`` pass its reset pin straight through for the tester, and
-holds the chip selects of all macros inactive.
+enable (queue entries, pipeline stages, configuration tables, issue
+registers) are gated through ``clock_gate`` (sky130_fd_sc_hd__sdlclkp_1),
+whose test enable is ``scan_en``. No other logic sits on a clock path. Mode
+``shift`` holds ``scan_en`` and ``test_mode`` at 1 and mode ``func`` holds
+both at 0. ``test_mode`` makes each ``reset_sync`` pass its reset pin straight
+through, so that the tester controls the resets and scan shifting cannot
+reset a flip-flop. The macros' chip selects are not held in test mode.
 
 Clock plan
 ~~~~~~~~~~
@@ -839,11 +897,10 @@ Clock plan
 channel to a root buffer at the centre of the central band. Branches run from
 there to the leaf regions and the macro clock pins. The insertion delay must
 stay at or below 4.0 ns at ss_100C_1v60 to match the cores' trees. A repeated
-clock wire costs 0.8 to 0.9 ns per mm at that corner. The longest paths, with
-Manhattan lengths from the clock pin through the root, are WB.hi clk0 at
-3.08 mm, the corner of the core 1 column at 3.05 mm and FB.lo clk1 at
-3.01 mm. In R0, FB.lo clk0 would be at 3.41 mm, which the MY orientation
-avoids.
+clock wire costs 0.8 to 0.9 ns per mm at that corner. On the placed outline
+the trunk is 0.77 mm long. The longest branches run to the south ends of the
+core-port columns (2.54 mm, Manhattan) and to the clock pins of the outer
+buffer macros (2.23 mm), which face inward.
 
 .. list-table:: ``clk_bus`` latency budget at ss_100C_1v60
    :header-rows: 1
@@ -853,13 +910,13 @@ avoids.
      - Estimate
      - Budget
    * - Trunk, clock pin to root
-     - 0.69 mm
-     - 0.55 to 0.62 ns
-     - 0.65 ns
+     - 0.77 mm
+     - 0.62 to 0.69 ns
+     - 0.70 ns
    * - Branches, root to leaf region or macro
-     - 2.39 mm
-     - 1.91 to 2.15 ns
-     - 2.20 ns
+     - 2.54 mm
+     - 2.03 to 2.29 ns
+     - 2.30 ns
    * - Gate (sdlclkp_1 driving one leaf buffer)
      -
      - 0.31 to 0.40 ns
@@ -871,62 +928,61 @@ avoids.
    * - Total to a flip-flop
      -
      -
-     - 3.70 ns, 0.30 ns in reserve
+     - 3.85 ns, 0.15 ns in reserve
    * - Total to a macro pin (a final clkbuf of 0.25 ns instead of gate and leaf)
      -
      -
-     - 3.10 ns
+     - 2.96 ns
 
-The first tree is checked against each line of this budget, and the
-clock-tree insertion check fails when any ``clk_bus`` sink is later than
-4.0 ns. The gate and leaf estimates come from the library tables at an input
-slew of 0.22 ns. Only clock gates and clkbuf and clkinv cells of drive 2 to
-8 are used in the tree.
+The gate and leaf estimates come from the library tables at an input slew of
+0.22 ns. Only clock gates and clkbuf and clkinv cells of drive 2 to 8 are
+used in the tree. The clock-tree check (``scripts/check_clock.tcl``) reads
+the built tree in each mode and corner and fails when a ``clk_bus`` sink is
+later than 4.0 ns or a clock-path slew is over its limit.
 
-``clk_mem`` enters beside ``clk_bus``, runs down the middle channels (2.06 mm,
-1.65 to 1.85 ns) to the south band and branches over the memory-port logic
-(at most 0.8 mm, 0.72 ns), then through gates and leaves (0.85 ns). Its
-insertion delay is planned at 3.5 ns or less. It has no cap from the
-specification, because the memory port's I/O delays are counted from the
-mean clock arrival at the registers.
+``clk_mem`` enters beside ``clk_bus`` and runs down the middle channels to
+the memory-port logic. It has no insertion cap from the specification,
+because the memory port's I/O delays are counted from the mean clock arrival
+at the registers.
 
 Floorplan
 ---------
 
-The outline is derived from the buffer row and the starting utilization.
+The floorplan script (``flow/floorplan.tcl``) is the authority on the
+outline, the bands, the macro places and the pin regions. It finds the
+macros by query, computes every place from their LEF sizes and prints the
+outline it made. The rules it applies are these: a core width set by the
+buffer row, a height set by 55 % starting utilization, 60 um channels
+between macros, 40 um from every macro to the core edge, a north band of at
+least 60 um, a 10 um halo round each macro and macro tops 0.8 um above a
+6.9 um grid.
 
-.. list-table:: Derivation
+.. list-table:: Outline of the placed design
    :header-rows: 1
    :widths: 40 60
 
    * - Quantity
      - Value
    * - Macro area
-     - 8 x 479.78 x 397.5 + 4 x 683.1 x 416.54 um2 = 2.664 mm2
-   * - Cell area after scan and taps (estimate)
-     - 0.80 mm2
-   * - Core area at 55 %
-     - (2.664 + 0.80) / 0.55 = 6.298 mm2
+     - 8 x 479.78 x 397.50 + 4 x 683.10 x 416.54 um2 = 2.664 mm2
    * - Core width from the buffer row
-     - 4 x 683.1 + 3 x 60.26 + 2 x 40.02 = 2,993.22 um (6,507 sites)
+     - 4 x 683.10 + 3 x 60 + 2 x 40 = 2,992.40 um, rounded up to 6,506
+       sites = 2,992.76 um
    * - Core height
-     - 6.298 mm2 / 2.993 mm = 2,104.1 um, rounded up to 774 rows =
-       2,105.28 um
-   * - Core area and utilization
-     - 6.302 mm2, 54.97 %
+     - (cell area with scan flops + macro area) / (core width x 55 %), with
+       the tap area credited, rounded up to 823 rows = 2,238.56 um
    * - Aspect
-     - 1.42 : 1
+     - 1.34 : 1
    * - Die
-     - Core plus 10.12 um west and east and 10.88 um south and north:
-       3,013.46 x 2,127.04 um
+     - Core plus 22 sites (10.12 um) west and east and 4 rows (10.88 um)
+       south and north: 3,013.00 x 2,260.32 um
+   * - Starting utilization
+     - 54.99 % after scan-flop replacement and tap insertion, before
+       placement (1.020 mm2 of cells and taps, 6.699 mm2 of core)
 
-The channels are 60.26 um (131 sites), the smallest site multiple of at least
-60 um, and the end margins 40.02 um (87 sites). The macro widths are whole
-site multiples. Starting utilization is measured after scan-flop replacement
-and tap insertion, before placement. The outline is fixed from the first
-synthesis at RTL freeze with the same rule, and only the height changes.
-
-From south to north the core holds these bands (core coordinates, y in um).
+The outline was made from the synthesized netlist at ``OQ_DEPTH`` = 52 and
+is fixed from RTL freeze with the same rules. From south to north the core
+holds these bands (die coordinates, y in um).
 
 .. list-table::
    :header-rows: 1
@@ -935,136 +991,116 @@ From south to north the core holds these bands (core coordinates, y in um).
      - y from
      - y to
      - Contents
-   * - South band
-     - 0
-     - 119.68
-     - Memory port, FIFOs, ``clk_mem`` domain, between x = 700 and 2,300
    * - Buffer row
-     - 119.68
-     - 536.22
-     - FB.lo, FB.hi, WB.lo, WB.hi
+     - 53.46
+     - 470.00
+     - FB.lo, FB.hi, WB.lo, WB.hi, lowest place at least 40 um above the
+       core edge with the top on the grid
    * - Data-phase band
-     - 536.22
-     - 826.88
-     - Crossbar, data slot table, buffer control
+     - 470.00
+     - 838.40
+     - Two fifths of the height between the buffer row and the top tag row
    * - Bottom tag row
-     - 826.88
-     - 1,224.38
+     - 838.40
+     - 1,235.90
      - T1.0, T1.1, T3.0, T3.1 in R0
    * - Central band
-     - 1,224.38
-     - 1,626.56
-     - Request pipeline, OQ, WBQ, snoop combine, configuration, clock root
+     - 1,235.90
+     - 1,790.60
+     - Three fifths of that height, round the clock root
    * - Top tag row
-     - 1,626.56
-     - 2,024.06
-     - T0.0, T0.1, T2.0, T2.1 in MX
+     - 1,790.60
+     - 2,188.10
+     - T0.0, T0.1, T2.0, T2.1 in MX, highest place at least 60 um below
+       the core top
    * - North band
-     - 2,024.06
-     - 2,105.28
-     - North pins, clock trunk, top banks' write drivers (81.22 um)
+     - 2,188.10
+     - 2,249.44
+     - North pins, clock trunk, top banks' write pins (61.34 um)
 
-The core ports sit in columns 446.66 um wide on the west edge (core 0 above
-core 1) and the east edge (core 2 above core 3), from the top of the buffer
-row to the north band. The south band is wider than the 40 um margin
-because the memory-port logic (about 0.085 mm2) sits there, under the
-buffers' memory-side faces.
-
-.. list-table:: Macro placement (lower-left corner of the placed outline)
+.. list-table:: Macro placement (lower-left corner, die coordinates in um)
    :header-rows: 1
 
    * - Instance
-     - x (um)
-     - y (um)
+     - x
+     - y
      - Orientation
      - Faces
-   * - FB.lo
-     - 40.02
-     - 119.68
-     - MY
-     - Write port south to the memory port, dout1 north to the crossbar,
-       clk0 on the east face
-   * - FB.hi
-     - 783.38
-     - 119.68
-     - R0
-     - As FB.lo, clk0 on the west face
-   * - WB.lo
-     - 1,526.74
-     - 119.68
-     - MX
-     - Write port north to the crossbar, dout1 south to the memory port
-   * - WB.hi
-     - 2,270.10
-     - 119.68
-     - R180
-     - As WB.lo, clk1 at the west end of the south face
+   * - FB.lo, FB.hi
+     - 50.30, 793.40
+     - 53.46
+     - MY, R0
+     - Write port south, dout1 north to the crossbar, clock pins inward
+   * - WB.lo, WB.hi
+     - 1,536.50, 2,279.60
+     - 53.46
+     - MX, R180
+     - Write port north to the crossbar, dout1 south, clock pins inward
    * - T0.0, T0.1, T2.0, T2.1
-     - 446.66, 986.70, 1,526.74, 2,066.78
-     - 1,626.56
+     - 456.94, 996.72, 1,536.50, 2,076.28
+     - 1,790.60
      - MX
      - dout1 south to the central band, port 0 north to the north band
    * - T1.0, T1.1, T3.0, T3.1
-     - 446.66, 986.70, 1,526.74, 2,066.78
-     - 826.88
+     - 456.94, 996.72, 1,536.50, 2,076.28
+     - 838.40
      - R0
-     - dout1 north to the central band, port 0 south to the data-phase band
+     - dout1 north to the central band, port 0 south
 
-Both macros have signal pins on all four faces. On the 256x32, din0, wmask0,
-clk0, addr0[0] and addr1[7:4] share the south face with port 0, addr0[7:1],
-csb0 and web0 are on the west face, and csb1 and addr1[3:1] on the east face.
-Each macro therefore has a channel of at least 60 um on each side, stands at
-least 40 um from the core edge, and has a placement halo of 10 um. The rest
-of each channel holds cells and taps. The middle channels of the two tag
-rows and the buffer row line up at x = 1,466.48 to 1,526.74 and carry both
-clock trunks. Each bank lies within about 1.0 mm (Manhattan) of the centre of
-the central band, which lets the S1 broadcast and the S4 result each take
-one cycle.
-The floorplan script finds the macros by query and computes these places
-from their LEF sizes.
+Each row is centred on the core, so the buffer row stands 40.18 um from the
+west and east core edges. The middle channels of all three rows line up at
+x = 1,476.50 to 1,536.50 um. Soft blockages keep logic out of the channels
+between the macros of a row. Both macros have signal pins on all four faces.
+On the 256x32, din0, wmask0, clk0, addr0[0] and addr1[7:4] share the south
+face with port 0, addr0[7:1], csb0 and web0 are on the west face, and csb1
+and addr1[3:1] on the east face, which is why every macro has a channel on
+each side. The read port of each bank lies within about 0.85 mm (Manhattan)
+of the centre of the central band, which lets the S1 broadcast and the S4
+result each take one cycle.
 
-.. list-table:: Pin edges
+.. list-table:: Pin regions (die coordinates in um)
    :header-rows: 1
 
    * - Pins
      - Edge
      - Span
      - Layer
-   * - ``core0_*`` (410)
+   * - ``core0_*``
      - West
-     - y = 1,275 to 2,014 um
+     - y = 1,365.16 to 2,200.32
      - met3
-   * - ``core1_*`` (410)
+   * - ``core1_*``
      - West
-     - y = 546 to 1,266 um
+     - y = 530.00 to 1,365.16
      - met3
-   * - ``core2_*`` (410)
+   * - ``core2_*``
      - East
-     - y = 1,275 to 2,014 um
+     - y = 1,365.16 to 2,200.32
      - met3
-   * - ``core3_*`` (410)
+   * - ``core3_*``
      - East
-     - y = 546 to 1,266 um
+     - y = 530.00 to 1,365.16
      - met3
-   * - ``mem_r*`` (76)
+   * - ``mem_ar*``, ``mem_r*``
      - South
-     - Under the fill buffer
+     - x = 40.00 to 1,506.50, under the fill buffer
      - met2
-   * - ``mem_ar*``, ``mem_b*`` (73)
+   * - ``mem_aw*``, ``mem_w*``, ``mem_b*``
      - South
-     - Middle
+     - x = 1,506.50 to 2,973.00, under the writeback buffer
      - met2
-   * - ``mem_aw*``, ``mem_w*`` (137)
-     - South
-     - Under the writeback buffer
-     - met2
-   * - Clocks, resets, test, status (42)
+   * - ``rst_*``, ``scan_*``, ``test_mode``, ``status_*``
      - North
-     - Centre, clocks at x = 1,496.61 um
+     - x = 1,106.50 to 1,906.50
+     - met2
+   * - ``clk_bus``, ``clk_mem``
+     - North
+     - x = 1,486.50 and 1,526.50
      - met2
 
-Core-port pins are grouped by channel, in the order AW, W, B, AR, R, AC, CR,
-CD from north to south. Signals route on met1 to met4.
+The core-port regions start 60 um above the buffer row and end 60 um below
+the die top. The pin placer orders the pins within each region and keeps
+them 40 um from the corners. Signals and clocks route on met1 to met4.
 
 Power grid
 ----------
@@ -1139,70 +1175,82 @@ Scan
 Each flip-flop is a scan flop on one of 16 chains (``scan_in[15:0]``,
 ``scan_out[15:0]``). Each chain stays on one clock and is stitched by
 location, and latches are excluded. Chains of one clock are within 10 % of
-each other in length. The number of ``clk_mem`` chains *k* is set at RTL
-freeze as the value that gives the shortest longest chain, max(F\ :sub:`mem`
-/ *k*, F\ :sub:`bus` / (16 − *k*)), with *k* at least 1. With about 1,000
-``clk_mem`` flops and 8,300 to 13,600 ``clk_bus`` flops this gives two ``clk_mem``
-chains. The RTL drives ``scan_out`` to 0 and the layout connects
+each other in length. The number of ``clk_mem`` chains *k* is the value that
+gives the shortest longest chain, max(F\ :sub:`mem` / *k*, F\ :sub:`bus` /
+(16 − *k*)), with *k* at least 1. With about 1,000 ``clk_mem`` flops and more
+than 15 times as many ``clk_bus`` flops at ``OQ_DEPTH`` = 52, this gives one
+``clk_mem`` chain. The RTL drives ``scan_out`` to 0 and the layout connects
 it. Shift runs at 25 MHz on both clocks.
-
-.. list-table:: Scan chains at RTL freeze
-   :header-rows: 1
-
-   * - Clock
-     - Flip-flops
-     - Chains
-     - Longest chain
-   * - ``clk_bus``
-     - open
-     - open
-     - open
-   * - ``clk_mem``
-     - open
-     - open
-     - open
-
-The entries marked open are filled from the first synthesis.
 
 Sizing parameter
 ----------------
 
-``OQ_DEPTH`` sets the OQ and WBQ depth. It is a multiple of 8 from 24 to 80,
-planned at 64. At full line rate each entry hides 4 cycles of memory latency,
-so 64 entries hide 256 cycles. The estimate is about 78,000 cells at 64 and
-51,000 at 24. After the first synthesis, ``OQ_DEPTH`` is set to the value
-whose cell count is nearest 78,000, and the outline height and scan chains
-are derived again. All other sizes are fixed.
+``OQ_DEPTH`` sets the OQ and WBQ depth. It is a multiple of 4 from 24 to 80.
+At full line rate each entry hides 4 cycles of memory latency, so 52 entries
+hide 208 cycles. ``OQ_DEPTH`` is 52, the value whose cell count is nearest
+78,000. All other sizes are fixed.
 
-.. list-table:: First synthesis
+.. list-table:: Synthesized cell counts (the project's synthesis script, ss_100C_1v60)
    :header-rows: 1
 
    * - ``OQ_DEPTH``
      - Cells
-     - Cell area (mm2)
-     - ``clk_bus`` flops
-     - ``clk_mem`` flops
+   * - 48
+     - 73,164
+   * - 52
+     - 78,794, later 78,078
+   * - 56
+     - 81,783
    * - 64
-     - open
-     - open
-     - open
-     - open
-   * - chosen value
-     - open
-     - open
-     - open
-     - open
-
-The entries marked open are filled from the synthesis report.
+     - 94,244
 
 Model checking
 --------------
 
-Two Murphi models check the protocol before the RTL is written, and
-``make model`` runs them. The message model has two cores, two lines and
-memory, and treats any message that a state does not expect as an error. The
-pipeline model steps S0 to S5 cycle by cycle with the OQ, WBQ, duplicate tags,
-retry lists, AC wait list, handoff and forwarding as stated here, and with
-only the stalls and bypasses stated here. Both check ownership, data, order
-and deadlock. Each counterexample becomes a bench test. What each model
-leaves out to stay under five minutes is recorded with its results.
+Two Murphi models check the protocol, and ``make model`` runs them. The
+message model has two cores, two lines and memory, and treats any message
+that a state does not expect as an error. The pipeline model steps S0 to S5
+cycle by cycle with the OQ, WBQ, duplicate tags, retry lists, handoff and
+forwarding, and only the stalls and bypasses stated here. Both check
+ownership, data, order and deadlock. Their sizes, run times and what each
+leaves out to stay under five minutes are recorded with the models (Protocol
+models, sections Results and Limits).
+
+The models settled these rules. Each counterexample is a bench test or is
+listed as planned in the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - ID
+     - Finding
+     - Rule that followed
+   * - M1
+     - A write joined an entry whose data were still arriving. The W beats
+       of two cores come in their own data slots, so the older write's data
+       landed after the newer one's and memory kept stale bytes.
+     - A write joins only an entry whose data are complete.
+   * - M2
+     - With two spare WBQ entries needed for any write, two ReadOnce
+       requests reserved the last entries while the snooped cores held their
+       CRs for their own WriteBacks, which could then never be accepted.
+     - S0 takes a write with one entry spare beyond the reservations and the
+       write in S1. Reserving reads still need two.
+   * - M3
+     - A write joined the oldest entry of its line while a younger entry of
+       that line was queued behind it, and memory received the bytes out of
+       order.
+     - A write joins only the youngest entry of its line.
+   * -
+     - A holder's word written when its CR arrived could overwrite that
+       core's newer refill of the way.
+     - Holder words are written in S5.
+   * -
+     - A memory read that waited only for older writes missed a WriteBack
+       accepted after the read, which crossed its snoop.
+     - The read waits for every WBQ entry of its line.
+   * -
+     - Without forwarding at the centre, a lookup missed the S5 write of the
+       request directly ahead.
+     - S4 forwards the write in S5.
