@@ -6,8 +6,12 @@ THREADS := 8
 # Synthesis: script, design file, ordering-queue depth, output folder, threads
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# Place and route: runs one OpenROAD Tcl script and exits
-LAYOUT = laypnr -exit
+# Summary lines of the synthesis log, the relaxed-clock warning among them
+SYNTH_SUMMARY = grep -E "FLOW-040|synth:"
+
+# Place and route: runs one OpenROAD Tcl script and exits, with the tool's own options from the hook file
+LAYOUT_HOOKS_FILE = tools/layout_hooks.tcl
+LAYOUT = env LAYOUT_HOOKS=$(LAYOUT_HOOKS_FILE) laypnr -exit
 
 # Equivalence: runs one job file
 EQUIVALENCE = eqcheck --config
@@ -22,3 +26,6 @@ tool-versions:
 	@eqcheck --version
 	@poppy --version
 .PHONY: tool-versions
+
+# The project's own checks
+include tools/checks.mk
