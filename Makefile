@@ -15,7 +15,12 @@ STAMPS := $(FLOW_DIR)/stamps
 NETLIST := $(SYNTH_DIR)/autoharp_sbc.v
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
-export FLOW_DIR THREADS SCAN_MEM_CHAINS PLACE_DENSITY NETLIST
+ROUTE_SECONDS ?= 3600
+STREAM_LEFS := $(shell sed -n 's/^set \(tech_lef\|cell_lef\|sram_lefs\) //p' $(TECH_DIR)/kit.tcl 2>/dev/null | tr -d '{}')
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*kbyte_1rw1r_32x*_8.gds)
+
+export FLOW_DIR THREADS SCAN_MEM_CHAINS PLACE_DENSITY NETLIST ROUTE_SECONDS
 
 # Run one layout step with its log
 define layout_step
@@ -24,8 +29,8 @@ define layout_step
 	@$(LAYOUT) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
-.PHONY: all tech synth floorplan scan pdn power-sources place picture check-floorplan early FORCE
-all: place picture check-floorplan
+.PHONY: all tech synth floorplan scan pdn power-sources place picture check-floorplan early cts route final views route-picture FORCE
+all: final route-picture check-floorplan
 
 # Technology set-up from the installed kit
 tech: $(TECH_DIR)/kit.tcl
@@ -42,7 +47,7 @@ $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: OQ_DEPTH=$(OQ_DEPTH)"
 	@$(SYNTHESIZE) $(DESIGN_FILE) $(OQ_DEPTH) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	@grep -E "FLOW-040|synth:" $(SYNTH_DIR)/synth.log
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 
 # Floorplan, macros, pins and taps
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -101,3 +106,105 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 # Constraints and taps before routing
 early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/autoharp_sbc.toml --early $(FLOW_DIR)/4_place.def
+
+# Checks beyond sign-off, on the final layout unless CHECK_DEF names another stage's DEF
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_DEF ?= $(FLOW_DIR)/6_final.def
+CHECK_NETLIST := $(CHECK_DIR)/$(basename $(notdir $(CHECK_DEF))).v
+CHECK_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["top"])')
+CHECK_SRAM_MODELS := $(wildcard tb/models/sky130_sram_*.v)
+CHECK_SDC_DIR ?= constraints
+RC_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+SLACK_STAGES ?= 4_place 5_cts
+SIGNOFF_OUT ?= $(BUILD)/signoff/autoharp_sbc
+SCAN_DIR := $(CHECK_DIR)/scan
+X_DIR := $(CHECK_DIR)/x
+.PHONY: checks check-scan check-x check-clock check-cells check-rc check-margins stage-slack
+checks: check-scan check-x check-clock check-cells check-rc check-margins
+
+$(CHECK_NETLIST): $(CHECK_DEF) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@$(call layout_netlist,$<,$@) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+$(SCAN_DIR)/inputs.stamp: FORCE | $(CHECK_NETLIST)
+	@mkdir -p $(@D)
+	@$(call cell_models,$(@D)/cells.v)
+	$(PYTHON) scripts/check_scan.py bench --netlist $(CHECK_NETLIST) --models $(@D)/cells.v $(CHECK_SRAM_MODELS) --out $(@D)
+	@$(PYTHON) flow/stamp.py $@ $(@D)/cells.v $(@D)/extra_cells.v $(@D)/scan_bench.sv $(CHECK_NETLIST)
+$(SCAN_DIR)/build/scan_bench: $(SCAN_DIR)/inputs.stamp
+	@echo "check_scan: building the shift bench"
+	@$(call scan_build,$(SCAN_DIR),$(CHECK_NETLIST)) > $(SCAN_DIR)/build.log 2>&1 || (tail -20 $(SCAN_DIR)/build.log; exit 1)
+check-scan: $(SCAN_DIR)/build/scan_bench
+	@echo "check_scan: shifting"
+	@$(call scan_run,$(SCAN_DIR)) > $(SCAN_DIR)/shift.log 2>&1 || true
+	$(PYTHON) scripts/check_scan.py judge --out $(SCAN_DIR) --log $(SCAN_DIR)/shift.log --chains $(FLOW_DIR)/scan_chains.txt
+
+check-x:
+	@mkdir -p $(X_DIR)
+	@$(call port_list,$(X_DIR)/ports.txt) > $(X_DIR)/ports.log 2>&1 || (tail -20 $(X_DIR)/ports.log; exit 1)
+	$(PYTHON) scripts/check_x.py bench --ports $(X_DIR)/ports.txt --out $(X_DIR)/x_bench.sv
+	@$(call four_state_run,$(X_DIR)/x_bench.sv) > $(X_DIR)/sim.log 2>&1; echo $$? > $(X_DIR)/sim.status
+	$(PYTHON) scripts/check_x.py judge --bench $(X_DIR)/x_bench.sv --log $(X_DIR)/sim.log --status $(X_DIR)/sim.status
+
+check-clock:
+	$(call clock_sessions,$(CHECK_DEF),$(CHECK_DIR)/clock,$(CHECK_SDC_DIR))
+
+check-cells: $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_cells.py --netlist $< --clock clk_bus --clock clk_mem
+
+check-rc:
+	@mkdir -p $(CHECK_DIR)/rc
+	@$(call rc_extraction,$(CHECK_DEF),$(RC_RULES),$(CHECK_DIR)/rc) > $(CHECK_DIR)/rc/extract.log 2>&1 || (tail -20 $(CHECK_DIR)/rc/extract.log; exit 1)
+	$(PYTHON) scripts/check_rc.py --def $(CHECK_DEF) --spef $(CHECK_DIR)/rc/nominal.spef --values $(CHECK_DIR)/rc/estimate.txt \
+	  --rules $(RC_RULES) --report $(CHECK_DIR)/rc/rc_correlation.txt
+
+stage-slack:
+	$(call slack_sessions,$(SLACK_STAGES),$(CHECK_DIR)/margins)
+check-margins:
+	$(PYTHON) scripts/check_margins.py --signoff $(SIGNOFF_OUT) $(foreach stage,$(SLACK_STAGES),--stage $(CHECK_DIR)/margins/$(stage).txt)
+
+# Clock trees, planned trees of the resets and scan enable, and repair at both corners
+cts: $(FLOW_DIR)/5_cts.odb
+$(STAMPS)/cts: FORCE | $(FLOW_DIR)/4_place.odb
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/fanout_tree.tcl flow/layout_setup.tcl \
+	  constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOKS_FILE)
+$(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts
+	$(call layout_step,flow/cts.tcl,$(FLOW_DIR)/5_cts.log)
+	@grep -E "fanout_tree:|tree:|timing:|size:" $(FLOW_DIR)/5_cts.log
+
+# Global and detailed routing, fill, extraction and the final timing of both modes at both corners
+route: $(FLOW_DIR)/6_final.odb
+$(STAMPS)/route: FORCE | $(FLOW_DIR)/5_cts.odb
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/layout_setup.tcl \
+	  constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOKS_FILE) =ROUTE_SECONDS=$(ROUTE_SECONDS)
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/route
+	$(call layout_step,flow/route.tcl,$(FLOW_DIR)/6_route.log)
+	@grep -E "route:|timing: 6_final|size: 6_final" $(FLOW_DIR)/6_route.log
+
+# GDS: the routed DEF merged with the kit's cell and SRAM layouts, pin shapes copied onto drawn metal
+final: $(FLOW_DIR)/6_final.gds
+$(STAMPS)/gds: FORCE | $(FLOW_DIR)/6_final.odb
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_final.def flow/stream_tech.py flow/pin_shapes.py
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
+	@$(PYTHON) flow/stream_tech.py --platform-lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --out $(FLOW_DIR)/stream.lyt $(STREAM_LEFS)
+	@klayout -zz -rd design_name=autoharp_sbc -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(FLOW_DIR)/6_merged.gds -rd tech_file=$(FLOW_DIR)/stream.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_merge.log 2>&1 || (tail -20 $(FLOW_DIR)/6_merge.log; exit 1)
+	@$(PYTHON_EXE) flow/pin_shapes.py --top autoharp_sbc $(FLOW_DIR)/6_merged.gds $@
+
+# Hand-off views: abstract, netlist, SDC and SPEF, then one timing model a corner, each in a session of its own
+views: $(FLOW_DIR)/6_final.odb
+	@VIEW=layout $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_layout.log 2>&1 || (tail -20 $(FLOW_DIR)/views_layout.log; exit 1)
+	@for corner in slow typical fast; do \
+	  VIEW=$$corner $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_$$corner.log 2>&1 || (tail -20 $(FLOW_DIR)/views_$$corner.log; exit 1); \
+	done
+	@grep -h "views:" $(FLOW_DIR)/views_*.log
+
+# Picture of the routed layout
+route-picture: $(FLOW_DIR)/6_final.png
+$(STAMPS)/route_picture: FORCE | $(FLOW_DIR)/6_final.odb
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_final.def flow/picture.tcl
+$(FLOW_DIR)/6_final.png: $(STAMPS)/route_picture
+	@PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$(abspath $@) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/route_picture.log; exit 1)
+	@test -s $@ && echo "picture: $@"

@@ -1,0 +1,54 @@
+# Clock tree of autoharp_sbc
+
+source build/tech/kit.tcl
+source flow/layout_setup.tcl
+set out_dir $::env(FLOW_DIR)
+
+# Read the placed design, both modes at both corners
+read_views
+read_db $out_dir/4_place.odb
+read_modes
+source $rc_file
+set_dont_use $dont_use_logic
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set block [ord::get_db_block]
+
+# Plan the trees of the synchronized resets and the scan enable
+source flow/fanout_tree.tcl
+set fanout_levels {
+  {sky130_fd_sc_hd__buf_4 150 24}
+  {sky130_fd_sc_hd__buf_8 500 10}
+  {sky130_fd_sc_hd__buf_8 1500 8}
+  {sky130_fd_sc_hd__buf_8 10000 8}
+}
+build_fanout_tree u_reset_sync_bus.u_release.q reset_bus_tree $fanout_levels
+build_fanout_tree u_reset_sync_mem.u_release.q reset_mem_tree $fanout_levels
+set scan_port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+build_fanout_tree [[[$scan_port_buffer findITerm X] getNet] getName] scan_en_tree $fanout_levels
+detailed_placement
+
+# Build the trees from the ports with the allowed cells, leaves of at most 24 registers within 100 um
+set tree_cells [concat $clock_tree_buffers $clock_tree_inverters]
+clock_tree_synthesis -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_8 \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 100 {*}[hook_cts_options]
+set ::clock_tree_built 1
+
+# Read the constraints again, so that the port budgets count from the built tree
+read_modes
+estimate_parasitics -placement
+report_tree_budget 5_cts_tree.txt
+
+# Repair limits, setup and hold at both corners with this stage's margins
+set setup_margin 0.20
+set hold_margin 0.10
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
+detailed_placement
+check_placement
+
+# Report and save
+report_stage 5_cts
+write_db $out_dir/5_cts.odb
+write_def $out_dir/5_cts.def

@@ -1,0 +1,143 @@
+# Planned buffer trees for high-fanout nets
+
+# Give an instance's centre in microns
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Collect the loads below a net through the buffers and inverters that repair left, with their polarity
+proc repeater_tree {net inverted} {
+  set repeaters {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} $master -> kind]} {
+      set output [[$inst findITerm [expr {[string match *buf $kind] ? "X" : "Y"}]] getNet]
+      lappend repeaters $inst
+      if {$output ne "NULL"} {
+        lassign [repeater_tree $output [expr {[string match *inv $kind] ? !$inverted : $inverted}]] more below
+        lappend repeaters {*}$more
+        lappend loads {*}$below
+      }
+    } else {
+      lappend loads [list $iterm $inverted]
+    }
+  }
+  return [list $repeaters $loads]
+}
+
+# Take out the repeaters below a net and hang their loads on it directly
+proc collapse_repeaters {net} {
+  lassign [repeater_tree $net 0] repeaters loads
+  foreach load $loads {
+    lassign $load iterm inverted
+    if {$inverted} {
+      error "fanout_tree: [[$iterm getInst] getName] takes [$net getName] inverted"
+    }
+  }
+  foreach inst $repeaters {
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    if {[$iterm getNet] ne $net} {
+      $iterm connect $net
+    }
+  }
+  return [llength $repeaters]
+}
+
+# Split sinks {x y pin} into groups by tile, and long tiles by position, so that no group exceeds the limit
+proc group_sinks {sinks tile limit} {
+  array set tiles {}
+  foreach sink $sinks {
+    lassign $sink x y
+    lappend tiles([expr {int($x / $tile)}],[expr {int($y / $tile)}]) $sink
+  }
+  set groups {}
+  foreach key [lsort [array names tiles]] {
+    set members $tiles($key)
+    set parts [expr {([llength $members] + $limit - 1) / $limit}]
+    set xs [lmap sink $members {lindex $sink 0}]
+    set ys [lmap sink $members {lindex $sink 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set members [lsort -real -index [expr {$wide >= $tall ? 0 : 1}] $members]
+    for {set part 0} {$part < $parts} {incr part} {
+      set start [expr {$part * [llength $members] / $parts}]
+      set end [expr {($part + 1) * [llength $members] / $parts - 1}]
+      lappend groups [lrange $members $start $end]
+    }
+  }
+  return $groups
+}
+
+# Rebuild a net's fanout as a tree: leaves by tile, then coarser levels until one buffer drives the rest.
+# Each level is {cell tile limit}; the last one, whose tile must cover the die, repeats until one group is left.
+proc build_fanout_tree {net_name prefix levels} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "fanout_tree: no net $net_name"
+  }
+
+  # Remove the repeaters that repair put on the net
+  set removed [collapse_repeaters $net]
+
+  # Collect the loads with their places
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend sinks [concat [instance_centre [$iterm getInst]] [list $pin]]
+    }
+  }
+  set loads [llength $sinks]
+
+  # Insert the levels from the leaves up
+  set level 0
+  set counts {}
+  while {1} {
+    lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] cell tile limit
+    set groups [group_sinks $sinks $tile $limit]
+    set next {}
+    set index 0
+    foreach group $groups {
+      set xs [lmap sink $group {lindex $sink 0}]
+      set ys [lmap sink $group {lindex $sink 1}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set name ${prefix}_${level}_${index}
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap sink $group {lindex $sink 2}] \
+        -location [list $x $y] -buffer_name $name -net_name $name]
+      set input [sta::find_pin "[get_full_name $buffer]/A"]
+      lappend next [list $x $y $input]
+      incr index
+    }
+    if {[llength $groups] >= [llength $sinks]} {
+      error "fanout_tree: level $level of $net_name groups nothing; give the last level a tile over the die"
+    }
+    lappend counts [llength $groups]
+    set sinks $next
+    incr level
+    if {[llength $groups] == 1} {
+      break
+    }
+  }
+  puts "fanout_tree: $net_name, $removed repeaters removed, $loads loads, buffers by level from the leaves: [join $counts { }]"
+}

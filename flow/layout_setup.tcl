@@ -1,0 +1,173 @@
+# Shared set-up of the layout stages
+
+set_thread_count $::env(THREADS)
+
+# Tool hooks, with empty defaults where no hook file is given
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+foreach hook {hook_cts_options hook_route_options} {
+  if {[info commands $hook] eq ""} {
+    proc $hook {} {
+      return {}
+    }
+  }
+}
+
+# Read the technology, the cells at both corners and the SRAMs
+proc read_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::sram_lefs {
+    read_lef $lef
+  }
+  read_liberty $::lib_slow
+  read_liberty $::lib_fast
+  foreach lib $::sram_libs {
+    read_liberty $lib
+  }
+}
+
+# Read both modes' constraints; the first call also makes the four scenes
+set scene_names {func_slow func_fast shift_slow shift_fast}
+proc read_modes {} {
+  read_sdc -mode func constraints/func.sdc
+  read_sdc -mode shift constraints/shift.sdc
+  if {[info exists ::scenes_made]} {
+    return
+  }
+  foreach scene $::scene_names {
+    lassign [split $scene _] mode corner
+    set cells [expr {$corner eq "slow" ? $::lib_slow : $::lib_fast}]
+    define_scene $scene -mode $mode -liberty [concat [list $cells] $::sram_libs]
+  }
+  set ::scenes_made 1
+}
+
+# Latest rising arrival at a pin and the clock that gives it, in ns
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  if {[regexp {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} {
+    return [list $clock $late]
+  }
+  return {}
+}
+
+# Check each tree at the slow corner against the plan's cumulative budget
+proc report_tree_budget {file_name} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      set points {macro clk0 macro clk1}
+    } elseif {[regexp {dlclkp} $master]} {
+      set points {gate_in CLK gate_out GCLK}
+    } elseif {[regexp {__s?e?df} $master]} {
+      set points {register CLK}
+    } else {
+      continue
+    }
+    foreach {point pin_name} $points {
+      lappend pins [list $point [sta::find_pin "[$inst getName]/$pin_name"]]
+    }
+  }
+  set latest [dict create]
+  set earliest [dict create]
+  set counts [dict create]
+  foreach entry $pins {
+    lassign $entry point pin
+    set found [clock_arrival $pin func_slow]
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found clock time
+    set key "$clock $point"
+    dict incr counts $key
+    if {![dict exists $latest $key] || $time > [dict get $latest $key]} {
+      dict set latest $key $time
+    }
+    if {![dict exists $earliest $key] || $time < [dict get $earliest $key]} {
+      dict set earliest $key $time
+    }
+  }
+  set budgets [dict create gate_in 2.85 gate_out 3.25 register 3.70 macro 3.10]
+  set report [open $::env(FLOW_DIR)/$file_name w]
+  puts $report "clock point pins earliest_ns latest_ns budget_ns"
+  foreach clock {clk_bus clk_mem} {
+    foreach point {gate_in gate_out register macro} {
+      set key "$clock $point"
+      if {![dict exists $counts $key]} {
+        continue
+      }
+      set budget [expr {$clock eq "clk_bus" ? [dict get $budgets $point] : "-"}]
+      set line "$clock $point [dict get $counts $key] [dict get $earliest $key] [dict get $latest $key] $budget"
+      puts $report $line
+      puts "tree: $line"
+    }
+  }
+  close $report
+  set latency_file $::env(FLOW_DIR)/[file rootname $file_name]_latency.rpt
+  foreach scene {func_slow func_fast} {
+    report_clock_latency -scenes $scene >> $latency_file
+    report_clock_skew -scenes $scene >> $latency_file
+  }
+}
+
+# Repair hold with the hold cells alone, by barring every other buffer for the call
+proc repair_hold {margin} {
+  set barred {}
+  foreach cell [get_lib_cells */*] {
+    set name [get_name $cell]
+    if {[regexp {__(clkbuf|clkdlybuf4s\d+|dlymetal6s\d+s|bufbuf)_\d+$} $name] && $name ni $::hold_cells && $name ni $::dont_use_logic} {
+      lappend barred $cell
+    }
+  }
+  set_dont_use $barred
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $barred
+}
+
+# Write the timing of every scene, the limits and the size of the design
+proc report_stage {stage} {
+  set prefix $::env(FLOW_DIR)/$stage
+  set summary [open $prefix.txt w]
+  foreach scene $::scene_names {
+    set setup [worst_slack -max -scene $scene]
+    set setup_tns [total_negative_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    set hold_tns [total_negative_slack -min -scene $scene]
+    puts $summary [format "%s setup_slack_ns %.3f setup_tns_ns %.3f hold_slack_ns %.3f hold_tns_ns %.3f" $scene $setup $setup_tns $hold $hold_tns]
+    puts [format "timing: %s %s setup worst slack %.3f ns TNS %.3f ns, hold worst slack %.3f ns TNS %.3f ns" \
+      $stage $scene $setup $setup_tns $hold $hold_tns]
+    report_checks -scene $scene -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > ${prefix}_${scene}_setup.rpt
+    report_checks -scene $scene -path_delay min -group_path_count 10 > ${prefix}_${scene}_hold.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
+
+  # Count cells and area without taps, fill and decap
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  set fixed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master getType] eq "CORE_SPACER" || [regexp {__(decap|fill)_} [$master getName]]} {
+      continue
+    }
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      set fixed_area [expr {$fixed_area + $area}]
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+  set utilization [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]
+  puts $summary [format "cells %d\ncell_area_um2 %.1f\nutilization_pct %.2f" $cells $cell_area $utilization]
+  puts [format "size: %s %d cells, %.0f um2 of cells, utilization %.2f%% (cells, taps and macros over the core)" \
+    $stage $cells $cell_area $utilization]
+  close $summary
+}
