@@ -325,12 +325,14 @@ module autoharp_sbc #(
   reset_sync u_reset_sync_bus (
     .clk(clk_bus),
     .rst_in_n(rst_bus_n),
+    .test_mode(test_mode),
     .rst_out_n(rst_bus_sync_n)
   );
 
   reset_sync u_reset_sync_mem (
     .clk(clk_mem),
     .rst_in_n(rst_mem_n),
+    .test_mode(test_mode),
     .rst_out_n(rst_mem_sync_n)
   );
 
@@ -699,6 +701,7 @@ module autoharp_sbc #(
   logic s1_reserve;
   logic [6:0] wbq_index;
   logic wbq_room;
+  logic wbq_write_room;
 
   // S4 and S5
   logic s4_valid;
@@ -815,6 +818,7 @@ module autoharp_sbc #(
   logic wbr_data_valid;
   logic mwr_b_valid;
   logic [6:0] mwr_b_index;
+  logic mwr_b_error;
   logic mem_replay;
 
   // core ports, idle while the tags initialise or when secondary in a pair
@@ -968,6 +972,7 @@ module autoharp_sbc #(
     .req_pop_read(req_pop_read),
     .ac_free(ac_free),
     .wbq_room(wbq_room),
+    .wbq_write_room(wbq_write_room),
     .wjob_room(wjob_room),
     .s1_valid(s1_valid),
     .s1_read(s1_read),
@@ -1072,6 +1077,7 @@ module autoharp_sbc #(
     .s1_reserve(s1_reserve),
     .wbq_index(wbq_index),
     .wbq_room(wbq_room),
+    .wbq_write_room(wbq_write_room),
     .swb_release(swb_release),
     .swb_alloc(swb_alloc),
     .swb_line(swb_line),
@@ -1253,6 +1259,7 @@ module autoharp_sbc #(
     .rst_bus_raw_n(rst_bus_n),
     .rst_mem_raw_n(rst_mem_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .mrd_valid(mrd_valid),
     .mrd_index(mrd_index),
     .mrd_line(mrd_line),
@@ -1279,6 +1286,7 @@ module autoharp_sbc #(
     .wbr_data_valid(wbr_data_valid),
     .mwr_b_valid(mwr_b_valid),
     .mwr_b_index(mwr_b_index),
+    .mwr_b_error(mwr_b_error),
     .mem_replay(mem_replay),
     .awid(mem_awid),
     .awaddr(mem_awaddr),
@@ -1342,6 +1350,7 @@ module autoharp_sbc #(
     .lockstep_mismatch(status_lockstep_mismatch),
     .corrected_pulse(corrected_pulse),
     .uncorrectable_pulse(uncorrectable_pulse),
+    .mwr_b_error(mwr_b_error),
     .status_tag_corrected(status_tag_corrected),
     .status_tag_uncorrectable(status_tag_uncorrectable),
     .inj_arm(inj_arm),

@@ -30,6 +30,7 @@ module config_decoder (
   input  logic [1:0]       lockstep_mismatch,
   input  logic             corrected_pulse,
   input  logic             uncorrectable_pulse,
+  input  logic             mwr_b_error,
   output logic             status_tag_corrected,
   output logic             status_tag_uncorrectable,
 
@@ -192,6 +193,7 @@ module config_decoder (
   end
 
   // error injection, one arm pulse to one bank
+  // A packet with arm = 0 pulses the bank with a zero mask, which disarms it.
   logic apply_inject;
   logic inject_mask_clk;
 
@@ -201,7 +203,7 @@ module config_decoder (
     if (!rst_n) begin
       inj_arm <= 8'd0;
     end else begin
-      inj_arm <= (apply_inject & stage_mask_write & stage_arm) ? (8'd1 << stage_bank) : 8'd0;
+      inj_arm <= (apply_inject & stage_mask_write) ? (8'd1 << stage_bank) : 8'd0;
     end
   end
 
@@ -216,7 +218,7 @@ module config_decoder (
     if (!rst_n) begin
       inj_mask <= 27'd0;
     end else begin
-      inj_mask <= stage_mask;
+      inj_mask <= stage_arm ? stage_mask : 27'd0;
     end
   end
 
@@ -270,17 +272,23 @@ module config_decoder (
   assign req_table = active_req;
   assign data_table = switch_pending ? shadow_data : active_data;
 
-  // sticky tag status
+  // sticky tag and memory write status
+  logic status_write_error;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_tag_corrected <= 1'b0;
       status_tag_uncorrectable <= 1'b0;
+      status_write_error <= 1'b0;
     end else begin
       if (corrected_pulse) begin
         status_tag_corrected <= 1'b1;
       end
       if (uncorrectable_pulse) begin
         status_tag_uncorrectable <= 1'b1;
+      end
+      if (mwr_b_error) begin
+        status_write_error <= 1'b1;
       end
     end
   end
@@ -298,7 +306,7 @@ module config_decoder (
 
   // read-back words
   assign cfg_rdata[0] = {active_data, active_req};
-  assign cfg_rdata[1] = {58'd0, status_tag_uncorrectable, status_tag_corrected, lockstep_mismatch, pair_en};
+  assign cfg_rdata[1] = {57'd0, status_write_error, status_tag_uncorrectable, status_tag_corrected, lockstep_mismatch, pair_en};
   assign cfg_rdata[2] = {shadow_data, shadow_req};
   assign cfg_rdata[3] = {48'd0, bank_empty, 5'd0, change_waiting, shadow_pair};
 

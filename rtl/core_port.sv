@@ -604,9 +604,11 @@ module core_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rvalid <= 1'b0;
+      rlast <= 1'b0;
       rack_pulse <= 1'b0;
     end else begin
       rvalid <= r_valid & port_enable;
+      rlast <= r_valid & r_last;
       rack_pulse <= rack & port_enable;
     end
   end
@@ -622,7 +624,6 @@ module core_port (
     rdata <= r_data;
     rid <= r_id;
     rresp <= r_resp;
-    rlast <= r_last;
   end
 
   // write response queue, entry 0 drives the pins

@@ -671,8 +671,8 @@ module data_phase #(
     swb_line <= cd_head[next_core].line;
   end
 
-  // Read issue. Beat 0 is read in the decision cycle straight from the
-  // candidate, so that the beats reach the pins from the slot's third cycle,
+  // Read issue. Beat 0 is requested in the decision cycle straight from the
+  // candidate, so that the beats reach the pins from the slot's fourth cycle,
   // and beats 1 to 3 follow from the held copy.
   logic r_active;
   logic [1:0] r_beat;
@@ -756,7 +756,8 @@ module data_phase #(
     end
   end
 
-  // read pipeline: buffer read, capture after the falling edge, output
+  // read pipeline: buffer request, buffer read, capture after the falling
+  // edge, output
   logic read_valid_1;
   logic [1:0] read_core_1;
   logic [3:0] read_id_1;
@@ -771,6 +772,13 @@ module data_phase #(
   logic read_last_2;
   logic [1:0] read_source_2;
   logic [1:0] read_beat_2;
+  logic read_valid_3;
+  logic [1:0] read_core_3;
+  logic [3:0] read_id_3;
+  logic [3:0] read_resp_3;
+  logic read_last_3;
+  logic [1:0] read_source_3;
+  logic [1:0] read_beat_3;
   logic [63:0] fill_rd_data;
   logic [63:0] fill_capture;
   logic fill_capture_clk;
@@ -779,9 +787,11 @@ module data_phase #(
     if (!rst_n) begin
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
+      read_valid_3 <= 1'b0;
     end else begin
       read_valid_1 <= issue_valid;
       read_valid_2 <= read_valid_1;
+      read_valid_3 <= read_valid_2;
     end
   end
 
@@ -798,11 +808,17 @@ module data_phase #(
     read_last_2 <= read_last_1;
     read_source_2 <= read_source_1;
     read_beat_2 <= read_beat_1;
+    read_core_3 <= read_core_2;
+    read_id_3 <= read_id_2;
+    read_resp_3 <= read_resp_2;
+    read_last_3 <= read_last_2;
+    read_source_3 <= read_source_2;
+    read_beat_3 <= read_beat_2;
   end
 
   clock_gate u_gate_fill_capture (
     .clk(clk),
-    .enable(read_valid_1 & (read_source_1 == SOURCE_BUFFER)),
+    .enable(read_valid_2 & (read_source_2 == SOURCE_BUFFER)),
     .test_enable(scan_en),
     .gated_clk(fill_capture_clk)
   );
@@ -812,20 +828,20 @@ module data_phase #(
   end
 
   always_comb begin
-    case (read_source_2)
+    case (read_source_3)
       SOURCE_BUFFER: r_data = fill_capture;
-      SOURCE_CONFIG: r_data = cfg_rdata[read_beat_2];
+      SOURCE_CONFIG: r_data = cfg_rdata[read_beat_3];
       default: r_data = 64'd0;
     endcase
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_r_valid
-    assign r_valid[c] = read_valid_2 & (read_core_2 == 2'(c));
+    assign r_valid[c] = read_valid_3 & (read_core_3 == 2'(c));
   end
 
-  assign r_id = read_id_2;
-  assign r_resp = read_resp_2;
-  assign r_last = read_last_2;
+  assign r_id = read_id_3;
+  assign r_resp = read_resp_3;
+  assign r_last = read_last_3;
 
   // beats entering the buffers this cycle, at most one over all cores
   logic [63:0] w_data_any;
@@ -984,24 +1000,27 @@ module data_phase #(
     end
   end
 
-  // writeback buffer reads for the memory port, data two cycles later
+  // writeback buffer reads for the memory port, data three cycles later
   logic wbr_valid_1;
+  logic wbr_valid_2;
   logic [63:0] wb_rd_data;
   logic wbr_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wbr_valid_1 <= 1'b0;
+      wbr_valid_2 <= 1'b0;
       wbr_data_valid <= 1'b0;
     end else begin
       wbr_valid_1 <= wbr_valid;
-      wbr_data_valid <= wbr_valid_1;
+      wbr_valid_2 <= wbr_valid_1;
+      wbr_data_valid <= wbr_valid_2;
     end
   end
 
   clock_gate u_gate_wbr (
     .clk(clk),
-    .enable(wbr_valid_1),
+    .enable(wbr_valid_2),
     .test_enable(scan_en),
     .gated_clk(wbr_clk)
   );
@@ -1013,6 +1032,8 @@ module data_phase #(
   // line buffers
   line_buffer u_fill_buffer (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .wr_en(fill_stage_write),
     .wr_addr(fill_stage_addr),
     .wr_data(fill_stage_data),
@@ -1024,6 +1045,8 @@ module data_phase #(
 
   line_buffer u_writeback_buffer (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .wr_en(stage_write),
     .wr_addr(stage_addr),
     .wr_data(stage_data),

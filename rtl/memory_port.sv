@@ -12,6 +12,7 @@ module memory_port
   input  logic              rst_bus_raw_n,
   input  logic              rst_mem_raw_n,
   input  logic              scan_en,
+  input  logic              test_mode,
 
   // Memory reads from the ordering queue
   input  logic              mrd_valid,
@@ -44,6 +45,7 @@ module memory_port
   input  logic              wbr_data_valid,
   output logic              mwr_b_valid,
   output logic [IDX_W-1:0]  mwr_b_index,
+  output logic              mwr_b_error,
 
   output logic              mem_replay,
 
@@ -163,11 +165,11 @@ module memory_port
   logic                   r_rd_peer_clear;
 
   logic                   b_wr_valid;
-  logic [IDX_W-1:0]       b_wr_data;
+  logic [IDX_W:0]         b_wr_data;
   logic                   b_wr_ready;
   logic                   b_wr_peer_clear;
   logic                   b_rd_valid;
-  logic [IDX_W-1:0]       b_rd_data;
+  logic [IDX_W:0]         b_rd_data;
   logic                   b_rd_peer_clear;
 
   async_fifo #(
@@ -259,7 +261,7 @@ module memory_port
   );
 
   async_fifo #(
-    .WIDTH (IDX_W),
+    .WIDTH (IDX_W + 1),
     .DEPTH (B_DEPTH)
   ) u_b_fifo (
     .scan_en       (scan_en),
@@ -296,6 +298,7 @@ module memory_port
   reset_sync u_mem_reset_bus (
     .clk       (clk_bus),
     .rst_in_n  (rst_mem_raw_n),
+    .test_mode (test_mode),
     .rst_out_n (mem_reset_bus_n)
   );
 
@@ -374,6 +377,7 @@ module memory_port
   reset_sync u_bus_reset_mem (
     .clk       (clk_mem),
     .rst_in_n  (rst_bus_raw_n),
+    .test_mode (test_mode),
     .rst_out_n (bus_reset_mem_n)
   );
 
@@ -417,9 +421,30 @@ module memory_port
   logic [IDX_W-1:0]  stage_index;
   logic [LINE_W-1:0] stage_line;
 
-  // Take the oldest read when no write holds its line
+  logic              probe_valid;
+  logic              probe_clear;
+  logic [IDX_W-1:0]  probe_index;
+
+  // Probe the offered read's line a cycle ahead of its take
+  // The probe answer is registered with the offered entry to cut the long path through the
+  // writeback queue. A WriteBack that crosses the snoop is queued before the read is offered, so
+  // the cycle between probe and take cannot let a write of that line through.
   assign probe_line = mrd_line;
-  assign mrd_take = mrd_valid && !probe_busy && take_ok_bus && (!stage_valid || ar_wr_ready);
+
+  always_ff @(posedge clk_bus or negedge rst_bus_n) begin
+    if (!rst_bus_n) begin
+      probe_valid <= 1'b0;
+      probe_clear <= 1'b0;
+      probe_index <= '0;
+    end else begin
+      probe_valid <= mrd_valid && !mrd_take;
+      probe_clear <= !probe_busy;
+      probe_index <= mrd_index;
+    end
+  end
+
+  // Take the read when the same entry is still offered and no write held its line
+  assign mrd_take = mrd_valid && probe_valid && probe_clear && (probe_index == mrd_index) && take_ok_bus && (!stage_valid || ar_wr_ready);
 
   // Stage the read ahead of the FIFO
   always_ff @(posedge clk_bus or negedge rst_bus_n) begin
@@ -465,6 +490,7 @@ module memory_port
   logic [IDX_W-1:0]  line_index;
   logic [7:0]        strobe_delay_1;
   logic [7:0]        strobe_delay_2;
+  logic [7:0]        strobe_delay_3;
 
   // Start the oldest startable write when both FIFOs have room for it
   assign sequence_free = !request_active || (request_beat == 2'd3);
@@ -531,10 +557,11 @@ module memory_port
   always_ff @(posedge clk_bus) begin
     strobe_delay_1 <= line_strobes[request_beat*8 +: 8];
     strobe_delay_2 <= strobe_delay_1;
+    strobe_delay_3 <= strobe_delay_2;
   end
 
   assign w_wr_valid = wbr_data_valid;
-  assign w_wr_data = {wbr_data, strobe_delay_2};
+  assign w_wr_data = {wbr_data, strobe_delay_3};
   assign w_push = w_wr_valid && w_wr_ready;
 
   // Count beats promised to the W FIFO
@@ -660,17 +687,19 @@ module memory_port
     fill_done_error <= line_error;
   end
 
-  // Pass write responses on
+  // Pass write responses on, with any response other than OKAY flagged
   always_ff @(posedge clk_bus or negedge rst_bus_n) begin
     if (!rst_bus_n) begin
       mwr_b_valid <= 1'b0;
+      mwr_b_error <= 1'b0;
     end else begin
       mwr_b_valid <= b_rd_valid;
+      mwr_b_error <= b_rd_valid && b_rd_data[0];
     end
   end
 
   always_ff @(posedge clk_bus) begin
-    mwr_b_index <= b_rd_data;
+    mwr_b_index <= b_rd_data[IDX_W:1];
   end
 
   // Memory side
@@ -682,7 +711,7 @@ module memory_port
   logic [OUTSTANDING_W-1:0] writes_outstanding;
   logic                     ar_fire;
   logic                     aw_fire;
-  logic                     w_fire;
+  logic                     send_valid;
   logic                     r_last_fire;
   logic                     b_fire;
   logic                     ar_event;
@@ -706,7 +735,7 @@ module memory_port
       drain <= 1'b0;
     end else if (!bus_up_mem) begin
       drain <= 1'b1;
-    end else if (!responses_due && !arvalid && !awvalid && !wvalid) begin
+    end else if (!responses_due && !arvalid && !awvalid && !send_valid && !wvalid) begin
       drain <= 1'b0;
     end
   end
@@ -716,7 +745,6 @@ module memory_port
   // Count transactions a cycle after the pins, to keep the input delay off the adders.
   assign ar_fire = arvalid && arready;
   assign aw_fire = awvalid && awready;
-  assign w_fire = wvalid && wready;
   assign r_last_fire = rvalid && rready && rlast;
   assign b_fire = bvalid && bready;
 
@@ -800,6 +828,9 @@ module memory_port
   logic [3:0][W_FIFO_W-1:0] slot_word;
   logic [3:0]        send_select;
   logic [W_FIFO_W-1:0] send_word;
+  logic              send_ready;
+  logic              send_fire;
+  logic              out_clk;
 
   // Load the next write address
   assign aw_load = aw_rd_valid && (!aw_loaded || aw_fire) && take_ok_mem;
@@ -824,7 +855,7 @@ module memory_port
   assign awaddr = {aw_line, 5'd0};
 
   // Start a burst once its address and four beats are held
-  assign burst_start = take_ok_mem && aw_loaded && !awvalid && !wvalid && (&slot_full);
+  assign burst_start = take_ok_mem && aw_loaded && !awvalid && !send_valid && (&slot_full);
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
@@ -838,23 +869,25 @@ module memory_port
 
   // Free a slot as its beat leaves, and drop beats of unstarted bursts on a flush
   for (genvar k = 0; k < 4; k++) begin : g_slot_state
-    assign slot_sent[k] = w_fire && send_select[k];
-    assign slot_current[k] = wvalid && (|send_select[k:0]);
+    assign slot_sent[k] = send_fire && send_select[k];
+    assign slot_current[k] = send_valid && (|send_select[k:0]);
     assign slot_drop[k] = mem_clear && !slot_current[k];
     assign slot_load[k] = w_load && load_select[k];
   end
 
   // Load the next beat into a slot that is empty or whose beat leaves now, with wready last in the path.
+  assign send_ready = !wvalid || wready;
+  assign send_fire = send_valid && send_ready;
   assign load_empty = |(load_select & ~slot_full);
-  assign load_behind = wvalid && (|(load_select & send_select));
-  assign w_load = w_rd_valid && take_ok_mem && (load_empty || (load_behind && wready));
+  assign load_behind = send_valid && (|(load_select & send_select));
+  assign w_load = w_rd_valid && take_ok_mem && (load_empty || (load_behind && send_ready));
   assign w_rd_ready = w_load;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
       slot_full <= 4'd0;
       load_select <= 4'b0001;
-      wvalid <= 1'b0;
+      send_valid <= 1'b0;
     end else begin
       slot_full <= slot_load | (slot_full & ~slot_sent & ~slot_drop);
       if (mem_clear) begin
@@ -862,7 +895,7 @@ module memory_port
       end else if (w_load) begin
         load_select <= {load_select[2:0], load_select[3]};
       end
-      wvalid <= burst_start || (wvalid && !(w_fire && send_select[3]));
+      send_valid <= burst_start || (send_valid && !(send_fire && send_select[3]));
     end
   end
 
@@ -870,7 +903,7 @@ module memory_port
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
       send_select <= 4'b0001;
-    end else if (w_fire) begin
+    end else if (send_fire) begin
       send_select <= {send_select[2:0], send_select[3]};
     end
   end
@@ -898,7 +931,7 @@ module memory_port
     assign slot_word[k] = word;
   end
 
-  // Drive the beat on the pins
+  // Pick the beat to send
   always_comb begin
     send_word = '0;
     for (int k = 0; k < 4; k++) begin
@@ -906,8 +939,32 @@ module memory_port
     end
   end
 
-  assign {wdata, wstrb} = send_word;
-  assign wlast = send_select[3];
+  // Register the beat on the pins
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      wvalid <= 1'b0;
+    end else begin
+      wvalid <= send_fire || (wvalid && !wready);
+    end
+  end
+
+  clock_gate u_out_gate (
+    .clk         (clk_mem),
+    .enable      (send_fire),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      wdata <= '0;
+      wstrb <= '0;
+      wlast <= 1'b0;
+    end else begin
+      {wdata, wstrb} <= send_word;
+      wlast <= send_select[3];
+    end
+  end
 
   // Responses, memory side
 
@@ -918,6 +975,6 @@ module memory_port
   assign r_wr_valid = rvalid && mem_run && !drain;
   assign r_wr_data = {rid, rdata, rresp[1]};
   assign b_wr_valid = bvalid && mem_run && !drain;
-  assign b_wr_data = bid;
+  assign b_wr_data = {bid, (bresp != 2'b00)};
 
 endmodule

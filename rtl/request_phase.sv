@@ -29,6 +29,7 @@ module request_phase
   // room downstream
   input  logic [3:0][3:0]        ac_free,
   input  logic                   wbq_room,
+  input  logic                   wbq_write_room,
   input  logic [3:0]             wjob_room,
 
   // S1
@@ -95,12 +96,16 @@ module request_phase
   logic [3:0] secondary;
   logic [3:0] eligible;
   logic s0_take;
+  logic write_room;
 
   assign secondary = {pair_en[1], 1'b0, pair_en[0], 1'b0};
 
+  // A write needs one spare writeback entry, or two while S1 holds a write that may take one.
+  assign write_room = s1_write ? wbq_room : wbq_write_room;
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      eligible[c] = req_valid[c] && !secondary[c] && !(s1_valid_q && (s1_core_q == 2'(c))) && !(req_write[c] && !(wbq_room && wjob_room[c]));
+      eligible[c] = req_valid[c] && !secondary[c] && !(s1_valid_q && (s1_core_q == 2'(c))) && !(req_write[c] && !(write_room && wjob_room[c]));
     end
   end
 

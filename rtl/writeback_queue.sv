@@ -16,6 +16,7 @@ module writeback_queue
   input  logic              s1_reserve,
   output logic [IDX_W-1:0]  wbq_index,
   output logic              wbq_room,
+  output logic              wbq_write_room,
 
   // snoop writebacks
   input  logic [2:0]        swb_release,
@@ -375,7 +376,7 @@ module writeback_queue
   assign mwr_line = entry_line[mwr_index_q[SEL_W-1:0]];
   assign mwr_strb = entry_strb[mwr_index_q[SEL_W-1:0]];
 
-  // room for writes beyond the reservations
+  // room beyond the reservations, two entries and one
   // Only the S1 outcome is late, so both counts are prepared and it selects between them.
   logic [IDX_W:0] used_q;
   logic [IDX_W:0] used_base;
@@ -383,24 +384,30 @@ module writeback_queue
   logic used_step;
   logic room_next;
   logic room_q;
+  logic write_room_next;
+  logic write_room_q;
 
   always_comb begin
     used_base = used_q + (IDX_W + 1)'(swb_alloc) - (IDX_W + 1)'(mwr_b_valid) - (IDX_W + 1)'(swb_release);
     used_up = used_base + (IDX_W + 1)'(1);
     used_step = alloc_s1 || s1_reserve;
     room_next = used_step ? (used_up <= (IDX_W + 1)'(DEPTH - 2)) : (used_base <= (IDX_W + 1)'(DEPTH - 2));
+    write_room_next = used_step ? (used_up <= (IDX_W + 1)'(DEPTH - 1)) : (used_base <= (IDX_W + 1)'(DEPTH - 1));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       used_q <= '0;
       room_q <= 1'b0;
+      write_room_q <= 1'b0;
     end else begin
       used_q <= used_step ? used_up : used_base;
       room_q <= room_next;
+      write_room_q <= write_room_next;
     end
   end
 
   assign wbq_room = room_q;
+  assign wbq_write_room = write_room_q;
 
 endmodule
