@@ -105,11 +105,29 @@ module writeback_queue
 
   // decode the event indices
   logic [DEPTH-1:0] wdone_hit;
-  logic [DEPTH-1:0] freeing;
 
   always_comb begin
     wdone_hit = decode(wdone_valid, wdone_index);
-    freeing = decode(mwr_b_valid, mwr_b_index);
+  end
+
+  // register memory B events before use
+  // The memory port sits across the die, and a same-cycle free reached the S1 compare and allocation.
+  logic b_valid_q;
+  logic [SEL_W-1:0] b_index_q;
+  logic [DEPTH-1:0] freeing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_valid_q <= 1'b0;
+      freeing <= '0;
+    end else begin
+      b_valid_q <= mwr_b_valid;
+      freeing <= decode(mwr_b_valid, mwr_b_index);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_index_q <= mwr_b_index[SEL_W-1:0];
   end
 
   // pick two free entries from registered state
@@ -202,8 +220,8 @@ module writeback_queue
   logic [DEPTH-1:0] unblock;
 
   always_comb begin
-    unblock_index = entry_next[mwr_b_index[SEL_W-1:0]];
-    unblock_valid = mwr_b_valid && entry_next_valid[mwr_b_index[SEL_W-1:0]];
+    unblock_index = entry_next[b_index_q];
+    unblock_valid = b_valid_q && entry_next_valid[b_index_q];
     unblock = decode(unblock_valid, unblock_index);
   end
 
@@ -388,7 +406,7 @@ module writeback_queue
   logic write_room_q;
 
   always_comb begin
-    used_base = used_q + (IDX_W + 1)'(swb_alloc) - (IDX_W + 1)'(mwr_b_valid) - (IDX_W + 1)'(swb_release);
+    used_base = used_q + (IDX_W + 1)'(swb_alloc) - (IDX_W + 1)'(b_valid_q) - (IDX_W + 1)'(swb_release);
     used_up = used_base + (IDX_W + 1)'(1);
     used_step = alloc_s1 || s1_reserve;
     room_next = used_step ? (used_up <= (IDX_W + 1)'(DEPTH - 2)) : (used_base <= (IDX_W + 1)'(DEPTH - 2));
