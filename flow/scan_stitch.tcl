@@ -107,10 +107,12 @@ foreach clock {clk_bus clk_mem} {
     set start [expr {$index * $total / $count}]
     set end [expr {($index + 1) * $total / $count - 1}]
     set members [lrange $order $start $end]
-    for {set back [expr {[llength $members] - 1}]} {$back > 0 && [first_stage [lindex $members end]]} {incr back -1} {
-      set last [lindex $members end]
-      set members [lreplace $members end end]
-      set members [linsert $members end-1 $last]
+    # move the nearest flop that is no first stage to the end of the chain
+    for {set back [expr {[llength $members] - 1}]} {$back >= 0 && [first_stage [lindex $members $back]]} {incr back -1} {}
+    if {$back >= 0 && $back < [llength $members] - 1} {
+      set tail [lindex $members $back]
+      set members [lreplace $members $back $back]
+      lappend members $tail
     }
     if {[first_stage [lindex $members end]]} {
       error "scan_stitch: chain [expr {$first_chain($clock) + $index}] can only end on a synchronizer"
