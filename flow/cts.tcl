@@ -28,6 +28,57 @@ set scan_port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0]
 build_fanout_tree [[[$scan_port_buffer findITerm X] getNet] getName] scan_en_tree $fanout_levels
 detailed_placement
 
+# Copy each clock gate for every 250 um tile of its registers, at most 48 a copy, and place it there
+# Placement leaves a gate beside its enable logic, and a gate whose registers spread over 2 mm sets
+# the latency that the tree pads every other branch to.
+set dbu [$block getDbUnitsPerMicron]
+set clock_port_net [[$block findBTerm clk_bus] getNet]
+set gate_copies 0
+foreach gate_pin [$clock_port_net getITerms] {
+  set gate [$gate_pin getInst]
+  if {![$gate_pin isInputSignal] || ![regexp {dlclkp} [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set registers {}
+  foreach pin [$gated_net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend registers [concat [instance_centre [$pin getInst]] [list $pin]]
+    }
+  }
+  set index 0
+  foreach group [group_sinks $registers 250 48] {
+    set x [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 1}]] / [llength $group]}]
+    set copy $gate
+    if {$index > 0} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach pin_name {CLK GATE SCE VPWR VGND VPB VNB} {
+        set net [[$gate findITerm $pin_name] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin_name] connect $net
+        }
+      }
+      set copy_net [odb::dbNet_create $block "[$gate getName]_copy${index}_gclk"]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach register $group {
+        set pin [lindex $register 2]
+        $pin disconnect
+        $pin connect $copy_net
+      }
+      incr gate_copies
+    }
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+detailed_placement
+puts "tree: $gate_copies clock gate copies placed with their registers"
+
 # Build the trees from the ports with the allowed cells, leaves of at most 24 registers within 100 um
 set tree_cells [concat $clock_tree_buffers $clock_tree_inverters]
 clock_tree_synthesis -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_8 \
