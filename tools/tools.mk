@@ -13,8 +13,8 @@ SYNTH_SUMMARY = grep -E "FLOW-040|synth:"
 LAYOUT_HOOKS_FILE = tools/layout_hooks.tcl
 LAYOUT = env LAYOUT_HOOKS=$(LAYOUT_HOOKS_FILE) laypnr -exit
 
-# Equivalence: runs one job file
-EQUIVALENCE = eqcheck --config
+# Equivalence of a layout's netlist with the RTL
+include tools/equivalence.mk
 
 # Pictures: OpenROAD's viewer without a display
 PICTURE = env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(shell id -u) openroad -no_splash -exit
