@@ -52,7 +52,7 @@ $(NETLIST): $(STAMPS)/synth
 # Floorplan, macros, pins and taps
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 $(STAMPS)/floorplan: FORCE | $(NETLIST)
-	@$(PYTHON) flow/stamp.py $@ $(NETLIST) flow/floorplan.tcl $(TECH_DIR)/kit.tcl
+	@$(PYTHON) flow/stamp.py $@ $(NETLIST) flow/floorplan.tcl $(TECH_DIR)/kit.tcl flow/layer_rc.tcl
 $(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan
 	$(call layout_step,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 	@grep "floorplan:" $(FLOW_DIR)/1_floorplan.log
@@ -161,6 +161,26 @@ stage-slack:
 	$(call slack_sessions,$(SLACK_STAGES),$(CHECK_DIR)/margins)
 check-margins:
 	$(PYTHON) scripts/check_margins.py --signoff $(SIGNOFF_OUT) $(foreach stage,$(SLACK_STAGES),--stage $(CHECK_DIR)/margins/$(stage).txt)
+
+# Route gate on the final stage's reports, or on a copy of them under ROUTE_REPORTS
+ROUTE_REPORTS ?= $(FLOW_DIR)/6_final
+ROUTE_PENDING ?= signoff/pending
+.PHONY: check-route route-reports
+check-route:
+	$(PYTHON) scripts/check_route.py --checks $(ROUTE_REPORTS)_checks.txt --drc $(FLOW_DIR)/6_2_route_drc.rpt \
+	  --summary $(FLOW_DIR)/6_final.txt --pending $(ROUTE_PENDING) --design $(CHECK_TOP)
+
+# The same reports from a routed database written before the final stage wrote them
+route-reports:
+	@mkdir -p $(CHECK_DIR)/route
+	@CHECK_OUT=$(CHECK_DIR)/route $(LAYOUT) scripts/route_reports.tcl > $(CHECK_DIR)/route/reports.log 2>&1 || (tail -20 $(CHECK_DIR)/route/reports.log; exit 1)
+	@grep "route_reports:" $(CHECK_DIR)/route/reports.log
+
+# Equivalence of the last layout's netlist with the RTL; EQUIVALENCE_LAYOUT=build/flow/4_place.odb proves the placed one
+EQUIVALENCE_LAYOUT ?= $(FLOW_DIR)/6_final.odb
+.PHONY: equivalence
+equivalence:
+	$(call equivalence_check,$(EQUIVALENCE_LAYOUT),$(BUILD)/equivalence/$(basename $(notdir $(EQUIVALENCE_LAYOUT))))
 
 # Clock trees, planned trees of the resets and scan enable, and repair at both corners
 cts: $(FLOW_DIR)/5_cts.odb

@@ -6,9 +6,9 @@ set_thread_count $::env(THREADS)
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
-foreach hook {hook_cts_options hook_route_options} {
+foreach hook {hook_cts_options hook_route_options hook_wiring_faults} {
   if {[info commands $hook] eq ""} {
-    proc $hook {} {
+    proc $hook {args} {
       return {}
     }
   }
@@ -170,4 +170,94 @@ proc report_stage {stage} {
   puts [format "size: %s %d cells, %.0f um2 of cells, utilization %.2f%% (cells, taps and macros over the core)" \
     $stage $cells $cell_area $utilization]
   close $summary
+}
+
+# Write what the route gate reads: slack by scene, constraint checks, macros, supply pins and wiring
+proc report_route_checks {prefix} {
+  set block [ord::get_db_block]
+  set report [open ${prefix}_checks.txt w]
+
+  # Worst slack of each scene, with the corner named by its Liberty file
+  foreach scene $::scene_names {
+    lassign [split $scene _] mode corner
+    set library [expr {$corner eq "slow" ? $::lib_slow : $::lib_fast}]
+    regexp {__(\w+)\.lib$} [file tail $library] -> corner_name
+    puts $report [format "slack setup %s %s %.3f" $mode $corner_name [worst_slack -max -scene $scene]]
+    puts $report [format "slack hold %s %s %.3f" $mode $corner_name [worst_slack -min -scene $scene]]
+  }
+
+  # Constraint gaps of each mode
+  foreach mode {func shift} {
+    set_mode $mode
+    check_setup -verbose > ${prefix}_${mode}_check_setup.rpt
+    puts $report "check_setup $mode ${prefix}_${mode}_check_setup.rpt"
+  }
+
+  # Macros against the core and the manufacturing grid
+  set core [$block getCoreArea]
+  puts $report "dbu [$block getDbUnitsPerMicron]"
+  puts $report "grid [[ord::get_db_tech] getManufacturingGrid]"
+  puts $report "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    puts $report "macro [$inst getName] [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getOrient]\
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+
+  # Supply pins left off a supply net
+  set supply_pins 0
+  set unconnected {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      incr supply_pins
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  puts $report "supply_pins $supply_pins"
+  puts $report "unconnected_supply_pins [llength $unconnected]"
+  foreach pin [lrange $unconnected 0 19] {
+    puts $report "unconnected_supply_pin $pin"
+  }
+
+  # Signal nets with two or more pins and no wire
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  puts $report "unrouted_nets [llength $unrouted]"
+  foreach name [lrange $unrouted 0 19] {
+    puts $report "unrouted_net $name"
+  }
+
+  # Opens and rings in the routed metal, from the tool's own wiring check where the hook file gives one
+  set wiring [hook_wiring_faults ${prefix}_wiring.rpt]
+  if {[dict exists $wiring opens]} {
+    puts $report "open_nets [dict get $wiring opens]"
+    puts $report "wire_rings [dict get $wiring rings]"
+  }
+
+  # Read each mode's constraints once more into a mode of its own, keeping the timer's warnings on names that match nothing
+  foreach mode {func shift} {
+    tee -quiet -file ${prefix}_${mode}_sdc.log [list read_sdc -mode sdc_$mode constraints/$mode.sdc]
+    puts $report "sdc $mode ${prefix}_${mode}_sdc.log"
+  }
+  close $report
 }

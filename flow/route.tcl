@@ -85,6 +85,7 @@ foreach {rules scenes} {max {func_slow shift_slow} min {func_fast shift_fast}} {
   }
 }
 report_stage 6_final
+report_route_checks $out_dir/6_final
 set handle [open $out_dir/6_final.txt a]
 puts $handle "router_markers $markers\nantenna_violations $antennas"
 close $handle
