@@ -22,8 +22,35 @@ set fanout_levels {
   {sky130_fd_sc_hd__buf_8 1500 8}
   {sky130_fd_sc_hd__buf_8 10000 8}
 }
-build_fanout_tree u_reset_sync_bus.u_release.q reset_bus_tree $fanout_levels
-build_fanout_tree u_reset_sync_mem.u_release.q reset_mem_tree $fanout_levels
+
+# Follow a synchronizer's output through the test-mode bypass to the reset net it drives
+# Its flop may also feed the next flop of a scan chain, which is left out.
+proc reset_net_after {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "cts: no net $net_name"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "cts: $net_name should drive only its bypass and a scan input, found [llength $loads] other loads"
+  }
+  set bypass [[lindex $loads 0] getInst]
+  foreach iterm [$bypass getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  error "cts: bypass [$bypass getName] has no output net"
+}
+
+build_fanout_tree [reset_net_after u_reset_sync_bus.u_release.q] reset_bus_tree $fanout_levels
+build_fanout_tree [reset_net_after u_reset_sync_mem.u_release.q] reset_mem_tree $fanout_levels
 set scan_port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
 build_fanout_tree [[[$scan_port_buffer findITerm X] getNet] getName] scan_en_tree $fanout_levels
 detailed_placement

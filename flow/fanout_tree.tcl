@@ -17,8 +17,9 @@ proc repeater_tree {net inverted} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} $master -> kind]} {
-      set output [[$inst findITerm [expr {[string match *buf $kind] ? "X" : "Y"}]] getNet]
+    # An inverter stays as a load with its own subtree, because a tree of one polarity serves the rest
+    if {[regexp {__(buf|clkbuf)_\d+$} $master -> kind]} {
+      set output [[$inst findITerm X] getNet]
       lappend repeaters $inst
       if {$output ne "NULL"} {
         lassign [repeater_tree $output [expr {[string match *inv $kind] ? !$inverted : $inverted}]] more below

@@ -47,6 +47,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# Repair setup with ideal clocks, so that the tree starts from a placement that meets
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
 check_placement
 
 # Report timing in the functional mode

@@ -129,7 +129,7 @@ def main():
     libs = {role: paths["cells"] / "lib" / f"sky130_fd_sc_hd__{corner}.lib" for role, corner in CORNERS.items()}
     tech_lef = paths["platform"] / "lef" / "sky130_fd_sc_hd.tlef"
     cell_lef = paths["platform"] / "lef" / "sky130_fd_sc_hd_merged.lef"
-    rc_file = paths["platform"] / "setRC.tcl"
+    rc_file = Path(__file__).resolve().parent / "layer_rc.tcl"
     rcx_rules = paths["platform"] / "rcx_patterns.rules"
     tracks = paths["platform"] / "make_tracks.tcl"
     needed = list(libs.values()) + [tech_lef, cell_lef, rc_file, rcx_rules, tracks]
