@@ -17,11 +17,12 @@ ss_100C_1v60 and ff_n40C_1v95 together, hold with dlygate and buf cells alone.
      - Hold margin
      - Reason
    * - Placement
+     - 0
      - none
-     - none
-     - Only slew, load and fanout are repaired. With ideal clocks the
-       slack of a register path is off by its skew, so timing repair waits
-       for the tree.
+     - Setup is repaired to zero with ideal clocks after slew, load and
+       fanout, so that the tree starts from a placement whose long paths
+       meet. No margin is kept, because the slack of a register path is off
+       by its skew until the tree exists, and hold waits for the tree.
    * - Clock tree
      - 0.20 ns
      - 0.10 ns
@@ -43,3 +44,51 @@ Note that the first routed run lost 2.5 ns of setup slack at ss_100C_1v60
 between the clock-tree stage and the global routes (see the run records),
 far more than the clock-tree margin. Until the estimates before routing are
 correlated with extraction, the repair on global routes carries that loss.
+
+Clock latency at the clock-tree stage
+-------------------------------------
+
+The port budgets count from the mean clock arrival at the registers, so the
+latency of ``clk_bus`` does not shorten a port path by itself. It enters the
+margins through the spread at the registers and through the 5 % derates,
+which act on the part of the clock path that launch and capture do not
+share. The table gives the ``clk_bus`` tree of the run cts-gate-copies at
+ss_100C_1v60 on placement estimates, by segment, against the stock tree
+built from the port. The specification caps the insertion delay at 4.0 ns,
+which neither tree meets (see the clock plan in the specification).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment (ns)
+     - Stock tree
+     - cts-gate-copies
+   * - Trunk, clock pin to root
+     - 1.26
+     - 1.15
+   * - Branches, root to gate
+     - 2.77 to 4.64
+     - 3.59 to 4.63
+   * - Gate
+     - 0.26 to 0.59
+     - 0.25 to 0.54
+   * - Leaves below a gate
+     - 0 to 1.89
+     - 0 to 0.85
+   * - Flip-flops, mean and latest
+     - 6.21, 6.34
+     - 6.00, 6.15
+   * - Spread at the flip-flops
+     - 0.40
+     - 0.42
+   * - Macro clock pins, mean and latest
+     - 6.15, 6.27
+     - 5.94, 6.12
+
+After the repair of the clock-tree stage (0.20 ns setup and 0.10 ns hold
+margin), cts-gate-copies reached a worst setup slack of +0.050 ns in
+``func`` at ss_100C_1v60 and a worst hold slack of +0.100 ns at
+ff_n40C_1v95, against +0.017 ns and +0.100 ns with the stock tree. The
+registers on port paths must lie within 0.5 ns of the mean arrival at
+sign-off, and the earliest flip-flop of cts-gate-copies is 0.27 ns before
+it on estimates, which leaves 0.23 ns for routing.

@@ -893,52 +893,108 @@ reset a flip-flop. The macros' chip selects are not held in test mode.
 Clock plan
 ~~~~~~~~~~
 
-``clk_bus`` enters at the north centre and runs down a trunk in the middle
-channel to a root buffer at the centre of the central band. Branches run from
-there to the leaf regions and the macro clock pins. The insertion delay must
-stay at or below 4.0 ns at ss_100C_1v60 to match the cores' trees. A repeated
-clock wire costs 0.8 to 0.9 ns per mm at that corner. On the placed outline
-the trunk is 0.77 mm long. The longest branches run to the south ends of the
-core-port columns (2.54 mm, Manhattan) and to the clock pins of the outer
-buffer macros (2.23 mm), which face inward.
+``clk_bus`` enters at the north centre and runs down a trunk to a root
+buffer, from which branches run to the clock gates, the leaf clusters and the
+macro clock pins. The insertion delay must stay at or below 4.0 ns at
+ss_100C_1v60 to match the cores' trees. A repeated clock wire costs 0.8 to
+0.9 ns per mm at that corner. On the placed outline the trunk to the centre
+of the central band is 0.77 mm long. The longest branches run to the south
+ends of the core-port columns (2.54 mm, Manhattan) and to the clock pins of
+the outer buffer macros (2.23 mm), which face inward.
 
-.. list-table:: ``clk_bus`` latency budget at ss_100C_1v60
+The clock-tree stage first copies each clock gate once for every 250 um tile
+that holds its registers, with at most 48 registers a copy, and places every
+copy at the centre of its registers. Placement leaves a gate beside its
+enable logic, and before the copies some gates clocked registers spread over
+2.3 mm, so the tree below them took up to 1.9 ns and every other branch was
+padded to match. The tree is then built with leaves of at most 24 registers
+within 100 um, a skew bound of 0.3 ns, and without reference to the data
+paths. Only clock gates and clkbuf and clkinv cells of drive 2 to 8 are used
+in the tree.
+
+The table gives the budget of each segment and the latencies measured at
+ss_100C_1v60 on placement estimates at the clock-tree stage. The stock
+column is the tree built from the port with no gate copies and with the data
+paths in view. The
+cts-gate-copies column is the tree that the flow builds now. A branch is
+measured from the root to the clock pin of a gate, and a leaf from the gate
+output to its registers.
+
+.. list-table:: ``clk_bus`` latency by segment at ss_100C_1v60 (ns)
    :header-rows: 1
 
    * - Segment
-     - Longest length
-     - Estimate
      - Budget
+     - Stock tree
+     - cts-gate-copies
    * - Trunk, clock pin to root
-     - 0.77 mm
-     - 0.62 to 0.69 ns
-     - 0.70 ns
-   * - Branches, root to leaf region or macro
-     - 2.54 mm
-     - 2.03 to 2.29 ns
-     - 2.30 ns
-   * - Gate (sdlclkp_1 driving one leaf buffer)
-     -
-     - 0.31 to 0.40 ns
-     - 0.40 ns
-   * - Leaves (clkbuf, at most 24 flip-flops within 100 um)
-     - 0.1 mm
-     - 0.33 to 0.42 ns
-     - 0.45 ns
+     - 0.70
+     - 1.26 (3 cells, root 1.56 mm south of the pin)
+     - 1.15 (3 cells, root 1.51 mm south of the pin)
+   * - Branches, root to gate
+     - 2.30
+     - 2.77 to 4.64
+     - 3.59 to 4.63
+   * - Gate, clock to gated clock
+     - 0.40
+     - 0.26 to 0.59, mean 0.37
+     - 0.25 to 0.54, mean 0.35
+   * - Leaves below a gate
+     - 0.45
+     - 0 to 1.89, mean 0.51
+     - 0 to 0.85, mean 0.28
    * - Total to a flip-flop
-     -
-     -
-     - 3.85 ns, 0.15 ns in reserve
-   * - Total to a macro pin (a final clkbuf of 0.25 ns instead of gate and leaf)
-     -
-     -
-     - 2.96 ns
+     - 3.85
+     - mean 6.21, latest 6.34
+     - mean 6.00, latest 6.15
+   * - Total to a macro pin
+     - 2.96
+     - mean 6.15, latest 6.27
+     - mean 5.94, latest 6.12
 
-The gate and leaf estimates come from the library tables at an input slew of
-0.22 ns. Only clock gates and clkbuf and clkinv cells of drive 2 to 8 are
-used in the tree. The clock-tree check (``scripts/check_clock.tcl``) reads
-the built tree in each mode and corner and fails when a ``clk_bus`` sink is
-later than 4.0 ns or a clock-path slew is over its limit.
+.. list-table:: ``clk_bus`` tree size
+   :header-rows: 1
+
+   * - Tree
+     - Cells from pin to flip-flop
+     - Buffers and inverters
+     - Clock gates
+     - Spread at the flip-flops
+   * - Stock tree
+     - 16 to 21
+     - 6,604
+     - 819
+     - 0.40 ns
+   * - cts-gate-copies
+     - 16 to 22
+     - 7,384
+     - 1,815
+     - 0.42 ns
+
+The tree misses the cap by 2.0 ns, and the clock-tree check fails on it.
+The tree builder does not give the same tree twice from slightly different
+placements, and a trial of the same settings reached 5.81 ns mean and
+5.97 ns latest.
+
+Two things set the figure. The tree builder puts the root south of the
+centre (at x 1,532 um, y 801 um in cts-gate-copies), so a branch to the
+north third of the die runs down the trunk and back up again, a detour of up
+to 3 mm. The tree is also deep, with 16 to 22 cells between the clock pin
+and a flip-flop at about 0.3 ns each, and every branch is padded to the
+latest. Two planned structures measured worse. A trunk and H-tree built by
+script to the centre, with the tree builder below its taps, reached 6.49 ns
+mean with 2.5 ns of spread at 16 taps and 6.92 ns with 1.44 ns at 4 taps,
+because the trees below the taps are not balanced against each other and
+the script's branches were slower than 1 ns per mm. Four region taps placed
+by script, with the tree builder above and below them, reached 6.62 ns,
+because the root moved south again. To meet 4.0 ns, the root must stay at the centre and the
+branches must run at the repeated-wire rate. The farthest gated registers
+are 3.66 mm from the clock pin, which gives about 3.1 ns of wire, 0.36 ns of
+gate and 0.28 ns of leaf, or 3.74 ns.
+
+The clock-tree check (``scripts/check_clock.tcl``) reads the built tree in
+each mode and corner and fails when a ``clk_bus`` sink is later than 4.0 ns
+or a clock-path slew is over its limit.
 
 ``clk_mem`` enters beside ``clk_bus`` and runs down the middle channels to
 the memory-port logic. It has no insertion cap from the specification,
