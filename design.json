@@ -53,17 +53,30 @@
     "files": [
       "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/ref_model.sv",
+      "tb/tb_agents.sv",
       "tb/tb_autoharp.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=coherence",
+      "+test=retry",
+      "+test=writes",
+      "+test=config",
+      "+test=lockstep",
+      "+test=ecc",
+      "+test=reset_bus",
+      "+test=reset_mem",
+      "+test=reset_both",
+      "+test=random +seed=1",
+      "+test=errors"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "tb/ref_model.sv",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8"
