@@ -506,13 +506,15 @@ module core_port (
   assign acprot = ac_head[2:0];
 
   // snoop response
+  // CRREADY follows port_enable in the same cycle, so that a secondary core keeps it high when its
+  // pair is split and its pins change from the primary's outputs to its own.
+  assign crready = port_enable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crready <= 1'b0;
       cr_valid <= 1'b0;
       cr_resp <= 5'd0;
     end else begin
-      crready <= port_enable;
       cr_valid <= crvalid & crready & port_enable;
       if (crvalid && crready) begin
         cr_resp <= crresp;
