@@ -24,29 +24,28 @@ set fanout_levels {
 }
 
 # Follow a synchronizer's output through the test-mode bypass to the reset net it drives
-# Its flop may also feed the next flop of a scan chain, which is left out.
+# Its flop may also feed the next flop of a scan chain or the buffer of a scan output; both are left out.
 proc reset_net_after {net_name} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "cts: no net $net_name"
   }
-  set loads {}
+  set found {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-      lappend loads $iterm
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
+        lappend found [[$output getNet] getName]
+      }
     }
   }
-  if {[llength $loads] != 1} {
-    error "cts: $net_name should drive only its bypass and a scan input, found [llength $loads] other loads"
+  if {[llength $found] != 1} {
+    error "cts: $net_name should reach one bypass, found [llength $found]: $found"
   }
-  set bypass [[lindex $loads 0] getInst]
-  foreach iterm [$bypass getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getNet] getName]
-    }
-  }
-  error "cts: bypass [$bypass getName] has no output net"
+  return [lindex $found 0]
 }
 
 build_fanout_tree [reset_net_after u_reset_sync_bus.u_release.q] reset_bus_tree $fanout_levels

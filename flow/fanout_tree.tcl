@@ -109,6 +109,10 @@ proc build_fanout_tree {net_name prefix levels} {
     }
   }
   set loads [llength $sinks]
+  if {$loads == 0} {
+    puts "fanout_tree: $net_name drives no loads below its repeaters, so nothing is built"
+    return
+  }
 
   # Insert the levels from the leaves up
   set level 0
@@ -130,7 +134,7 @@ proc build_fanout_tree {net_name prefix levels} {
       lappend next [list $x $y $input]
       incr index
     }
-    if {[llength $groups] >= [llength $sinks]} {
+    if {[llength $groups] >= [llength $sinks] && $level >= [llength $levels] - 1} {
       error "fanout_tree: level $level of $net_name groups nothing; give the last level a tile over the die"
     }
     lappend counts [llength $groups]
