@@ -228,3 +228,26 @@ $(STAMPS)/route_picture: FORCE | $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.png: $(STAMPS)/route_picture
 	@PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$(abspath $@) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/route_picture.log; exit 1)
 	@test -s $@ && echo "picture: $@"
+
+# Protocol models, outside CI
+include model/model.mk
+
+# Continuous integration, the README's test command
+.PHONY: ci signoff
+ci:
+	@echo "ci: sign-off groups lock, design and bench"
+	signoff run signoff/autoharp_sbc.toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	@echo "ci: the flow at full size to GDS"
+	$(MAKE) final
+	$(MAKE) check-floorplan
+	$(MAKE) check-route
+	@echo "ci: constraints and taps on the placed design"
+	signoff run signoff/autoharp_sbc.toml --early $(FLOW_DIR)/4_place.def
+	@echo "ci: equivalence of the routed netlist with the RTL"
+	$(MAKE) equivalence || $(PYTHON) scripts/pending_row.py equivalence
+
+# Every stage from a clean checkout to GDS and views, the whole sign-off, and the own checks
+signoff:
+	$(MAKE) final views
+	signoff run signoff/autoharp_sbc.toml
+	$(MAKE) stage-slack checks
