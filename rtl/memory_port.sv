@@ -973,7 +973,7 @@ module memory_port
   assign bready = mem_run && (drain || b_wr_ready);
 
   assign r_wr_valid = rvalid && mem_run && !drain;
-  assign r_wr_data = {rid, rdata, rresp[1]};
+  assign r_wr_data = {rid, rdata, (rresp != 2'b00)};
   assign b_wr_valid = bvalid && mem_run && !drain;
   assign b_wr_data = {bid, (bresp != 2'b00)};
 
