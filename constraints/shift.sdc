@@ -78,10 +78,9 @@ set_output_delay {*}$mem_arrival -max 5.0 $mem_outputs
 set_output_delay {*}$mem_arrival -min 0.0 $mem_outputs
 
 # Resets
-# Both resets assert asynchronously and are released through reset_sync, so the wire to the synchronizers gets a bound and no hold check
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_bus_n rst_mem_n}]
-# Hold is meaningless on an asynchronous assertion; release timing is the synchronizers' job
-set_false_path -hold -from [get_ports {rst_bus_n rst_mem_n}]
+# Both resets are held inactive while the chains shift: test_mode bypasses the synchronizers, so a
+# reset pin would otherwise reach every flop's reset through the bypass in this mode
+set_case_analysis 1 [get_ports {rst_bus_n rst_mem_n}]
 
 # Crossings between clk_bus and clk_mem
 # The clocks are asynchronous, and every path between them ends on a sync_cell or on a FIFO word that a synchronized pointer qualifies, so keep the functional bound of 10 ns
