@@ -168,7 +168,7 @@ ROUTE_PENDING ?= signoff/pending
 .PHONY: check-route route-reports
 check-route:
 	$(PYTHON) scripts/check_route.py --checks $(ROUTE_REPORTS)_checks.txt --drc $(FLOW_DIR)/6_2_route_drc.rpt \
-	  --summary $(FLOW_DIR)/6_final.txt --pending $(ROUTE_PENDING) --design $(CHECK_TOP)
+	  --summary $(FLOW_DIR)/6_final.txt --pending $(ROUTE_PENDING) --design $(CHECK_TOP) --asynchronous rst_bus_n rst_mem_n
 
 # The same reports from a routed database written before the final stage wrote them
 route-reports:
@@ -235,8 +235,8 @@ include model/model.mk
 # Continuous integration, the README's test command
 .PHONY: ci signoff
 ci:
-	@echo "ci: sign-off groups lock, design and bench"
-	signoff run signoff/autoharp_sbc.toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	@echo "ci: sign-off groups lock, design, bench and mutants"
+	signoff run signoff/autoharp_sbc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 	@echo "ci: the flow at full size to GDS"
 	$(MAKE) final
 	$(MAKE) check-floorplan

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full-size design (OQ_DEPTH 52). Slack
 is at ss_100C_1v60 in ``func`` unless noted, hold at ff_n40C_1v95. Figures
 on paths into the SRAM macros rest on their typical-only timing views, so
-they are estimates.
+they are estimates. Other records: :doc:`placement_closure`,
+:doc:`clock_tree`, :doc:`bench`.
 
 .. list-table::
    :header-rows: 1

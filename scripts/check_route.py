@@ -108,8 +108,9 @@ def check_slack(facts, pending, failures, notes):
                     notes.append(f"slack: {item} is {slack:.3f} ns, listed as {key}")
 
 
-def check_setup_report(mode, path, failures):
-    # Every warning of check_setup fails; the indented lines below one name its ports or pins
+def check_setup_report(mode, path, failures, asynchronous):
+    # Every warning of check_setup fails but a missing input delay on an asynchronous input, which the
+    # constraints bound by set_max_delay instead; the indented lines below a warning name its ports or pins
     warnings = []
     for number, line in enumerate(read_text(path).splitlines(), 1):
         if not line.strip():
@@ -122,6 +123,9 @@ def check_setup_report(mode, path, failures):
         else:
             raise ReportError(f"{path}:{number}: unparsed line: {line}")
     for text, names in warnings:
+        if "missing set_input_delay" in text and names and all(name in asynchronous for name in names):
+            print(f"check_route: {mode}: {text} ({', '.join(names)}), asynchronous inputs bounded by set_max_delay")
+            continue
         failures.append(f"constraints: {mode}: {text}" + (f" ({', '.join(names)})" if names else ""))
     print(f"check_route: check_setup in {mode}, {len(warnings)} warnings")
 
@@ -200,6 +204,7 @@ def main():
     parser.add_argument("--summary", required=True, type=Path, help="the final stage's summary")
     parser.add_argument("--pending", required=True, type=Path)
     parser.add_argument("--design", required=True)
+    parser.add_argument("--asynchronous", nargs="*", default=[], help="input ports that the specification calls asynchronous")
     args = parser.parse_args()
 
     failures = []
@@ -212,7 +217,7 @@ def main():
         for mode in MODES:
             if mode not in facts["check_setup"] or mode not in facts["sdc"]:
                 raise ReportError(f"no check_setup or sdc line for {mode} in {args.checks}")
-            check_setup_report(mode, facts["check_setup"][mode], failures)
+            check_setup_report(mode, facts["check_setup"][mode], failures, set(args.asynchronous))
             check_sdc_log(mode, facts["sdc"][mode], failures)
         if "grid" not in facts["counts"] or "dbu" not in facts["counts"]:
             raise ReportError(f"no grid or dbu line in {args.checks}")

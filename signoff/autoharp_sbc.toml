@@ -3,14 +3,17 @@
 include = ["signoff/autoharp_sbc.limits.toml", "signoff/autoharp_sbc.power.toml"]
 design = "design.json"
 
-# The layout under judgement; -D layout=build/flow/4_place.def judges the placed design
+# The layout under judgement; -D layout=build/flow/4_place.def judges the placed design, and
+# -D netlist, -D layout and -D stream judge a run in folders of its own
 [vars]
+netlist = "build/synth/autoharp_sbc.v"
 layout = "build/flow/6_final.def"
+stream = "build/flow/6_final.gds"
 
 [files]
-synth = "build/synth/autoharp_sbc.v"
+synth = "$netlist"
 def = "$layout"
-gds = "build/flow/6_final.gds"
+gds = "$stream"
 
 # Modes
 [[mode]]
