@@ -51,7 +51,8 @@ the two domains. You can reset either domain alone.
 
 In scan test, ``test_mode`` passes both reset pins straight to the logic,
 so the tester controls the resets and scan shifting cannot reset a
-flip-flop.
+flip-flop. Hold both reset pins at 1 while the chains shift; the ``shift``
+constraints assume this.
 
 Port budgets
 ------------

@@ -24,7 +24,8 @@ set fanout_levels {
 }
 
 # Follow a synchronizer's output through the test-mode bypass to the reset net it drives
-# Its flop may also feed the next flop of a scan chain or the buffer of a scan output; both are left out.
+# Its flop may also feed the next flop of a scan chain, directly or through a repair buffer, or the buffer
+# of a scan output; those are left out.
 proc reset_net_after {net_name} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -42,10 +43,21 @@ proc reset_net_after {net_name} {
       }
     }
   }
-  if {[llength $found] != 1} {
-    error "cts: $net_name should reach one bypass, found [llength $found]: $found"
+  if {[llength $found] == 0} {
+    error "cts: $net_name reaches no bypass"
   }
-  return [lindex $found 0]
+
+  # A repair buffer toward the scan chain may stand beside the bypass; the bypass's net fans out widest
+  set best ""
+  set best_fanout 0
+  foreach name $found {
+    set fanout [llength [[$block findNet $name] getITerms]]
+    if {$fanout > $best_fanout} {
+      set best $name
+      set best_fanout $fanout
+    }
+  }
+  return $best
 }
 
 build_fanout_tree [reset_net_after u_reset_sync_bus.u_release.q] reset_bus_tree $fanout_levels

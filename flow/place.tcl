@@ -49,8 +49,10 @@ repair_design -case_ports
 detailed_placement
 
 # Repair setup with ideal clocks, so that the tree starts from a placement that meets
+# Only the functional mode is loaded here, where SCD is a don't-care, so a logic rewrite could move a
+# stitched SCD pin onto another net; pins and cones are therefore kept.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 detailed_placement
 check_placement
 

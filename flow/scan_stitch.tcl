@@ -56,13 +56,11 @@ proc clock_source {net} {
 }
 
 # Sort the scan flops by clock
-set twins {}
-foreach {plain twin} [array get scan_twin] {
-  lappend twins $twin
-}
+# Timing-driven placement may have resized a scan flop to a drive that no plain flop maps to, so they
+# are found by name pattern rather than by the swap table
 array set flops {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $twins [[$inst getMaster] getName]] < 0} {
+  if {![regexp {__se?df\w+_\d+$} [[$inst getMaster] getName]]} {
     continue
   }
   set clock [clock_source [[$inst findITerm CLK] getNet]]
