@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it. Each row below has its failing case, its severity and the fix now in
+The plan was checked against the requirements in independent passes, each
+working concrete cases through it. Each row below has its failing case, its severity and the fix now in
 the specification. R1 to R16 come from the first review, C1 to C6 from the
 second, and M1 to M3 were found by the protocol models. The last column names
 the bench run (``+test=`` of the testbench), model or check that covers the

@@ -37,3 +37,48 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0
      - 1.344
      - :doc:`trial_route`
+   * - r2
+     - placement
+     - -1.277
+     - -172.5
+     - +0.409
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`placement_closure`
+   * - r3
+     - placement
+     - -1.436
+     - -415.4
+     - +0.369
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`placement_closure`
+   * - r4
+     - clock tree
+     - +0.012 (estimates)
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - 1.180
+     - :doc:`placement_closure`
+   * - r5
+     - detailed route
+     - -0.160 (flow, extracted)
+     - -0.54
+     - +0.082
+     - 0 edges over free tracks
+     - 0
+     - 1.300
+     - :doc:`route_r5_r6`
+   * - r6
+     - detailed route, GDS
+     - -1.367 (flow, extracted)
+     - -36.6
+     - +0.033
+     - 0 edges over free tracks
+     - 0
+     - 1.279
+     - :doc:`route_r5_r6`
