@@ -25,3 +25,13 @@ Not yet run: coverage, gate-level simulation on the synthesized and final
 netlists, and the four-state simulator's run of the config test, which once
 left a pairing change waiting with the pair idle and its banks empty (an
 unknown in the pairing condition that the two-state run does not show).
+
+Mutants
+-------
+
+The sign-off command's mutant check (30 mutants over all modules, 20 more
+in control logic) caught 19 and 11 with the bench of commit 3e7b7d3, and 24
+and 14 with the directed checks of commit fcf62ba (run
+``--only bench,mutants``, 8 minutes). Control logic meets its bar of 70 %;
+all modules (80 %) miss the bar of 85 % and stay open in the pending list,
+with the survivors named there.
