@@ -32,6 +32,6 @@ but did not remove it.
 
 The route gate passed on r6 with the setup miss listed as open, the early
 sign-off run passed on its placement, and the floorplan check found one
-scan flop off the chains (fixed in run r7). The equivalence check of r6's
+scan flop off the chains (fixed in run r7, see :doc:`route_r7`). The equivalence check of r6's
 routed netlist against the RTL was started with a 1,800 s budget.
 

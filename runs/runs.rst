@@ -5,7 +5,7 @@ Each row is one run of the flow on the full-size design (OQ_DEPTH 52). Slack
 is at ss_100C_1v60 in ``func`` unless noted, hold at ff_n40C_1v95. Figures
 on paths into the SRAM macros rest on their typical-only timing views, so
 they are estimates. Other records: :doc:`placement_closure`,
-:doc:`clock_tree`, :doc:`bench`.
+:doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,12 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0
      - 1.279
      - :doc:`route_r5_r6`
+   * - r7
+     - detailed route, GDS
+     - -0.282 (flow, extracted)
+     - -3.03
+     - +0.093
+     - 0 edges over free tracks
+     - 0
+     - 1.309
+     - :doc:`route_r7`

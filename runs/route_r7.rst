@@ -1,0 +1,41 @@
+Route r7
+========
+
+Run r7 is the current layout: the RTL of commit 3e7b7d3 (74,071 synthesized
+cells at OQ_DEPTH 52, 20,139 flops) through every stage of ``make final``
+from a clean build folder, with the stitcher that finds scan flops by name
+and the placement repair that keeps pins (commit 3dccb4d).
+
+Flow timing at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold), ns::
+
+    stage                         func setup      func hold   shift setup   shift hold
+    placement, ideal clocks       +0.575 / 0      +0.239      +6.395        +0.239
+    clock tree, estimates         +0.014 / 0      +0.100      +6.645        +0.100
+    global route, before repair   -1.021 / -240   -0.071      not reported  -0.071
+    final, extracted              -0.282 / -3.03  +0.093      +6.549        +0.093
+
+Global routing left no overflow, the router 0 markers and check_antennas 0
+violations. The layout has 126,855 cells (1.309 mm2 of cells) at 61.1 %
+utilization. The core is 2992.76 x 2205.92 um (die 3013.00 x 2227.68 um)
+with a starting utilization of 54.95 %, and the floorplan check passed 130
+of 130 items, every scan flop on its chain (fifteen ``clk_bus`` chains of
+1,267 or 1,268 flops and one ``clk_mem`` chain of 1,132).
+
+At the clock-tree stage ``clk_bus`` reached its registers at 6.03 to 6.50 ns
+and the clock gates' inputs at 5.16 to 6.17 ns on placement estimates, over
+the specification's 4.0 ns (see :doc:`clock_tree`).
+
+The final misses are all on one group of paths, from the data phase's
+snoop-writeback request across the die into the WBQ's per-entry block
+flags::
+
+    -0.28  u_data_phase.swb_alloc -> u_writeback_queue.entry_blocked[27]
+    -0.25  u_data_phase.swb_alloc -> u_writeback_queue.entry_blocked[30]
+    -0.20  u_data_phase.swb_alloc -> u_writeback_queue.entry_blocked[13]
+
+These are the same kind of cross-die path as the S1 compare: the request
+register sits in the data phase's band and fans into every WBQ entry. An
+ECO on the routed database or a register at the WBQ's side of the wire are
+the fixes to try next.
+
+.. image:: route_r7.png
