@@ -76,3 +76,13 @@ from = ["rst_mem_n"]
 to = ["u_reset_sync_mem.u_release.meta", "u_reset_sync_mem.u_release.q", "u_memory_port.u_mem_reset_bus.u_release.meta", "u_memory_port.u_mem_reset_bus.u_release.q"]
 modes = ["func"]
 reason = "asserted asynchronously, released through reset_sync in the memory domain and, for the bus side's view, in the bus domain"
+
+# Outputs that hold one value by design
+[[allow]]
+what = "constant_output"
+names = ["core*_acaddr[0]", "core*_acaddr[1]", "core*_acaddr[2]", "core*_acaddr[3]", "core*_acaddr[4]",
+         "mem_awaddr[0]", "mem_awaddr[1]", "mem_awaddr[2]", "mem_awaddr[3]", "mem_awaddr[4]",
+         "mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]",
+         "mem_awlen", "mem_arlen", "mem_awsize", "mem_arsize", "mem_awburst", "mem_arburst",
+         "mem_awlock", "mem_arlock", "mem_awcache", "mem_arcache", "mem_awprot", "mem_arprot"]
+reason = "snoops and memory bursts address whole 32-byte lines, and every memory burst is one line: INCR, 4 beats of 8 bytes, normal, non-secure, bufferable and modifiable"
