@@ -39,3 +39,16 @@ ECO on the routed database or a register at the WBQ's side of the wire are
 the fixes to try next.
 
 .. image:: route_r7.png
+
+The project's clock-tree check on the final layout, with extracted
+parasitics, in the functional mode::
+
+    check_clock: clk_bus: 19031 clock pins, 8871 tree cells, insertion delay 5.669 to 6.597 ns   (ss_100C_1v60)
+    FAIL  clk_bus insertion delay 6.597 ns, over 4.0 ns
+    check_clock: clk_bus: insertion delay 3.056 to 3.508 ns                                       (tt_025C_1v80)
+    check_clock: clk_bus: insertion delay 1.999 to 2.287 ns                                       (ff_n40C_1v95)
+    check_clock: clk_mem: insertion delay 3.939 to 4.292 ns                                       (ss_100C_1v60)
+
+The cell-list check found 47 of 4,882 hold buffers resized into clkbuf or
+clkdlybuf cells by later repairs and one antenna buffer on a ``clk_bus``
+leaf net, both open in the pending list.

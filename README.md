@@ -31,7 +31,7 @@ from the sign-off command.
 | Hold, ss and ff | slack >= 0 | +0.093 ns at ff_n40C_1v95 (flow) | r7 | met (flow) |
 | Setup, `shift` | slack >= 0 | +6.549 ns (flow) | r7 | met (flow) |
 | Placed setup, `func`, ideal clocks | within about 5% of the period | +0.575 ns | r7 | met |
-| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 6.03 to 6.50 ns at the registers; best attempt 5.81 ns mean | r7, clock_tree | open |
+| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 5.67 to 6.60 ns on the final layout (own check; 3.51 ns at tt, 2.29 ns at ff); best tree attempt 5.81 ns mean | r7, clock_tree | open |
 | Outline | rectangle, about 1.4:1, 55% starting utilization | core 2992.76 x 2205.92 um (1.36:1), 54.95% | r7 | met |
 | Cells | about 78,000 (ceiling 156,000) | 74,071 synthesized at OQ_DEPTH 52 | r7 | met |
 | Signal layers | met1 to met4 | met1 to met4 | r7 | met |
