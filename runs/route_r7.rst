@@ -52,3 +52,16 @@ parasitics, in the functional mode::
 The cell-list check found 47 of 4,882 hold buffers resized into clkbuf or
 clkdlybuf cells by later repairs and one antenna buffer on a ``clk_bus``
 leaf net, both open in the pending list.
+
+The sign-off command was run on this layout with ``--only
+slack,electrical,placement,macros,grid,routing,antenna,size,structure,crossings``
+(25 minutes)::
+
+    PASS  size, placement, antenna, grid, crossings, macros, routing
+    FAIL  structure    72 constant outputs not listed (since listed with their reason)
+    FAIL  electrical   slew/func/ss_100C_1v60: 119 pins over; port_buffers: core1_cddata[35]
+    OPEN  slack        setup/func/ss_100C_1v60: -0.434 ns, 64 of 42639 endpoints miss, by 8.309 ns in all
+    figures: hold_slack_ns 0.089 (ff_n40C_1v95), setup_slack_shift_ss_100C_1v60_ns 6.587,
+             router_violations 0, wire_length_um 9974246, utilisation_pct 61.1
+
+Drc, lvs, power, drop and clocks were not run on it.

@@ -83,10 +83,10 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 1.279
      - :doc:`route_r5_r6`
    * - r7
-     - detailed route, GDS
-     - -0.282 (flow, extracted)
-     - -3.03
-     - +0.093
+     - detailed route, GDS, partial sign-off
+     - -0.434 (sign-off)
+     - -8.31 (sign-off)
+     - +0.089 (sign-off)
      - 0 edges over free tracks
      - 0
      - 1.309

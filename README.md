@@ -27,15 +27,16 @@ from the sign-off command.
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Clocks | `clk_bus`, `clk_mem` 10 ns, asynchronous; shift 40 ns | as specified in the constraints | constraints | met |
-| Setup, `func`, ss_100C_1v60 | slack >= 0 | -0.282 ns, TNS -3.03 ns (flow) | r7 | open |
-| Hold, ss and ff | slack >= 0 | +0.093 ns at ff_n40C_1v95 (flow) | r7 | met (flow) |
-| Setup, `shift` | slack >= 0 | +6.549 ns (flow) | r7 | met (flow) |
+| Setup, `func`, ss_100C_1v60 | slack >= 0 | -0.434 ns, 64 endpoints (sign-off); -0.282 ns (flow) | r7 | open |
+| Hold, every corner | slack >= 0 | +0.089 ns at ff_n40C_1v95 (sign-off) | r7 | met |
+| Setup, `shift` | slack >= 0 | +6.587 ns at ss_100C_1v60 (sign-off) | r7 | met |
 | Placed setup, `func`, ideal clocks | within about 5% of the period | +0.575 ns | r7 | met |
 | `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 5.67 to 6.60 ns on the final layout (own check; 3.51 ns at tt, 2.29 ns at ff); best tree attempt 5.81 ns mean | r7, clock_tree | open |
 | Outline | rectangle, about 1.4:1, 55% starting utilization | core 2992.76 x 2205.92 um (1.36:1), 54.95% | r7 | met |
 | Cells | about 78,000 (ceiling 156,000) | 74,071 synthesized at OQ_DEPTH 52 | r7 | met |
 | Signal layers | met1 to met4 | met1 to met4 | r7 | met |
-| Router DRC, antennas | none | 0 markers, 0 violations (flow) | r7 | met (flow) |
+| Routing, antennas | no marker, open or short | routing 6 of 6, antenna 1 of 1 (sign-off) | r7 | met |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 119 slew pins over at ss, 1 port without buffer (sign-off) | r7 | open |
 | Static IR drop | <= 3% per rail | not run | | open |
 | Per-layer R and C before routing | within 5% of extraction | fitted to the trial route; not rechecked | trial-route | open |
 | Sustained data rate | >= 245 lines per 1000 cycles | 250 | bench | met |
