@@ -58,7 +58,7 @@ slack,electrical,placement,macros,grid,routing,antenna,size,structure,crossings`
 (25 minutes)::
 
     PASS  size, placement, antenna, grid, crossings, macros, routing
-    FAIL  structure    72 constant outputs not listed (since listed with their reason)
+    FAIL  structure    72 constant outputs not listed (listed since with their reason; --only structure then passed 7 of 7)
     FAIL  electrical   slew/func/ss_100C_1v60: 119 pins over; port_buffers: core1_cddata[35]
     OPEN  slack        setup/func/ss_100C_1v60: -0.434 ns, 64 of 42639 endpoints miss, by 8.309 ns in all
     figures: hold_slack_ns 0.089 (ff_n40C_1v95), setup_slack_shift_ss_100C_1v60_ns 6.587,
