@@ -112,7 +112,7 @@ var
   memory: array [Line] of Value;
   latest: array [Line] of Value;
 
--- Helpers
+-- Functions
 
 function wayFree(c: Core): boolean;
 begin
