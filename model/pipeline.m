@@ -103,7 +103,7 @@ var
   memory: array [Line] of Value;
   latest: array [Line] of Value;
 
--- Helpers
+-- Functions
 
 function slotCore(s: Slot): Core;
 begin
