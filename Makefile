@@ -16,7 +16,8 @@ NETLIST := $(SYNTH_DIR)/autoharp_sbc.v
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 ROUTE_SECONDS ?= 3600
-STREAM_LEFS := $(shell sed -n 's/^set \(tech_lef\|cell_lef\|sram_lefs\) //p' $(TECH_DIR)/kit.tcl 2>/dev/null | tr -d '{}')
+# The kit's LEFs are read from kit.tcl when the GDS is made, since kit.tcl does not exist yet when a clean checkout is parsed
+STREAM_LEFS = $$(sed -n 's/^set \(tech_lef\|cell_lef\|sram_lefs\) //p' $(TECH_DIR)/kit.tcl | tr -d '{}')
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*kbyte_1rw1r_32x*_8.gds)
 
