@@ -789,8 +789,8 @@ module autoharp_sbc #(
   logic wdone_valid;
   logic [6:0] wdone_index;
   logic [31:0] wdone_strb;
-  logic swb_alloc;
-  logic [26:0] swb_line;
+  logic swb_request;
+  logic [26:0] swb_request_line;
   logic [6:0] swb_index;
   logic mrd_valid;
   logic [6:0] mrd_index;
@@ -1079,8 +1079,8 @@ module autoharp_sbc #(
     .wbq_room(wbq_room),
     .wbq_write_room(wbq_write_room),
     .swb_release(swb_release),
-    .swb_alloc(swb_alloc),
-    .swb_line(swb_line),
+    .swb_request(swb_request),
+    .swb_request_line(swb_request_line),
     .swb_index(swb_index),
     .wdone_valid(wdone_valid),
     .wdone_index(wdone_index),
@@ -1223,8 +1223,8 @@ module autoharp_sbc #(
     .wdone_valid(wdone_valid),
     .wdone_index(wdone_index),
     .wdone_strb(wdone_strb),
-    .swb_alloc(swb_alloc),
-    .swb_line(swb_line),
+    .swb_request(swb_request),
+    .swb_request_line(swb_request_line),
     .swb_index(swb_index),
     .cfg_wr_valid(cfg_wr_valid),
     .cfg_wr_offset(cfg_wr_offset),

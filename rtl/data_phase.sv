@@ -65,8 +65,8 @@ module data_phase #(
   output logic             wdone_valid,
   output logic [6:0]       wdone_index,
   output logic [31:0]      wdone_strb,
-  output logic             swb_alloc,
-  output logic [26:0]      swb_line,
+  output logic             swb_request,
+  output logic [26:0]      swb_request_line,
   input  logic [6:0]       swb_index,
 
   // configuration packets and read-back
@@ -644,13 +644,13 @@ module data_phase #(
     end
   end
 
-  // Ask for the snoop writeback entry in the first cycle of the CD slot,
-  // from registers, because the writeback queue compares the line with
-  // every entry in that cycle.
-  logic swb_request;
-  logic swb_line_clk;
+  // Ask for the snoop writeback entry in the first cycle of the CD slot.
+  // The writeback queue registers the request and its line on its own side,
+  // because it compares the line with every entry in that cycle.
+  logic swb_alloc;
 
   assign swb_request = decide & (choice == SLOT_CD) & swb_need[next_core];
+  assign swb_request_line = cd_head[next_core].line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -658,17 +658,6 @@ module data_phase #(
     end else begin
       swb_alloc <= swb_request;
     end
-  end
-
-  clock_gate u_gate_swb_line (
-    .clk(clk),
-    .enable(swb_request),
-    .test_enable(scan_en),
-    .gated_clk(swb_line_clk)
-  );
-
-  always_ff @(posedge swb_line_clk) begin
-    swb_line <= cd_head[next_core].line;
   end
 
   // Read issue. Beat 0 is requested in the decision cycle straight from the

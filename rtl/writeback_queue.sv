@@ -20,8 +20,8 @@ module writeback_queue
 
   // snoop writebacks
   input  logic [2:0]        swb_release,
-  input  logic              swb_alloc,
-  input  logic [LINE_W-1:0] swb_line,
+  input  logic              swb_request,
+  input  logic [LINE_W-1:0] swb_request_line,
   output logic [IDX_W-1:0]  swb_index,
 
   // write data in the buffer
@@ -46,6 +46,27 @@ module writeback_queue
 );
 
   localparam int SEL_W = $clog2(DEPTH);
+
+  // register the snoop writeback request
+  // The data phase keeps an equal request register for its own slot. This copy and the line are
+  // held here, next to the comparators, because the data phase stands far from this queue. The
+  // line takes a plain enable, since a clock gate here would see the far request too late.
+  logic swb_alloc;
+  logic [LINE_W-1:0] swb_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swb_alloc <= 1'b0;
+    end else begin
+      swb_alloc <= swb_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (swb_request) begin
+      swb_line <= swb_request_line;
+    end
+  end
 
   // lowest set bit as one-hot, by a prefix OR
   function automatic logic [DEPTH-1:0] lowest_onehot(input logic [DEPTH-1:0] bits);
