@@ -457,7 +457,7 @@ Each core has ``OQ_DEPTH/8`` entries reserved (integer division). The shared
 pool holds ``OQ_DEPTH`` − 4 x (``OQ_DEPTH/8``) − 4 entries, and the last 4
 entries cover the handoff entries, which are charged to no core (at most one
 per head core). A core's new entry is charged to its reserve first and then
-to the pool. At ``OQ_DEPTH`` = 52 this gives 6 reserved entries per core and
+to the pool. At ``OQ_DEPTH`` = 56 this gives 7 reserved entries per core and
 a pool of 24.
 
 Configuration reads and refused reads take an entry like any other read.
@@ -1234,7 +1234,7 @@ location, and latches are excluded. Chains of one clock are within 10 % of
 each other in length. The number of ``clk_mem`` chains *k* is the value that
 gives the shortest longest chain, max(F\ :sub:`mem` / *k*, F\ :sub:`bus` /
 (16 − *k*)), with *k* at least 1. With about 1,000 ``clk_mem`` flops and more
-than 15 times as many ``clk_bus`` flops at ``OQ_DEPTH`` = 52, this gives one
+than 15 times as many ``clk_bus`` flops at ``OQ_DEPTH`` = 56, this gives one
 ``clk_mem`` chain. The RTL drives ``scan_out`` to 0 and the layout connects
 it. Shift runs at 25 MHz on both clocks.
 
@@ -1242,23 +1242,35 @@ Sizing parameter
 ----------------
 
 ``OQ_DEPTH`` sets the OQ and WBQ depth. It is a multiple of 4 from 24 to 80.
-At full line rate each entry hides 4 cycles of memory latency, so 52 entries
-hide 208 cycles. ``OQ_DEPTH`` is 52, the value whose cell count is nearest
-78,000. All other sizes are fixed.
+At full line rate each entry hides 4 cycles of memory latency, so 56 entries
+hide 224 cycles. ``OQ_DEPTH`` is 56, the value whose cell count is nearest
+78,000 on the frozen RTL. All other sizes are fixed.
+
+The first synthesis set the depth to 52. The RTL timing fixes that followed
+removed about 4,000 cells at that depth, so the depth was measured again at
+RTL freeze and moved to 56.
 
 .. list-table:: Synthesized cell counts (the project's synthesis script, ss_100C_1v60)
    :header-rows: 1
 
    * - ``OQ_DEPTH``
-     - Cells
+     - First synthesis
+     - Frozen RTL
    * - 48
      - 73,164
+     - not run
    * - 52
-     - 78,794, later 78,078
+     - 78,078
+     - 74,201
    * - 56
      - 81,783
+     - 77,026
+   * - 60
+     - not run
+     - 81,105
    * - 64
      - 94,244
+     - not run
 
 Model checking
 --------------

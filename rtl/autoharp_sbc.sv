@@ -1,7 +1,7 @@
 // Autoharp-SBC snooping bus controller
 
 module autoharp_sbc #(
-  parameter int OQ_DEPTH = 52
+  parameter int OQ_DEPTH = 56
 ) (
   // clocks and resets
   input  logic         clk_bus,
