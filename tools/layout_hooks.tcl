@@ -6,6 +6,28 @@ proc hook_cts_options {} {
   return {-max_skew 0.3 -no_timing}
 }
 
+# Aim timing and repair at what sign-off reads
+# With the design's clock gates the tool's own default reads late data 15% slow and coupling twice, which put
+# run r7 at -5.7 ns against sign-off's -0.434 ns. A share of 1.02 without coupling read -0.498 ns there,
+# and the same hold slack as sign-off. The port delays are the specification's fixed budgets, not shares
+# of the period, so they stay as they are.
+proc hook_timing_aim {} {
+  set_signoff_aim -share 1.02 -coupling 1 -ports 0
+}
+
+# Keep the port buffers through every later repair, which sign-off's electrical check asks for
+proc hook_repair_settings {} {
+  set_opt_config -keep_port_buffers 1
+}
+
+# Repair the routed design on extracted wires: limits, setup and hold, routing and extracting again
+# after each round, and taking back a round that loses
+proc hook_routed_repair {rules setup_margin hold_margin drc_report seconds} {
+  repair_routed_timing -rounds 4 -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -design_args [list -case_ports] \
+    -route_args [list -output_drc $drc_report -droute_time_limit $seconds]
+}
+
 # Count opens and rings of routed metal with the tool's wiring check, which writes its faults to the report
 # A ring (Loop) joins a net to itself and opens nothing, so every other fault counts as an open.
 proc hook_wiring_faults {report} {
