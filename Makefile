@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 PYTHON ?= python3
-OQ_DEPTH ?= 52
+OQ_DEPTH ?= 56
 SCAN_MEM_CHAINS ?= 1
 PLACE_DENSITY ?= 0.55
 DESIGN_FILE ?= design.json
@@ -30,7 +30,7 @@ define layout_step
 	@$(LAYOUT) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
-.PHONY: all tech synth floorplan scan pdn power-sources place picture check-floorplan early cts route final views route-picture FORCE
+.PHONY: all tech synth floorplan scan pdn power-sources place picture check-floorplan early cts route eco final views route-picture FORCE
 all: final route-picture check-floorplan
 
 # Technology set-up from the installed kit
@@ -82,6 +82,7 @@ power-sources: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place_shift.txt
 $(STAMPS)/place: FORCE | $(FLOW_DIR)/3_pdn.odb
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl \
+	  flow/layout_setup.tcl $(LAYOUT_HOOKS_FILE) $(TECH_DIR)/kit.tcl \
 	  constraints/func.sdc =PLACE_DENSITY=$(PLACE_DENSITY) =SCAN_MEM_CHAINS=$(SCAN_MEM_CHAINS)
 $(FLOW_DIR)/4_place.odb: $(STAMPS)/place
 	$(call layout_step,flow/place.tcl,$(FLOW_DIR)/4_place.log)
@@ -168,7 +169,7 @@ ROUTE_REPORTS ?= $(FLOW_DIR)/6_final
 ROUTE_PENDING ?= signoff/pending
 .PHONY: check-route route-reports
 check-route:
-	$(PYTHON) scripts/check_route.py --checks $(ROUTE_REPORTS)_checks.txt --drc $(FLOW_DIR)/6_2_route_drc.rpt \
+	$(PYTHON) scripts/check_route.py --checks $(ROUTE_REPORTS)_checks.txt --drc $(FLOW_DIR)/6_final_drc.rpt \
 	  --summary $(FLOW_DIR)/6_final.txt --pending $(ROUTE_PENDING) --design $(CHECK_TOP) --asynchronous rst_bus_n rst_mem_n
 
 # The same reports from a routed database written before the final stage wrote them
@@ -186,20 +187,29 @@ equivalence:
 # Clock trees, planned trees of the resets and scan enable, and repair at both corners
 cts: $(FLOW_DIR)/5_cts.odb
 $(STAMPS)/cts: FORCE | $(FLOW_DIR)/4_place.odb
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/fanout_tree.tcl flow/layout_setup.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/fanout_tree.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl \
 	  constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOKS_FILE)
 $(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts
 	$(call layout_step,flow/cts.tcl,$(FLOW_DIR)/5_cts.log)
 	@grep -E "fanout_tree:|tree:|timing:|size:" $(FLOW_DIR)/5_cts.log
 
-# Global and detailed routing, fill, extraction and the final timing of both modes at both corners
-route: $(FLOW_DIR)/6_final.odb
+# Global and detailed routing
+route: $(FLOW_DIR)/6_2_route.odb
 $(STAMPS)/route: FORCE | $(FLOW_DIR)/5_cts.odb
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/layout_setup.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl \
 	  constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOKS_FILE) =ROUTE_SECONDS=$(ROUTE_SECONDS)
-$(FLOW_DIR)/6_final.odb: $(STAMPS)/route
+$(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route
 	$(call layout_step,flow/route.tcl,$(FLOW_DIR)/6_route.log)
-	@grep -E "route:|timing: 6_final|size: 6_final" $(FLOW_DIR)/6_route.log
+	@grep -E "route:|timing: 6_1_grt|size: 6_1_grt" $(FLOW_DIR)/6_route.log
+
+# Repair on the routed design, fill, extraction and the final timing of both modes at both corners
+eco: $(FLOW_DIR)/6_final.odb
+$(STAMPS)/eco: FORCE | $(FLOW_DIR)/6_2_route.odb
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_2_route.odb flow/eco.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl \
+	  constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOKS_FILE) =ROUTE_SECONDS=$(ROUTE_SECONDS)
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/eco
+	$(call layout_step,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
+	@grep -E "route:|timing: 6_3_eco|timing: 6_final|size: 6_final" $(FLOW_DIR)/6_eco.log
 
 # GDS: the routed DEF merged with the kit's cell and SRAM layouts, pin shapes copied onto drawn metal
 final: $(FLOW_DIR)/6_final.gds

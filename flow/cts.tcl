@@ -8,6 +8,7 @@ set out_dir $::env(FLOW_DIR)
 read_views
 read_db $out_dir/4_place.odb
 read_modes
+hook_repair_settings
 source $rc_file
 set_dont_use $dont_use_logic
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -122,6 +123,7 @@ set tree_cells [concat $clock_tree_buffers $clock_tree_inverters]
 clock_tree_synthesis -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_8 \
   -sink_clustering_size 24 -sink_clustering_max_diameter 100 {*}[hook_cts_options]
 set ::clock_tree_built 1
+set_dont_use $dont_use_repair
 
 # Read the constraints again, so that the port budgets count from the built tree
 read_modes
@@ -131,7 +133,7 @@ report_tree_budget 5_cts_tree.txt
 # Repair limits, setup and hold at both corners with this stage's margins
 set setup_margin 0.20
 set hold_margin 0.10
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

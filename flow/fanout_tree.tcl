@@ -17,9 +17,8 @@ proc repeater_tree {net inverted} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    # An inverter stays as a load with its own subtree, because a tree of one polarity serves the rest
-    if {[regexp {__(buf|clkbuf)_\d+$} $master -> kind]} {
-      set output [[$inst findITerm X] getNet]
+    if {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} $master -> kind]} {
+      set output [[$inst findITerm [expr {[string match *inv $kind] ? "Y" : "X"}]] getNet]
       lappend repeaters $inst
       if {$output ne "NULL"} {
         lassign [repeater_tree $output [expr {[string match *inv $kind] ? !$inverted : $inverted}]] more below
@@ -34,14 +33,10 @@ proc repeater_tree {net inverted} {
 }
 
 # Take out the repeaters below a net and hang their loads on it directly
+# Loads that take the net inverted hang on one inverter at the root instead.
+# Returns the nets that now carry loads, the net itself first, and the count of repeaters removed.
 proc collapse_repeaters {net} {
   lassign [repeater_tree $net 0] repeaters loads
-  foreach load $loads {
-    lassign $load iterm inverted
-    if {$inverted} {
-      error "fanout_tree: [[$iterm getInst] getName] takes [$net getName] inverted"
-    }
-  }
   foreach inst $repeaters {
     set output NULL
     foreach iterm [$inst getITerms] {
@@ -54,13 +49,41 @@ proc collapse_repeaters {net} {
       odb::dbNet_destroy $output
     }
   }
+  set nets [list $net]
+  set inverted_net NULL
+  if {[lsearch -exact -index 1 $loads 1] >= 0} {
+    set block [ord::get_db_block]
+    set driver [lindex [$net getITerms] 0]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_8] "[$net getName]_invert"]
+    set inverted_net [odb::dbNet_create $block "[$net getName]_inverted"]
+    [$root findITerm A] connect $net
+    [$root findITerm Y] connect $inverted_net
+    foreach pin_name {VPWR VGND VPB VNB} {
+      set supply [[[$driver getInst] findITerm $pin_name] getNet]
+      if {$supply ne "NULL"} {
+        [$root findITerm $pin_name] connect $supply
+      }
+    }
+    lassign [instance_centre [$driver getInst]] x y
+    set dbu [$block getDbUnitsPerMicron]
+    $root setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $root setPlacementStatus PLACED
+    lappend nets $inverted_net
+  }
   foreach load $loads {
-    set iterm [lindex $load 0]
-    if {[$iterm getNet] ne $net} {
-      $iterm connect $net
+    lassign $load iterm inverted
+    set target [expr {$inverted ? $inverted_net : $net}]
+    if {[$iterm getNet] ne $target} {
+      $iterm disconnect
+      $iterm connect $target
     }
   }
-  return [llength $repeaters]
+  return [list $nets [llength $repeaters]]
 }
 
 # Split sinks {x y pin} into groups by tile, and long tiles by position, so that no group exceeds the limit
@@ -88,7 +111,7 @@ proc group_sinks {sinks tile limit} {
   return $groups
 }
 
-# Rebuild a net's fanout as a tree: leaves by tile, then coarser levels until one buffer drives the rest.
+# Rebuild a net's fanout as trees: leaves by tile, then coarser levels until one buffer drives the rest.
 # Each level is {cell tile limit}; the last one, whose tile must cover the die, repeats until one group is left.
 proc build_fanout_tree {net_name prefix levels} {
   set block [ord::get_db_block]
@@ -97,8 +120,19 @@ proc build_fanout_tree {net_name prefix levels} {
     error "fanout_tree: no net $net_name"
   }
 
-  # Remove the repeaters that repair put on the net
-  set removed [collapse_repeaters $net]
+  # Remove the repeaters that repair put on the net, then build a tree for each polarity
+  lassign [collapse_repeaters $net] nets removed
+  puts "fanout_tree: $net_name, $removed repeaters removed"
+  set tree 0
+  foreach net $nets {
+    build_tree_levels $net ${prefix}_$tree $levels
+    incr tree
+  }
+}
+
+# Build one tree over the loads of a net
+proc build_tree_levels {net prefix levels} {
+  set net_name [$net getName]
 
   # Collect the loads with their places
   set sinks {}
@@ -144,5 +178,5 @@ proc build_fanout_tree {net_name prefix levels} {
       break
     }
   }
-  puts "fanout_tree: $net_name, $removed repeaters removed, $loads loads, buffers by level from the leaves: [join $counts { }]"
+  puts "fanout_tree: $net_name, $loads loads, buffers by level from the leaves: [join $counts { }]"
 }

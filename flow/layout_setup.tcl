@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
-foreach hook {hook_cts_options hook_route_options hook_wiring_faults} {
+foreach hook {hook_cts_options hook_route_options hook_wiring_faults hook_timing_aim hook_repair_settings hook_routed_repair} {
   if {[info commands $hook] eq ""} {
     proc $hook {args} {
       return {}
@@ -33,15 +33,15 @@ set scene_names {func_slow func_fast shift_slow shift_fast}
 proc read_modes {} {
   read_sdc -mode func constraints/func.sdc
   read_sdc -mode shift constraints/shift.sdc
-  if {[info exists ::scenes_made]} {
-    return
+  if {![info exists ::scenes_made]} {
+    foreach scene $::scene_names {
+      lassign [split $scene _] mode corner
+      set cells [expr {$corner eq "slow" ? $::lib_slow : $::lib_fast}]
+      define_scene $scene -mode $mode -liberty [concat [list $cells] $::sram_libs]
+    }
+    set ::scenes_made 1
   }
-  foreach scene $::scene_names {
-    lassign [split $scene _] mode corner
-    set cells [expr {$corner eq "slow" ? $::lib_slow : $::lib_fast}]
-    define_scene $scene -mode $mode -liberty [concat [list $cells] $::sram_libs]
-  }
-  set ::scenes_made 1
+  hook_timing_aim
 }
 
 # Latest rising arrival at a pin and the clock that gives it, in ns

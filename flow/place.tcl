@@ -1,8 +1,8 @@
 # Placement of autoharp_sbc at the slow corner
 
 source build/tech/kit.tcl
+source flow/layout_setup.tcl
 set out_dir $::env(FLOW_DIR)
-set_thread_count $::env(THREADS)
 
 # Read the views and the power grid
 read_lef $tech_lef
@@ -18,8 +18,10 @@ read_db $out_dir/3_pdn.odb
 
 # Functional constraints, wire values and cell lists
 read_sdc constraints/func.sdc
+hook_timing_aim
+hook_repair_settings
 source $rc_file
-set_dont_use $dont_use_logic
+set_dont_use $dont_use_repair
 
 # Keep tie cells off their neighbours, whose poly can break npc.2 beside them
 set_placement_padding -masters $tie_cell -left 1 -right 1

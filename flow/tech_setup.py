@@ -63,6 +63,11 @@ def logic_dont_use(names):
     return barred
 
 
+def clock_only_cells(names):
+    # Clock buffers, inverters and delay cells, which repairs after the tree must not pick for logic or hold
+    return [n for n in names if re.fullmatch(r"(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|dlymetal6s\d+s)_\d+", base(n))]
+
+
 def clock_tree_cells(names):
     buffers = [n for n in names if re.fullmatch(r"clkbuf_[248]", base(n))]
     inverters = [n for n in names if re.fullmatch(r"clkinv_[248]", base(n))]
@@ -146,6 +151,7 @@ def main():
     barred = logic_dont_use(names)
     buffers, inverters, gates = clock_tree_cells(names)
     hold = hold_cells(names, barred)
+    repair_barred = barred + [n for n in clock_only_cells(names) if n not in barred]
     twins = scan_twins(names)
     print(f"tech_setup: {len(names)} cells, {len(barred)} barred from logic, "
           f"{len(buffers) + len(inverters) + len(gates)} for clock trees, {len(hold)} for hold, "
@@ -167,6 +173,7 @@ def main():
     # Write the plain lists
     for file_name, items in [
         ("dont_use_logic.txt", barred),
+        ("dont_use_repair.txt", repair_barred),
         ("clock_tree_cells.txt", buffers + inverters + gates),
         ("hold_cells.txt", hold),
     ]:
@@ -191,6 +198,7 @@ def main():
         f"set tie_cell sky130_fd_sc_hd__conb_1",
         f"set fill_cells {{sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}}",
         f"set dont_use_logic {tcl_list(barred)}",
+        f"set dont_use_repair {tcl_list(repair_barred)}",
         f"set clock_tree_buffers {tcl_list(buffers)}",
         f"set clock_tree_inverters {tcl_list(inverters)}",
         f"set clock_gates {tcl_list(gates)}",

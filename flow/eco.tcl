@@ -1,0 +1,61 @@
+# Routed repair and finish of autoharp_sbc
+
+source build/tech/kit.tcl
+source flow/layout_setup.tcl
+set out_dir $::env(FLOW_DIR)
+
+# Read the routed design, both modes at both corners
+read_views
+read_db $out_dir/6_2_route.odb
+set ::clock_tree_built 1
+read_modes
+source $rc_file
+hook_repair_settings
+set_dont_use $dont_use_repair
+set_routing_layers -signal met1-met4 -clock met1-met4
+
+# Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
+# The margins cover the fast corner's smaller capacitance, which this repair does not extract.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set route_seconds [expr {[info exists ::env(ROUTE_SECONDS)] ? $::env(ROUTE_SECONDS) : 3600}]
+file delete -force $out_dir/6_3_eco_drc.rpt
+hook_routed_repair $rules_dir/rules.openrcx.sky130A.max.calibre 0.05 0.05 $out_dir/6_3_eco_drc.rpt $route_seconds
+report_stage 6_3_eco
+
+# Fill the free rows with decap, and the gaps too narrow for it with filler
+filler_placement [concat {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3} [lsort -decreasing $fill_cells]]
+global_connect
+check_placement
+
+# Count what is left: router markers of the last route and antenna faults
+set drc_report $out_dir/6_3_eco_drc.rpt
+if {![file exists $drc_report]} {
+  set drc_report $out_dir/6_2_route_drc.rpt
+}
+if {![file exists $drc_report]} {
+  error "eco: no violation report of the detailed router"
+}
+file copy -force $drc_report $out_dir/6_final_drc.rpt
+set handle [open $drc_report r]
+set markers [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+set antennas [check_antennas -report_file $out_dir/6_final_antenna.rpt]
+puts "route: $markers router markers, $antennas antenna violations"
+
+# Write the layout before extraction
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+
+# Extract both corners with the kit's rules and time every scene
+foreach {rules scenes} {max {func_slow shift_slow} min {func_fast shift_fast}} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $out_dir/6_final_$rules.spef
+  foreach scene $scenes {
+    read_spef -corner $scene $out_dir/6_final_$rules.spef
+  }
+}
+report_stage 6_final
+report_route_checks $out_dir/6_final
+set handle [open $out_dir/6_final.txt a]
+puts $handle "router_markers $markers\nantenna_violations $antennas"
+close $handle
