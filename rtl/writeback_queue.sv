@@ -416,22 +416,28 @@ module writeback_queue
   assign mwr_strb = entry_strb[mwr_index_q[SEL_W-1:0]];
 
   // room beyond the reservations, two entries and one
-  // Only the S1 outcome is late, so both counts are prepared and it selects between them.
+  // The count moves by at most 1 up and 8 down before the S1 outcome adds 1. Every new count and
+  // its room flags are prepared from the register, the change selects among them, and the late
+  // S1 outcome selects last.
+  localparam int CHANGES = 11;
+
   logic [IDX_W:0] used_q;
-  logic [IDX_W:0] used_base;
-  logic [IDX_W:0] used_up;
+  logic [3:0] change_index;
   logic used_step;
-  logic room_next;
+  logic [CHANGES-1:0][IDX_W:0] used_after;
+  logic [CHANGES-1:0] room_after;
+  logic [CHANGES-1:0] write_room_after;
   logic room_q;
-  logic write_room_next;
   logic write_room_q;
 
   always_comb begin
-    used_base = used_q + (IDX_W + 1)'(swb_alloc) - (IDX_W + 1)'(b_valid_q) - (IDX_W + 1)'(swb_release);
-    used_up = used_base + (IDX_W + 1)'(1);
+    for (int i = 0; i < CHANGES; i++) begin
+      used_after[i] = used_q + (IDX_W + 1)'(i) - (IDX_W + 1)'(8);
+      room_after[i] = used_after[i] <= (IDX_W + 1)'(DEPTH - 2);
+      write_room_after[i] = used_after[i] <= (IDX_W + 1)'(DEPTH - 1);
+    end
+    change_index = 4'(8) + 4'(swb_alloc) - 4'(b_valid_q) - 4'(swb_release);
     used_step = alloc_s1 || s1_reserve;
-    room_next = used_step ? (used_up <= (IDX_W + 1)'(DEPTH - 2)) : (used_base <= (IDX_W + 1)'(DEPTH - 2));
-    write_room_next = used_step ? (used_up <= (IDX_W + 1)'(DEPTH - 1)) : (used_base <= (IDX_W + 1)'(DEPTH - 1));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -440,9 +446,9 @@ module writeback_queue
       room_q <= 1'b0;
       write_room_q <= 1'b0;
     end else begin
-      used_q <= used_step ? used_up : used_base;
-      room_q <= room_next;
-      write_room_q <= write_room_next;
+      used_q <= used_step ? used_after[change_index + 4'(1)] : used_after[change_index];
+      room_q <= used_step ? room_after[change_index + 4'(1)] : room_after[change_index];
+      write_room_q <= used_step ? write_room_after[change_index + 4'(1)] : write_room_after[change_index];
     end
   end
 
