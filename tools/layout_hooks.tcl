@@ -3,7 +3,7 @@
 # Bound the skew of the clock trees, which the tree builder otherwise spends on timing
 # Build without the data paths: with the gate copies, a timing-driven build came out 1.1 ns later.
 proc hook_cts_options {} {
-  return {-max_skew 0.3 -no_timing}
+  return {-max_skew 0.3 -no_timing -max_sink_slew 0.15}
 }
 
 # Aim timing and repair at what sign-off reads
