@@ -17,33 +17,44 @@ ss_100C_1v60 and ff_n40C_1v95 together, hold with dlygate and buf cells alone.
      - Hold margin
      - Reason
    * - Placement
-     - 0
+     - 0.40 ns
      - none
-     - Setup is repaired to zero with ideal clocks after slew, load and
-       fanout, so that the tree starts from a placement whose long paths
-       meet. No margin is kept, because the slack of a register path is off
-       by its skew until the tree exists, and hold waits for the tree.
+     - Setup is repaired with ideal clocks after slew, load and fanout. The
+       margin pays for part of what the tree and the routes take later:
+       between placement and the global routes the worst path lost 1.6 to
+       1.8 ns in runs r10 and r11, mostly clock skew that placement cannot
+       see (the tree reaches its registers over a spread of 0.4 ns on
+       estimates and 1.0 ns after routing). Hold waits for the tree.
    * - Clock tree
-     - 0.20 ns
+     - 0.50 ns
      - 0.10 ns
-     - The slack is read on placement estimates. Global routes lengthen
-       nets round the macros and through the channels, and the hold margin
-       covers the fast corner's extracted coupling that the estimates lack.
+     - The slack is read on placement estimates with the tree built. Global
+       routes lengthen nets round the macros and through the channels, and
+       the routed tree spreads further. With margins of 0 and 0.05 ns at
+       the two stages the global routes read -2.32 ns before repair, with
+       0.40 and 0.50 ns they read -1.44 ns (run r12b against run r12). The
+       hold margin covers the fast corner's extracted coupling that the
+       estimates lack.
    * - Global route
+     - 0.20 ns
+     - 0.05 ns
+     - The global routes give each net its layers and detours. Only setup
+       and hold are repaired here: a slew repair on global routes added
+       chains of buffers across the critical paths and took the worst
+       slack from -1.56 to -2.41 ns (run r11), so limits wait for the
+       routed repair.
+   * - Routed repair
      - 0.05 ns
      - 0.05 ns
-     - The global routes give each net its layers and detours, so only the
-       difference between their estimate and the extracted wires is left.
+     - Limits, setup and hold on extracted wires of the slow rules, each
+       round routed and extracted again and taken back if it loses. The
+       margins cover the fast corner's smaller capacitance, which this
+       repair does not extract.
    * - Final
      - 0
      - 0
-     - Extracted parasitics at both corners, read as sign-off reads them.
-       Nothing is repaired after the detailed route.
-
-Note that the first routed run lost 2.5 ns of setup slack at ss_100C_1v60
-between the clock-tree stage and the global routes (see the run records),
-far more than the clock-tree margin. Until the estimates before routing are
-correlated with extraction, the repair on global routes carries that loss.
+     - Extracted parasitics at both corners. Flow timing reads late data
+       2 % slow, which on run r7 read 0.06 ns below the sign-off command.
 
 Clock latency at the clock-tree stage
 -------------------------------------

@@ -48,17 +48,14 @@ proc reset_net_after {net_name} {
     error "cts: $net_name reaches no bypass"
   }
 
-  # A repair buffer toward the scan chain may stand beside the bypass; the bypass's net fans out widest
-  set best ""
-  set best_fanout 0
+  # A repair buffer toward the scan chain may stand beside the bypass, which is the mux
   foreach name $found {
-    set fanout [llength [[$block findNet $name] getITerms]]
-    if {$fanout > $best_fanout} {
-      set best $name
-      set best_fanout $fanout
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {__mux2i?_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      return $name
     }
   }
-  return $best
+  error "cts: $net_name reaches no bypass mux"
 }
 
 build_fanout_tree [reset_net_after u_reset_sync_bus.u_release.q] reset_bus_tree $fanout_levels
@@ -131,7 +128,7 @@ estimate_parasitics -placement
 report_tree_budget 5_cts_tree.txt
 
 # Repair limits, setup and hold at both corners with this stage's margins
-set setup_margin 0.20
+set setup_margin 0.50
 set hold_margin 0.10
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin

@@ -18,7 +18,4 @@ set_layer_rc -via via4 -resistance 0.00580e-3
 
 # Unrouted signals take the mean of the horizontal and vertical layers they mostly use
 set_wire_rc -signal -layers {met2 met3}
-# Clock wires run horizontally on met3, and vertically on met2 and met4 about evenly (runs r8 and r9), since
-# met4 also carries the power straps. Vertical clock wires take the mean of those two layers, so that the
-# tree is balanced on the wires that routing gives it.
-set_wire_rc -clock -h_resistance 1.673e-04 -h_capacitance 2.018e-04 -v_resistance 6.915e-04 -v_capacitance 1.840e-04
+set_wire_rc -clock -layer met3

@@ -54,7 +54,7 @@ detailed_placement
 # Only the functional mode is loaded here, where SCD is a don't-care, so a logic rewrite could move a
 # stitched SCD pin onto another net; pins and cones are therefore kept.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+repair_timing -setup -setup_margin 0.4 -skip_pin_swap
 detailed_placement
 check_placement
 

@@ -33,10 +33,9 @@ estimate_parasitics -global_routing
 report_stage 6_1_grt_before_repair
 
 # Repair on global routes with this stage's margins
-set setup_margin 0.05
+set setup_margin 0.20
 set hold_margin 0.05
 global_route -start_incremental
-repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
