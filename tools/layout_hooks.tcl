@@ -28,6 +28,13 @@ proc hook_routed_repair {rules setup_margin hold_margin drc_report seconds} {
     -route_args [list -output_drc $drc_report -droute_time_limit $seconds]
 }
 
+# Repair the limits once more, without hold repair, after the test controls' case analysis is lifted
+proc hook_routed_limits {rules drc_report seconds} {
+  repair_routed_timing -rounds 2 -skip_hold -setup_margin 0 \
+    -extract_args [list -ext_model_file $rules] -design_args [list -case_ports] \
+    -route_args [list -output_drc $drc_report -droute_time_limit $seconds]
+}
+
 # Count opens and rings of routed metal with the tool's wiring check, which writes its faults to the report
 # A ring (Loop) joins a net to itself and opens nothing, so every other fault counts as an open.
 proc hook_wiring_faults {report} {
