@@ -246,8 +246,8 @@ include model/model.mk
 # Continuous integration, the README's test command
 .PHONY: ci signoff
 ci:
-	@echo "ci: sign-off groups lock, design, bench and mutants"
-	signoff run signoff/autoharp_sbc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	@echo "ci: sign-off groups lock, design, bench, coverage and mutants"
+	signoff run signoff/autoharp_sbc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	@echo "ci: the flow at full size to GDS"
 	$(MAKE) final
 	$(MAKE) check-floorplan

@@ -22,6 +22,14 @@ file delete -force $out_dir/6_3_eco_drc.rpt
 hook_routed_repair $rules_dir/rules.openrcx.sky130A.max.calibre 0.05 0.05 $out_dir/6_3_eco_drc.rpt $route_seconds
 report_stage 6_3_eco
 
+# Repair the slew behind the test controls, which case analysis hides from the timer, then restore it
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+hook_routed_limits $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_eco_drc.rpt $route_seconds
+read_modes
+
 # Fill the free rows with decap, and the gaps too narrow for it with filler
 filler_placement [concat {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3} [lsort -decreasing $fill_cells]]
 global_connect

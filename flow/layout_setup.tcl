@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
-foreach hook {hook_cts_options hook_route_options hook_wiring_faults hook_timing_aim hook_repair_settings hook_routed_repair} {
+foreach hook {hook_cts_options hook_route_options hook_wiring_faults hook_timing_aim hook_repair_settings hook_routed_repair hook_routed_limits} {
   if {[info commands $hook] eq ""} {
     proc $hook {args} {
       return {}

@@ -46,6 +46,8 @@ def read_estimate(path):
             vias[options["-via"]] = float(options["-resistance"]) * ohm
         elif words[0] == "set_wire_rc" and len(words) == 4 and words[2] == "-layer":
             wires[words[1].lstrip("-")] = words[3]
+        elif words[0] == "set_wire_rc" and len(words) == 5 and words[2] == "-layers" and line.count("{") == 1:
+            wires[words[1].lstrip("-")] = " and ".join(w.strip("{}") for w in words[3:5])
         else:
             raise Unreadable(f"{path}: unparsed line: {line}")
     if not layers:
