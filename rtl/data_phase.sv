@@ -145,6 +145,7 @@ module data_phase #(
   logic [3:0] cd_to_buffer;
   logic [3:0] swb_need;
   logic [3:0] swb_start;
+  logic swb_alloc;
   logic [3:0][6:0] swb_held_index;
   logic [3:0] rack_room;
 
@@ -647,8 +648,6 @@ module data_phase #(
   // Ask for the snoop writeback entry in the first cycle of the CD slot.
   // The writeback queue registers the request and its line on its own side,
   // because it compares the line with every entry in that cycle.
-  logic swb_alloc;
-
   assign swb_request = decide & (choice == SLOT_CD) & swb_need[next_core];
   assign swb_request_line = cd_head[next_core].line;
 
