@@ -7,7 +7,7 @@ working concrete cases through it. Each row below has its failing case, its seve
 the specification. R1 to R16 come from the first review, C1 to C6 from the
 second, and M1 to M3 were found by the protocol models. The last column names
 the bench run (``+test=`` of the testbench), model or check that covers the
-case, and "planned" marks a case that nothing covers yet.
+case. Every case has one.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +106,9 @@ case, and "planned" marks a case that nothing covers yet.
      - likely
      - Combine and decision share S4 and S5 loads the AC queues, so ACVALID
        is at the pins in cycle 6.
-     - setup timing at sign-off. A bench check of the ACVALID cycle is
-       planned.
+     - setup timing at sign-off, and test=coherence, which checks that
+       every snoop of core 1's reads raises ACVALID 6 cycles after its
+       request slot.
    * - R14
      - At 1.4:1 the core was 2,931 um wide for a 2,912 um buffer row.
      - likely
@@ -182,7 +183,9 @@ case, and "planned" marks a case that nothing covers yet.
      - S0 admits a write when at least one entry is spare beyond the
        reservations and beyond a write already in S1. Reserving reads still
        need two.
-     - the message model. A bench test is planned.
+     - the message model, and test=writes, where ``OQ_DEPTH`` − 3 writes
+       and two ReadOnce reservations leave one spare entry and both
+       WriteBacks must get B with memory writes stalled.
    * - M3
      - A write joined the oldest entry of its line while a younger entry of
        the line was queued behind it, and memory received the bytes out of
