@@ -13,12 +13,47 @@ source $rc_file
 hook_repair_settings
 set_dont_use $dont_use_repair
 set_routing_layers -signal met1-met4 -clock met1-met4
-
-# Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
-# The margins cover the fast corner's smaller capacitance, which this repair does not extract.
+set block [ord::get_db_block]
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set route_seconds [expr {[info exists ::env(ROUTE_SECONDS)] ? $::env(ROUTE_SECONDS) : 3600}]
 file delete -force $out_dir/6_3_eco_drc.rpt
+
+# Keep the tie cell and and2_0 one site from their neighbours, whose npc shapes break npc.2 beside them
+# (run r13: and2_0 next to buf_1). Legalize with that padding, and route again what moved.
+set_placement_padding -masters [list $tie_cell sky130_fd_sc_hd__and2_0] -left 1 -right 1
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+detailed_placement
+set moved 0
+set moved_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict get $places [$inst getName]] eq [$inst getLocation]} {
+    continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set moved_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $moved_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco: $moved cells moved for npc spacing, [dict size $moved_nets] nets to route again"
+if {$moved > 0} {
+  detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
+}
+
+# Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
+# The margins cover the fast corner's smaller capacitance, which this repair does not extract.
 hook_routed_repair $rules_dir/rules.openrcx.sky130A.max.calibre 0.05 0.05 $out_dir/6_3_eco_drc.rpt $route_seconds
 report_stage 6_3_eco
 
@@ -33,6 +68,9 @@ read_modes
 # Fill the free rows with decap, and the gaps too narrow for it with filler
 filler_placement [concat {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3} [lsort -decreasing $fill_cells]]
 global_connect
+
+# Check placement without the padding, which fill cells beside those cells take up
+set_placement_padding -masters [list $tie_cell sky130_fd_sc_hd__and2_0] -left 0 -right 0
 check_placement
 
 # Count what is left: router markers of the last route and antenna faults
