@@ -7,9 +7,8 @@ set layout $::env(CHECK_LAYOUT)
 set_thread_count $::env(CHECK_THREADS)
 
 # Setup target of each stage and whether its layout has a clock tree
-# Placement repairs only slew and load, so an endpoint counts as met there at zero slack.
-# The tree step repairs setup to 0.20 ns, which is its target.
-set stages [dict create 4_place {0.0 0} 5_cts {0.20 1}]
+# Each target is the margin that the stage repairs setup to (doc/margins.rst).
+set stages [dict create 4_place {0.40 0} 5_cts {0.50 1}]
 if {![dict exists $stages $stage]} {
   error "stage_slack: no target for stage $stage"
 }
