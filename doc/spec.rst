@@ -1026,18 +1026,18 @@ least 60 um, a 10 um halo round each macro and macro tops 0.8 um above a
        sites = 2,992.76 um
    * - Core height
      - (cell area with scan flops + macro area) / (core width x 55 %), with
-       the tap area credited, rounded up to 823 rows = 2,238.56 um
+       the tap area credited, rounded up to 822 rows = 2,235.84 um
    * - Aspect
      - 1.34 : 1
    * - Die
      - Core plus 22 sites (10.12 um) west and east and 4 rows (10.88 um)
-       south and north: 3,013.00 x 2,260.32 um
+       south and north: 3,013.00 x 2,257.60 um (6,802,148.80 um2)
    * - Starting utilization
-     - 54.99 % after scan-flop replacement and tap insertion, before
-       placement (1.020 mm2 of cells and taps, 6.699 mm2 of core)
+     - 54.95 % after scan-flop replacement and tap insertion, before
+       placement (1.013 mm2 of cells and taps, 6.691 mm2 of core)
 
-The outline was made from the synthesized netlist at ``OQ_DEPTH`` = 52 and
-is fixed from RTL freeze with the same rules. From south to north the core
+The outline was made from the synthesized netlist of the frozen RTL at
+``OQ_DEPTH`` = 56 (run r13) and is fixed from RTL freeze. From south to north the core
 holds these bands (die coordinates, y in um).
 
 .. list-table::
@@ -1054,25 +1054,25 @@ holds these bands (die coordinates, y in um).
        core edge with the top on the grid
    * - Data-phase band
      - 470.00
-     - 838.40
+     - 831.50
      - Two fifths of the height between the buffer row and the top tag row
    * - Bottom tag row
-     - 838.40
-     - 1,235.90
+     - 831.50
+     - 1,229.00
      - T1.0, T1.1, T3.0, T3.1 in R0
    * - Central band
-     - 1,235.90
-     - 1,790.60
+     - 1,229.00
+     - 1,783.70
      - Three fifths of that height, round the clock root
    * - Top tag row
-     - 1,790.60
-     - 2,188.10
+     - 1,783.70
+     - 2,181.20
      - T0.0, T0.1, T2.0, T2.1 in MX, highest place at least 60 um below
        the core top
    * - North band
-     - 2,188.10
-     - 2,249.44
-     - North pins, clock trunk, top banks' write pins (61.34 um)
+     - 2,181.20
+     - 2,246.72
+     - North pins, clock trunk, top banks' write pins (65.52 um)
 
 .. list-table:: Macro placement (lower-left corner, die coordinates in um)
    :header-rows: 1
@@ -1094,12 +1094,12 @@ holds these bands (die coordinates, y in um).
      - Write port north to the crossbar, dout1 south, clock pins inward
    * - T0.0, T0.1, T2.0, T2.1
      - 456.94, 996.72, 1,536.50, 2,076.28
-     - 1,790.60
+     - 1,783.70
      - MX
      - dout1 south to the central band, port 0 north to the north band
    * - T1.0, T1.1, T3.0, T3.1
      - 456.94, 996.72, 1,536.50, 2,076.28
-     - 838.40
+     - 831.50
      - R0
      - dout1 north to the central band, port 0 south
 
@@ -1123,19 +1123,19 @@ result each take one cycle.
      - Layer
    * - ``core0_*``
      - West
-     - y = 1,365.16 to 2,200.32
+     - y = 1,363.80 to 2,197.60
      - met3
    * - ``core1_*``
      - West
-     - y = 530.00 to 1,365.16
+     - y = 530.00 to 1,363.80
      - met3
    * - ``core2_*``
      - East
-     - y = 1,365.16 to 2,200.32
+     - y = 1,363.80 to 2,197.60
      - met3
    * - ``core3_*``
      - East
-     - y = 530.00 to 1,365.16
+     - y = 530.00 to 1,363.80
      - met3
    * - ``mem_ar*``, ``mem_r*``
      - South
@@ -1261,13 +1261,13 @@ RTL freeze and moved to 56.
      - not run
    * - 52
      - 78,078
-     - 74,201
+     - 74,394
    * - 56
      - 81,783
-     - 77,026
+     - 78,315
    * - 60
      - not run
-     - 81,105
+     - 81,257
    * - 64
      - 94,244
      - not run

@@ -35,3 +35,38 @@ and 14 with the directed checks of commit fcf62ba (run
 ``--only bench,mutants``, 8 minutes). Control logic meets its bar of 70 %;
 all modules (80 %) miss the bar of 85 % and stay open in the pending list,
 with the survivors named there.
+
+Bench on the frozen RTL
+-----------------------
+
+With the bench of commit c53b4c8 on the frozen RTL at ``OQ_DEPTH`` 56
+(``--only design,bench,coverage,mutants``, 5 minutes)::
+
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed, 92 s (the twelve runs take 17.7 s)
+    PASS  coverage     lines 99.89 %, branches 99.56 %
+    mutants            all: 26 of 30 caught (86.7 %, at least 85); control: 17 of 20 (85 %, at least 70)
+    figures: bench_lines_per_kcycle=250
+
+The four survivors over all modules, and why no test at the pins reaches
+them:
+
+- 1: ``room_q`` not reset. It differs only while the bus reset is asserted
+  and in the cycle after, and every port stays not ready for 256 more
+  cycles of tag initialization.
+- 6: ``r_passed[0]`` inverted. The inverted output also feeds the
+  register's own hold path, so the bit flips every cycle. Core 0's
+  decisions come a multiple of four cycles apart, so each one reads what
+  the previous one wrote, and the first decision after reset clears it.
+- 21: ``next_valid`` not cleared when an entry frees. Every allocation
+  writes the bit again, so it matters only if memory sends B for an entry
+  with nothing outstanding, which the memory rules forbid.
+- 23: entry 26 not counted as owned. At depth 52 the config run put core
+  1's read in that entry and caught it; at 56 its read lands in entry 28.
+  Placing a read in every entry would cost about 30,000 cycles of the
+  config run.
+
+In control logic 91 (entry 39's dataless flag), 93 (entry 51's attribute
+gate, an entry that no request can reach at this depth) and 94
+(``mem_replay`` during ``bus_clear``, where nothing can be taken or
+answered) survive.

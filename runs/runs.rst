@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design (OQ_DEPTH 52). Slack
+Each row is one run of the flow on the full-size design (OQ_DEPTH 52 up to
+run r9, 56 from run r10). Slack
 is at ss_100C_1v60 in ``func`` unless noted, hold at ff_n40C_1v95. Figures
 on paths into the SRAM macros rest on their typical-only timing views, so
 they are estimates. Other records: :doc:`placement_closure`,
-:doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`.
+:doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +92,70 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0
      - 1.309
      - :doc:`route_r7`
+   * - r8
+     - routed repair, GDS, partial sign-off
+     - -0.924 (sign-off)
+     - -18.9 (sign-off)
+     - +0.077 (sign-off)
+     - 0 edges over free tracks
+     - 0
+     - 1.327
+     - :doc:`route_r8_r13`
+   * - r9
+     - routed repair, GDS
+     - -0.979 (flow, 2 % slow)
+     - -63.3
+     - +0.033
+     - 0 edges over free tracks
+     - 0
+     - 1.316
+     - :doc:`route_r8_r13`
+   * - r10
+     - routed repair, GDS
+     - -1.688 (flow, 2 % slow)
+     - -893
+     - +0.032
+     - 0 edges over free tracks
+     - 0
+     - 1.373
+     - :doc:`route_r8_r13`
+   * - r11
+     - routed repair, GDS
+     - -1.832 (flow, 2 % slow)
+     - -1037
+     - +0.067
+     - 0 edges over free tracks
+     - 0
+     - 1.422
+     - :doc:`route_r8_r13`
+   * - r12
+     - routed repair, GDS
+     - -0.278 (flow, 2 % slow)
+     - -1.02
+     - +0.114
+     - 0 edges over free tracks
+     - 0
+     - 1.387
+     - :doc:`route_r8_r13`
+   * - r13
+     - routed repair, GDS, whole sign-off
+     - -0.0033 (sign-off)
+     - -0.0033 (sign-off)
+     - +0.059 (sign-off)
+     - 0 edges over free tracks
+     - 0
+     - 1.336
+     - :doc:`route_r8_r13`
+   * - r14
+     - routed repair, GDS, whole sign-off
+     - -0.114 (sign-off)
+     - -0.222 (sign-off)
+     - +0.059 (sign-off)
+     - 0 edges over free tracks
+     - 0
+     - 1.334
+     - :doc:`route_r14`
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run
+(run r14); ``signoff run --record`` writes it, and the record check compares
+later runs with it.

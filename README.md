@@ -6,44 +6,57 @@ lockstep-capable quad-core safety microcontroller. It connects four ACE cores
 data from TDM slot tables so that every core has a bounded worst-case latency,
 keeps eight duplicate-tag banks that filter snoops, orders outstanding lines
 and writebacks, and compares lockstep core pairs. It is one flat block,
-`autoharp_sbc`, on sky130hd at 100 MHz, with about 74,000 synthesized cells
-and 12 SRAM macros (eight 256x32 tag banks, four 512x32 line-buffer macros).
+`autoharp_sbc`, on sky130hd at 100 MHz, with 78,315 synthesized cells at
+`OQ_DEPTH` 56 and 12 SRAM macros (eight 256x32 tag banks, four 512x32
+line-buffer macros).
 
-![Routed layout of run r7](runs/route_r7.png)
+![Routed layout of run r14](runs/route_r14.png)
 
-**The design is not signed off.** The routed layout misses the clock-tree
-insertion cap and setup at the slow corner by a small margin, the mutant
-score over all modules is below its bar, and no whole run of the sign-off
-command has been made yet. Every open item stands in `signoff/pending` with
-its figure and cause, and in the table below.
+**The design is not signed off.** The whole sign-off run on the routed layout of run r14 passed 26 groups and
+ended SIGNOFF FAIL: setup at ss_100C_1v60 misses by 0.114 ns on 4 of 44,355
+endpoints, 20 pins exceed the slew limit, and the DRC deck finds 34 markers
+of two rules. The `clk_bus` insertion delay is over its cap, and the
+project's own equivalence proof is undecided. Every open item stands in
+`signoff/pending` with its figure and cause, and in the table below.
+
+**RTL freeze.** The RTL is frozen at commit 1dece23. An RTL change after it
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Targets and results
 
 Figures name the run that made them; the records are in `runs/`. Figures on
-paths into the SRAM macros rest on their typical-only timing views and are
-estimates. "Flow" figures come from the flow's own extracted timing, not
-from the sign-off command.
+paths into the SRAM macros rest on their typical-only timing views, and the
+macros' power on the specification's figures, so those are estimates.
+"Sign-off" figures come from the `signoff` command, "flow" figures from the
+flow's own extracted timing, which reads late data 2 % slow.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Clocks | `clk_bus`, `clk_mem` 10 ns, asynchronous; shift 40 ns | as specified in the constraints | constraints | met |
-| Setup, `func`, ss_100C_1v60 | slack >= 0 | -0.434 ns, 64 endpoints (sign-off); -0.282 ns (flow) | r7 | open |
-| Hold, every corner | slack >= 0 | +0.089 ns at ff_n40C_1v95 (sign-off) | r7 | met |
-| Setup, `shift` | slack >= 0 | +6.587 ns at ss_100C_1v60 (sign-off) | r7 | met |
-| Placed setup, `func`, ideal clocks | within about 5% of the period | +0.575 ns | r7 | met |
-| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 5.67 to 6.60 ns on the final layout (own check; 3.51 ns at tt, 2.29 ns at ff); best tree attempt 5.81 ns mean | r7, clock_tree | open |
-| Outline | rectangle, about 1.4:1, 55% starting utilization | core 2992.76 x 2205.92 um (1.36:1), 54.95% | r7 | met |
-| Cells | about 78,000 (ceiling 156,000) | 74,071 synthesized at OQ_DEPTH 52 | r7 | met |
-| Signal layers | met1 to met4 | met1 to met4 | r7 | met |
-| Routing, antennas | no marker, open or short | routing 6 of 6, antenna 1 of 1 (sign-off) | r7 | met |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 119 slew pins over at ss, 1 port without buffer (sign-off) | r7 | open |
-| Static IR drop | <= 3% per rail | not run | | open |
-| Per-layer R and C before routing | within 5% of extraction | fitted to the trial route; not rechecked | trial-route | open |
-| Sustained data rate | >= 245 lines per 1000 cycles | 250 | bench | met |
-| Bench | every run passes | 12 of 12 | bench | met |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30, 14 of 20 | bench | open (all modules) |
-| Scan | 16 chains, one clock each, within 10% per clock | 15 x 1,267/1,268 on `clk_bus`, 1 x 1,132 on `clk_mem`, every flop on a chain | r7 | stitched; shift not yet simulated |
-| Equivalence of the routed netlist with the RTL | proved | not yet proved | | open |
+| Clocks | `clk_bus`, `clk_mem` 10 ns, asynchronous; shift 40 ns | as specified in the constraints; sign-off's clocks check 16 of 16 | r14 | met |
+| Setup, `func`, ss_100C_1v60 | slack >= 0 | -0.114 ns, 4 endpoints, TNS -0.222 ns (sign-off) | r14 | open |
+| Setup, `func`, tt and ff | slack >= 0 | +2.532 ns (tt), +3.293 ns (ff) | r14 | met |
+| Setup, `shift` | slack >= 0 | +6.128 ns at ss_100C_1v60 | r14 | met |
+| Hold, every mode and corner | slack >= 0 | +0.059 ns at ff_n40C_1v95, worst | r14 | met |
+| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 6.98 to 7.86 ns (own check; 3.75 to 4.18 ns at tt, 2.48 to 2.72 ns at ff) | r14 | open |
+| Clock-pin slew, port registers near the mean | sign-off's clocks check | 97 ps at tt; port registers within 0.488 ns of the mean | r14 | met |
+| Outline | rectangle, about 1.4:1, 55% starting utilization | core 2992.76 x 2235.84 um (1.34:1), die 3013.00 x 2257.60 um, 54.95% | r14 | met |
+| Cells | about 78,000 | 78,315 synthesized at OQ_DEPTH 56 (sign-off counts 77,318 logic cells); 132,089 placed, 1.334 mm2 | r14 | met |
+| Signal layers | met1 to met4 | met1 to met4; grid on met4 and met5 | r14 | met |
+| Routing, antennas | no overflow, marker, open or short | 0 overflow, 0 router markers; sign-off routing 6 of 6, antenna 1 of 1 | r14 | met |
+| DRC and LVS | the kit's decks clean | LVS 11 of 11; DRC 34 markers (npc.2 18, ct.1_b 16) | r14 | open |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 20 slew pins over at ss_100C_1v60, worst 0.885 ns | r14 | open |
+| Static IR drop | <= 3% per rail | 0.516% (9.3 mV), estimate (macro power from the specification) | r14 | met |
+| Power | reported | 204.1 mW on the workload, estimate | r14 | reported |
+| Per-layer R and C before routing | within 5% of extraction | medians 0.979 to 1.046 (C), 1.001 to 1.004 (R) | r14 | met |
+| Stage margins | no endpoint that met its stage target fails at sign-off | 4 (placement) and 3 (clock tree) do | r14 | open |
+| Sustained data rate | >= 245 lines per 1000 cycles | 250 | r14 | met |
+| Bench, gate-level simulation | every run passes | 12 of 12; gatesim 24 of 24 | r14 | met |
+| Coverage | 90% of lines and branches | 99.89% lines, 99.56% branches | r14 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | r14 | met |
+| Scan | 16 chains, one clock each, within 10% per clock, every chain shifts | 15 x 1,319/1,320 on `clk_bus`, 1 x 1,132 on `clk_mem`; 16 of 16 shift | r14 | met |
+| Four-state reset | no control output unknown after reset | none | r14 | met |
+| Equivalence of the routed netlist with the RTL | proved | sign-off's rtl and equiv checks pass; the own proof is undecided after 1,537 s | r14 | open |
 
 ## Building and checking
 
@@ -54,14 +67,25 @@ equivalence.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design and bench groups, the flow at full size through detailed routing, the early sign-off run on the placed design, the floorplan and route gates, and the equivalence of the last netlist with the RTL |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants groups, the flow at full size through detailed routing and the routed repair to GDS, the floorplan and route gates, the early sign-off run on the placed design, and the equivalence of the routed netlist with the RTL |
 | `make signoff` | Rebuilds every stage from a clean checkout to GDS and the hand-off views, runs the whole sign-off and the project's own checks |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `route`, `final`, `views` | One stage each; a stage is redone only when its inputs' content changes |
-| `make checks` | The project's own checks: scan shift, four-state reset check, clock-tree insertion, cell lists, RC correlation, stage margins |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views` | One stage each; a stage is redone only when its inputs' content changes |
+| `make checks` | The project's own checks: scan shift, four-state reset check, clock-tree insertion and slew, cell lists, RC correlation, stage margins |
+| `make equivalence` | Proof of the routed netlist against the RTL |
 | `make model` | The Murphi models of the protocol and the request pipeline (outside CI) |
 
 `build/` may be a link to a folder elsewhere; it starts empty in a fresh
 clone.
+
+Where the sign-off command does not measure a target, a script of the
+project's own stands in: `scripts/check_floorplan.py` (outline, starting
+utilization, pins, scan chains), `scripts/check_clock.tcl` (insertion delay
+and clock slew at every corner and mode), `scripts/check_scan.py` (shift
+through every chain of the final netlist), `scripts/check_x.py` (no control
+output unknown after reset), `scripts/check_rc.py` (per-layer R and C against
+extraction), `scripts/check_margins.py` (stage targets against sign-off),
+`scripts/check_cells.py` (cell lists) and `scripts/check_route.py` (the route
+gate of CI). Each is seen to fail once on a bad input from `tests/cases/`.
 
 ## Documents
 
