@@ -49,8 +49,8 @@ What changed, and what it did:
 Tried and dropped, each judged at the clock-tree stage or the global routes
 on run r8's to r10's placements:
 
-- ``repair_clock_tree`` at the clock-tree stage, on global routes and on
-  the routed tree: no round was kept.
+- Rounds that even out the standing tree, at the clock-tree stage, on
+  global routes and on the routed tree: no round was kept.
 - Clock nets on met3 and met4 only: global routing overflowed before it
   settled, and the worst slack on global routes did not improve.
 - Leaf clusters of 32 to 48 registers with a slew aim of 0.20 to 0.40 ns:
