@@ -122,7 +122,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/autoharp_sbc
 SCAN_DIR := $(CHECK_DIR)/scan
 X_DIR := $(CHECK_DIR)/x
 .PHONY: checks check-scan check-x check-clock check-cells check-rc check-margins stage-slack
-checks: check-scan check-x check-clock check-cells check-rc check-margins
+checks: check-scan check-x check-clock check-cells check-rc check-margins check-views
 
 $(CHECK_NETLIST): $(CHECK_DEF) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -224,13 +224,49 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_merge.log 2>&1 || (tail -20 $(FLOW_DIR)/6_merge.log; exit 1)
 	@$(PYTHON_EXE) flow/pin_shapes.py --top autoharp_sbc $(FLOW_DIR)/6_merged.gds $@
 
-# Hand-off views: abstract, netlist, SDC and SPEF, then one timing model a corner, each in a session of its own
-views: $(FLOW_DIR)/6_final.odb
-	@VIEW=layout $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_layout.log 2>&1 || (tail -20 $(FLOW_DIR)/views_layout.log; exit 1)
-	@for corner in slow typical fast; do \
-	  VIEW=$$corner $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views_$$corner.log 2>&1 || (tail -20 $(FLOW_DIR)/views_$$corner.log; exit 1); \
+# Hand-off views from the final layout: abstract and netlists, parasitics, each mode's constraints, and one
+# timing model a mode and corner, each in a session of its own; then the GDS that DRC and LVS judge
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_SESSIONS := layout spef $(foreach mode,$(VIEW_MODES),sdc:$(mode)) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),model:$(mode):$(corner)))
+views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	@for session in $(VIEW_SESSIONS); do \
+	  set -- $$(echo $$session | tr : ' '); \
+	  log=$(FLOW_DIR)/views_$$(echo $$session | tr : _).log; \
+	  VIEW=$$1 MODE=$$2 CORNER=$$3 $(LAYOUT) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -h "views:" $$log; \
 	done
-	@grep -h "views:" $(FLOW_DIR)/views_*.log
+	@cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/autoharp_sbc.gds
+	@echo "views: copied the GDS to $(VIEW_DIR)"
+
+# Views against the layout they came from, or a copy of them under CHECK_VIEWS
+CHECK_VIEWS ?= $(VIEW_DIR)
+.PHONY: check-views
+check-views:
+	@mkdir -p $(CHECK_DIR)/views
+	@for mode in $(VIEW_MODES); do \
+	  CHECK_LAYOUT=$(FLOW_DIR)/6_final.odb CHECK_MODE=$$mode CHECK_OUT=$(CHECK_DIR)/views $(CHECK_SESSION) scripts/check_views.tcl \
+	    > $(CHECK_DIR)/views/$${mode}_reference.log 2>&1 || { tail -20 $(CHECK_DIR)/views/$${mode}_reference.log; exit 1; }; \
+	  grep -h "check_views:" $(CHECK_DIR)/views/$${mode}_reference.log; \
+	done
+	$(PYTHON) scripts/check_views.py --views $(CHECK_VIEWS) --def $(FLOW_DIR)/6_final.def --spec doc/spec.rst \
+	  --reference $(CHECK_DIR)/views --modes $(VIEW_MODES) --corners $(VIEW_CORNERS)
+
+# Port slack of the timing abstract in a wrapper with the port budgets, beside the flat routed block's, at each corner
+COMPARE_DIR := $(CHECK_DIR)/abstract
+.PHONY: compare-abstract
+compare-abstract:
+	@mkdir -p $(COMPARE_DIR)
+	@for session in $(foreach corner,$(VIEW_CORNERS),flat:$(corner) abstract:$(corner)) table; do \
+	  set -- $$(echo $$session | tr : ' '); \
+	  log=$(COMPARE_DIR)/$$(echo $$session | tr : _).log; \
+	  COMPARE_STEP=$$1 CORNER=$$2 VIEW_DIR=$(VIEW_DIR) CHECK_LAYOUT=$(FLOW_DIR)/6_final.odb CHECK_OUT=$(COMPARE_DIR) \
+	    $(CHECK_SESSION) scripts/compare_abstract.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -h "compare_abstract:" $$log | grep -v "compare_abstract: group"; \
+	done
 
 # Picture of the routed layout
 route-picture: $(FLOW_DIR)/6_final.png

@@ -8,4 +8,5 @@ AXI4 memory port, built as one hard block on sky130hd at 100 MHz.
 - `Specification <spec.html>`_, with the floorplan and clocking
 - `Interface <interface.html>`_, the ports, registers and ordering outcomes
 - `Integration notes <integration.html>`_ for the chip team
+- `Hand-off views <views.html>`_, their checks and the timing abstract's accuracy
 - `Design review <design_review.html>`_ and the tests that cover it

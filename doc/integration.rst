@@ -147,17 +147,20 @@ Hand-off views
    * - GDS
      - Merged layout of the block with its macros
    * - LEF
-     - Abstract with pins, obstructions on met1 to met4 and the met5 strap
-       ends
+     - Abstract with pins, the met5 supply straps as pins and obstructions
+       over the whole block up to met5
    * - Liberty
-     - Timing abstract at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Its
-       figures rest on typical-only SRAM timing and are estimates.
+     - Timing abstract of modes ``func`` and ``shift`` at ss_100C_1v60,
+       tt_025C_1v80 and ff_n40C_1v95. Its figures rest on typical-only SRAM
+       timing and are estimates.
    * - Netlist
      - Gate-level Verilog with the scan chains stitched
    * - SPEF
-     - Extracted parasitics of the routed block
+     - Extracted parasitics of the routed block at the slow, typical and
+       fast rules
    * - SDC
      - Constraints for modes ``func`` and ``shift``
 
-``make`` builds all views from a clean checkout. The block is flat, with
+``make`` builds all views from a clean checkout. Hand-off views gives the
+files, their checks and how far the timing abstract agrees with flat timing. The block is flat, with
 one sign-off level named ``autoharp_sbc``.

@@ -70,7 +70,8 @@ equivalence.
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants groups, the flow at full size through detailed routing and the routed repair to GDS, the floorplan and route gates, the early sign-off run on the placed design, and the equivalence of the routed netlist with the RTL |
 | `make signoff` | Rebuilds every stage from a clean checkout to GDS and the hand-off views, runs the whole sign-off and the project's own checks |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views` | One stage each; a stage is redone only when its inputs' content changes |
-| `make checks` | The project's own checks: scan shift, four-state reset check, clock-tree insertion and slew, cell lists, RC correlation, stage margins |
+| `make checks` | The project's own checks: scan shift, four-state reset check, clock-tree insertion and slew, cell lists, RC correlation, stage margins, hand-off views |
+| `make compare-abstract` | Port slack of the timing abstract in a wrapper beside the flat routed block's, at each corner |
 | `make equivalence` | Proof of the routed netlist against the RTL |
 | `make model` | The Murphi models of the protocol and the request pipeline (outside CI) |
 
@@ -84,8 +85,9 @@ and clock slew at every corner and mode), `scripts/check_scan.py` (shift
 through every chain of the final netlist), `scripts/check_x.py` (no control
 output unknown after reset), `scripts/check_rc.py` (per-layer R and C against
 extraction), `scripts/check_margins.py` (stage targets against sign-off),
-`scripts/check_cells.py` (cell lists) and `scripts/check_route.py` (the route
-gate of CI). Each is seen to fail once on a bad input from `tests/cases/`.
+`scripts/check_cells.py` (cell lists), `scripts/check_route.py` (the route
+gate of CI) and `scripts/check_views.py` (each hand-off view against the
+layout). Each is seen to fail once on a bad input from `tests/cases/`.
 
 ## Documents
 
@@ -94,6 +96,7 @@ gate of CI). Each is seen to fail once on a bad input from `tests/cases/`.
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `doc/margins.rst`: the timing margin of each flow stage and its reason
+- `doc/views.rst`: the hand-off views, their checks and the abstract against flat timing
 - `model/README.rst`, `tb/README.rst`, `tools/README.rst`, `runs/runs.rst`
 
 The design has one level, so flat timing across a hierarchy does not apply.
