@@ -121,8 +121,8 @@ SLACK_STAGES ?= 4_place 5_cts
 SIGNOFF_OUT ?= $(BUILD)/signoff/autoharp_sbc
 SCAN_DIR := $(CHECK_DIR)/scan
 X_DIR := $(CHECK_DIR)/x
-.PHONY: checks check-scan check-x check-clock check-cells check-rc check-margins stage-slack
-checks: check-scan check-x check-clock check-cells check-rc check-margins check-views
+.PHONY: checks check-scan check-x check-clock check-cells check-rc check-margins stage-slack cell-accounting
+checks: check-scan check-x check-clock check-cells check-rc check-margins check-views cell-accounting
 
 $(CHECK_NETLIST): $(CHECK_DEF) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -158,6 +158,15 @@ check-rc:
 	@$(call rc_extraction,$(CHECK_DEF),$(RC_RULES),$(CHECK_DIR)/rc) > $(CHECK_DIR)/rc/extract.log 2>&1 || (tail -20 $(CHECK_DIR)/rc/extract.log; exit 1)
 	$(PYTHON) scripts/check_rc.py --def $(CHECK_DEF) --spef $(CHECK_DIR)/rc/nominal.spef --values $(CHECK_DIR)/rc/estimate.txt \
 	  --rules $(RC_RULES) --report $(CHECK_DIR)/rc/rc_correlation.txt
+
+# Every placed cell of each layout by class against the synthesized netlist
+ACCOUNT_DEFS ?= $(FLOW_DIR)/5_cts.def $(FLOW_DIR)/6_final.def
+cell-accounting:
+	@mkdir -p $(CHECK_DIR)/accounting
+	@fails=0; for layout in $(ACCOUNT_DEFS); do \
+	  $(PYTHON) scripts/cell_accounting.py --def $$layout --netlist $(NETLIST) \
+	    --report $(CHECK_DIR)/accounting/$$(basename $$layout .def).txt || fails=$$((fails + 1)); \
+	done; test $$fails -eq 0
 
 stage-slack:
 	$(call slack_sessions,$(SLACK_STAGES),$(CHECK_DIR)/margins)

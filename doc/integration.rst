@@ -4,104 +4,288 @@ Integration notes
 
 Autoharp-SBC sits between the four cores, which abut it on the west and east
 edges, and the memory subsystem across the die to the south. It is one flat
-hard block. These notes cover what you need to place it and connect it. The
-port-level behaviour is in the interface specification.
+hard block (``autoharp_sbc``, die 3013.00 x 2257.60 um) with one sign-off
+level. These notes give what you need to place it, connect it and time it
+at the chip level. The port behaviour is in the interface specification, and
+the floorplan and clocking are in the specification.
+
+The figures here come from run r14, the current routed layout, which is not
+signed off (see the README). The release run's figures will replace them.
+Figures that rest on the SRAM macros' timing or power are estimates (see
+`SRAM macros`_).
 
 Clocks
 ------
 
-.. list-table::
+``clk_bus`` and ``clk_mem`` both run at 100 MHz in function and 25 MHz in
+scan shift, and are asynchronous to each other. Both pins are on met2 at the
+north centre (x = 1,486.5 and 1,526.5 um). The clocks cross only inside the
+block, through synchronized FIFOs and the reset handshakes, so you need no
+timing relation between them. Both must run whenever either reset is
+asserted.
+
+The specification caps the ``clk_bus`` insertion delay at 4.0 ns at
+ss_100C_1v60 to match the cores' trees (Specification, section Clock plan).
+Run r14 misses the cap at the slow and typical corners, and this stands as
+an open item. ``clk_mem`` has no cap.
+
+.. list-table:: Insertion delay from the clock pin to the register and macro clock pins, run r14 (ns)
    :header-rows: 1
 
    * - Clock
-     - Function
-     - Scan shift
-     - Tree
+     - Corner
+     - Earliest
+     - Latest
+     - Latest with derates
+     - Sign-off mean
+     - Worst tree slew
    * - ``clk_bus``
-     - 100 MHz, also clocking the cores
-     - 25 MHz
-     - Insertion delay at most 4.0 ns at ss_100C_1v60, to match the cores'
-       trees
+     - ss_100C_1v60
+     - 6.982
+     - 7.858
+     - 8.251
+     - 7.639
+     - 0.385
+   * - ``clk_bus``
+     - tt_025C_1v80
+     - 3.753
+     - 4.181
+     - 4.390
+     - 4.137
+     - 0.220
+   * - ``clk_bus``
+     - ff_n40C_1v95
+     - 2.478
+     - 2.715
+     - 2.850
+     - 2.716
+     - 0.149
    * - ``clk_mem``
-     - 100 MHz, asynchronous to ``clk_bus``, also clocking the memory subsystem
-     - 25 MHz
-     - No cap, reported in the timing abstract
+     - ss_100C_1v60
+     - 4.973
+     - 5.209
+     - 5.470
+     - 5.259
+     - 0.290
+   * - ``clk_mem``
+     - tt_025C_1v80
+     - 2.673
+     - 2.810
+     - 2.951
+     - 2.875
+     - 0.174
+   * - ``clk_mem``
+     - ff_n40C_1v95
+     - 1.756
+     - 1.839
+     - 1.931
+     - 1.899
+     - 0.120
 
-Both clock pins are at the north centre. The two clocks cross only inside
-the block, through synchronized FIFOs and handshakes. You need no timing
-relation between them. Both must run whenever either reset is asserted.
+The first three columns and the slew come from the clock-tree check
+(``scripts/check_clock.tcl``) on extracted wires of the max, nominal and min
+rules. Both modes give the same figures. The mean arrival is the sign-off
+command's, over the block's registers, and it is the reference of the port
+budgets below. The ``clk_bus`` tree has 19,814 clock pins and 9,854 cells
+(clock gates included), the ``clk_mem`` tree 1,132 pins and 726 cells. The
+worst slew at a register clock pin is 97 ps at tt_025C_1v80 (sign-off).
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every output comes from a register, and every input goes to registers. The
+registers on port paths are held close to the mean arrival, so that one
+reference serves every port. The sign-off limit is 0.5 ns in ``func`` and
+1.2 ns in ``shift``.
+
+.. list-table:: Port registers, largest distance from the mean arrival, run r14 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk_bus``
+     - 1,782
+     - 0.488
+     - 0.250
+     - 0.142
+   * - ``clk_mem``
+     - 799
+     - 0.178
+     - 0.096
+     - 0.061
+
+Pins
+----
+
+All signal pins lie on the die edge. The specification gives each group's
+region (Specification, section Floorplan, table Pin regions). The table
+lists what run r14 placed.
+
+.. list-table:: Signal pins by edge, run r14
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+     - Span on the edge (um)
+   * - ``core0_*``
+     - West
+     - met3
+     - 410
+     - y = 1,364.4 to 2,060.7
+   * - ``core1_*``
+     - West
+     - met3
+     - 410
+     - y = 770.1 to 1,363.1
+   * - ``core2_*``
+     - East
+     - met3
+     - 410
+     - y = 1,364.4 to 2,056.7
+   * - ``core3_*``
+     - East
+     - met3
+     - 410
+     - y = 806.8 to 1,363.1
+   * - ``mem_ar*``, ``mem_r*``
+     - South
+     - met2
+     - 138
+     - x = 707.7 to 1,506.3
+   * - ``mem_aw*``, ``mem_w*``, ``mem_b*``
+     - South
+     - met2
+     - 148
+     - x = 1,507.2 to 2,902.8
+   * - ``clk_bus``, ``clk_mem``
+     - North
+     - met2
+     - 2
+     - x = 1,486.5 and 1,526.5
+   * - ``rst_*``, ``test_mode``, ``scan_*``, ``status_*``
+     - North
+     - met2
+     - 40
+     - x = 1,107.9 to 1,906.5
+
+The pin order within each region is the pin placer's. Take the exact
+positions from the LEF abstract. Route to the pins on met1 to met4 only,
+because met5 carries the supply straps over the whole block.
+
+Port timing
+-----------
+
+.. list-table:: Port budgets, both modes
+   :header-rows: 1
+
+   * - Ports
+     - Input delay, max and min
+     - Output delay, max and min
+     - Driver and load assumed
+   * - ``core0_*`` to ``core3_*``
+     - 4.0 ns, 0
+     - 4.0 ns, 0
+     - buf_2, 10 fF
+   * - North edge (``scan_*``, ``status_*``)
+     - 4.0 ns, 0
+     - 4.0 ns, 0
+     - buf_2, 10 fF
+   * - ``mem_*``
+     - 5.0 ns, 0
+     - 5.0 ns, 0
+     - buf_2, 20 fF
+   * - ``clk_bus``, ``clk_mem``
+     -
+     -
+     - clkbuf_8
+
+The core ports get 4.0 ns of the 10 ns cycle outside the block because the
+cores abut it. The memory port gets 5.0 ns because its wires cross the die.
+This leaves 5.7 ns inside the block on a core port path and 4.7 ns on a
+memory port path, after the 0.3 ns setup uncertainty. The minimum delays of
+0 mean that your side may add no delay at all for hold, beyond the 50 ps
+hold uncertainty. Scan and status ports are on ``clk_bus`` except chain 15,
+which is on ``clk_mem``. The input transition limit is 0.75 ns. Late and
+early derates of 5 % (10 % on the SRAMs) are applied inside the block.
+
+Each budget counts from the mean clock arrival at the block's registers, not
+from the clock pin. Your registers must therefore see the clock at that mean
+for the budgets to hold. While ``clk_bus`` is over its cap, its mean arrival
+at ss_100C_1v60 is 3.64 ns later than the end of a core tree of 4.0 ns. Do not
+time the core ports from the budgets in that case. Time them with the timing
+abstract or with the netlist and SPEF, whose arcs carry the block's real
+insertion delay.
+
+At sign-off, run r14 misses setup in ``func`` at ss_100C_1v60 by up to
+0.114 ns on 4 endpoints. Three of them are input-port paths, from
+``core0_awprot[0]`` into the lockstep compare of pair 0 (-0.092 ns) and from
+two ``core2_wdata`` bits into core 2's write beat registers (-0.012 and
+-0.005 ns). Every port path
+meets setup at tt_025C_1v80 and ff_n40C_1v95 and hold at every corner.
+
+The resets have no budget. Their wires to the synchronizers are bounded at
+10 ns and have no hold check, because both resets assert asynchronously.
 
 Resets
 ------
 
-Both resets are active low, may be asserted asynchronously and are released
-through synchronizers inside the block. Each must be held for at least 16
-cycles of each clock (160 ns at 100 MHz), which covers the handshake between
-the two domains. You can reset either domain alone.
-
-- A bus-domain reset drops all transactions in flight, including writes
-  already acknowledged to a core but not yet in memory. The core ports become
-  ready at most 260 ``clk_bus`` cycles after the release, once the duplicate
-  tags are initialised. Reset the cores with the bus domain, because their
-  caches are no longer tracked.
-- A memory-domain reset loses what is in flight on the memory port, and the
-  block reissues it once the reset ends. Reset the memory subsystem with
-  ``rst_mem_n``, so that no response to an earlier transaction arrives
-  afterwards.
-
-In scan test, ``test_mode`` passes both reset pins straight to the logic,
-so the tester controls the resets and scan shifting cannot reset a
-flip-flop. Hold both reset pins at 1 while the chains shift; the ``shift``
-constraints assume this.
-
-Port budgets
-------------
+The reset behaviour is in the specification (section Resets) and the port
+values during reset in the interface specification (section Reset at the
+ports). At the chip level keep these rules.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Edge
-     - Input and output delay
-   * - ``core0_*``, ``core1_*``
-     - West (core 0 above core 1)
-     - 4.0 ns
-   * - ``core2_*``, ``core3_*``
-     - East (core 2 above core 3)
-     - 4.0 ns
-   * - Clocks, resets, test, status
-     - North
-     - 4.0 ns
-   * - ``mem_*``
-     - South
-     - 5.0 ns
+   * - Rule
+     - Value
+   * - Minimum length of either reset
+     - 16 cycles of each clock (160 ns at 100 MHz), with both clocks running
+   * - Core ports ready after ``rst_bus_n`` rises
+     - At most 260 ``clk_bus`` cycles. A request may be given in the first
+       cycle that READY is high.
+   * - Memory port working after ``rst_mem_n`` rises
+     - Within 8 ``clk_mem`` cycles, reissuing what the reset interrupted
+   * - Reset of the cores
+     - Together with ``rst_bus_n``, because a bus reset drops the duplicate
+       tags and acknowledged writes not yet in memory
+   * - Reset of the memory subsystem
+     - Together with ``rst_mem_n``, so that no response to an earlier
+       transaction arrives afterwards
+   * - Scan shift
+     - Both reset pins held at 1
 
-The delays are counted from the mean clock arrival at the block's port
-registers, with 0.3 ns of setup uncertainty and 50 ps of hold uncertainty.
-All outputs come from registers inside the block. Core-port pins are on
-met3, core 0 and core 2 in the upper half of their edge and core 1 and core 3
-in the lower half, above the buffer row. The memory pins are on met2, with AR
-and R under the west half of the south edge and AW, W and B under the east
-half. The specification, section Floorplan, gives the exact regions.
+Rules for the cores and for software
+------------------------------------
 
-Rules for the cores
--------------------
+The cores must keep the rules in the interface specification, section Rules
+the cores must keep. Exclusive accesses, barriers and DVM are refused with
+SLVERR. The latency bounds in the specification (section Latency bounds)
+assume that each core accepts an AC within 2 cycles, answers within 8 and
+sends RACK within 2. If your cores are slower, compute the bounds again
+from the formulas given there.
 
-The cores must keep the rules listed in the interface specification, section
-Rules the cores must keep. In short, they hold RREADY high, give CR without
-waiting for CDREADY or for their own reads, accept AC within a bounded time,
-issue a victim's WriteBack or Evict before its refill, keep one outstanding
-transaction per line, send RACK and WACK for each transaction, and do not
-write a coherently used line with WriteNoSnoop. They must not issue
-exclusive accesses, barriers or DVM, which are refused with SLVERR. Software
-maps the configuration window (0xFFFF_F000 to 0xFFFF_FFFF) non-cacheable and
-flushes both caches of a pair before it changes the pairing.
+Software must keep these rules.
 
-The latency bounds in the specification assume that each core accepts an AC
-within 2 cycles, answers within 8 and sends RACK within 2. The block keeps
-no order among cores whose reads wait for a nearly full AC queue, so the
-bounds hold only while the cores answer snoops that quickly. If your cores
-are slower, compute the bounds again from the formulas given there.
+- Map the configuration window (0xFFFF_F000 to 0xFFFF_FFFF) non-cacheable
+  and reach it with ReadNoSnoop and WriteNoSnoop only.
+- Clean and invalidate the caches of both cores of a pair before it pairs
+  or unpairs them. The change waits until every tag bank of the pair is
+  empty and neither core is busy, and the read-back shows it as pending
+  until then. A tag word left Unknown by a double error counts as valid, so
+  the change can wait until that word is replaced or until a bus reset.
+- Send one configuration packet at a time and wait for its B. A packet that
+  would leave a core that is not a paired secondary without a request slot
+  or a data slot is refused with SLVERR, and the tables stay as they were.
+- Expect the sticky status flags, the memory-write error included, to
+  clear only at a bus reset.
+
+The packet and register layout is in the interface specification, section
+Configuration window.
 
 Memory subsystem
 ----------------
@@ -111,33 +295,135 @@ outstanding transaction on each channel. The memory subsystem may reorder
 responses across IDs and interleave read beats. Once it has given B for a
 write, any read it accepts later must return that data. For the full line
 rate it must accept a burst on each channel every 4 ``clk_mem`` cycles. The
-bounds in the specification assume 20 cycles from address to last response.
-A read error reaches the core as SLVERR with zero data. Write errors cannot
-reach the cores, which have already had their B, and are kept as a sticky
-bit in the configuration read-back.
+latency bounds assume 20 cycles from address to last response. A read error
+reaches the core as SLVERR with zero data. Write errors cannot reach the
+cores, which have already had their B, and are kept as a sticky bit in the
+read-back.
 
 Power
 -----
 
-The block's grid is met1 rails, met4 vertical straps and met5 horizontal
-straps at 100 um per net, which run from the west to the east die edge. Feed
-VDD and VSS at both ends of each met5 strap from the abutting grids. The
-block's static IR drop is at most 3 % per rail, measured from those strap
-ends with 6 mW per tag macro and 9 mW per buffer macro. The drop of your grid
-up to the strap ends adds to it. Budget your grid for what is left above
-the block's share.
+``flow/pdn.tcl`` builds the grid. It has met1 rails on every row, met4
+vertical straps and met5 horizontal straps, all 1.6 um wide on met4 and
+met5.
+
+.. list-table:: Supply grid, run r14
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Extent
+   * - met1
+     - 0.48 um
+     - 2.72 um (rows)
+     - Standard-cell rows
+   * - met4
+     - 1.6 um
+     - 27.14 um
+     - Core, cut at the macro halos
+   * - met5
+     - 1.6 um
+     - 27.2 um
+     - West die edge to east die edge, over the macros
+
+Feed ``VDD`` and ``VSS`` at both ends of every met5 strap, where your grid
+meets it on the west and east die edges. There are 82 straps per net, so
+164 feed points per net, at x = 0.8 and 3,012.2 um. The first ``VDD`` strap
+lies at y = 2,241.28 um and the first ``VSS`` strap at y = 2,227.68 um, and
+the list of points is written by the power-grid stage
+(``3_power_sources.toml``, copied into ``signoff/autoharp_sbc.power.toml``).
+The LEF gives the straps as the supply pins, on met5 only.
+
+.. list-table:: Static IR drop from the strap ends, run r14 (estimates)
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst point
+     - Limit
+   * - ``VDD``
+     - 0.516 % (9.29 mV)
+     - Fill buffer, upper macro (x 1,135, y 262 um)
+     - 3 %
+   * - ``VSS``
+     - 0.504 % (9.07 mV)
+     - Writeback buffer, lower macro (x 1,878, y 262 um)
+     - 3 %
+
+The drop was computed at tt_025C_1v80 with the activity of the sustained
+workload and 6 mW per 256x32 macro and 9 mW per 512x32 macro. The block
+draws 204.1 mW on that workload, an estimate because the macros' power is
+assumed.
+
+Drops of the levels add. The block is signed off against 3 % per rail of
+its own, measured from the strap ends, and uses 0.52 % of it in run r14.
+Your grid's drop up to the strap ends comes on top. If your chip holds 3 %
+per rail from its supply to the cells, your grid may drop at most 2.48 %
+(44.7 mV at 1.80 V) up to the strap ends with the run r14 figure. Keep a
+reserve for the block until its macro power is measured.
 
 Scan
 ----
 
-There are 16 chains, each on one clock, with ``scan_in[15:0]`` and
-``scan_out[15:0]`` on the north edge. Shift at 25 MHz on both clocks with
-``scan_en`` and ``test_mode`` at 1, and keep both at 0 in function. One chain
-is on ``clk_mem`` and fifteen on ``clk_bus``. The chain lengths are delivered
-with the netlist.
+Every flip-flop is a scan flop on one of 16 chains. Shift at 25 MHz on both
+clocks with ``scan_en`` and ``test_mode`` at 1 and both reset pins at 1.
+Keep ``scan_en`` and ``test_mode`` at 0 in function. ``scan_en`` is also
+the test enable of every clock gate, so the gated registers shift.
+``test_mode`` passes both reset pins straight to the logic, so the tester
+controls the resets and shifting cannot reset a flip-flop.
+
+.. list-table:: Scan chains, run r14
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Length (flops)
+   * - 0 to 14
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_bus``
+     - 1,319 or 1,320 each (19,790 in all)
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_mem``
+     - 1,132
+
+Each ``scan_out`` is connected to the last flop of its chain. The
+placement stage writes each chain's clock, length, first flop and last flop
+to ``scan_chains.txt`` beside the layout. The shift check simulates all 16
+chains on the routed netlist, and all shift in run r14. At sign-off, mode
+``shift`` has +6.128 ns setup slack at ss_100C_1v60 and +0.059 ns hold slack
+at ff_n40C_1v95.
+
+SRAM macros
+-----------
+
+The block holds eight sky130_sram_1kbyte_1rw1r_32x256_8 and four
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. Their kit views limit what the
+figures can claim.
+
+- Timing. The macros have a typical Liberty view only (TT, 1.8 V, 25 C). The
+  flow and sign-off use it at every corner, with derates of 10 % instead of
+  5 %. Every slack on a path into or out of a macro, and every timing
+  abstract figure behind one, is an estimate. The macros give read data
+  after the falling edge.
+- Slew. The macros' tables reach only 0.04 ns of input transition, which no
+  driving cell can give, so timing at the real transitions is extrapolated
+  from the tables. The macros' limit of 0.04 ns on the address and mask
+  pins is removed in the flow's run-time copies, so neither the flow nor sign-off
+  reports those pins against it.
+- Power. The macros' power is the assumed 6 mW and 9 mW, so power and IR
+  drop are estimates.
+- Antennas. The kit's LEFs give no gate area on the macro inputs. The flow's
+  run-time copies give each input 0.06 um2, so that the router protects
+  those nets.
 
 Hand-off views
 --------------
+
+``make views`` writes every view from the final routed layout. The files and
+their checks are described in Hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -145,22 +431,38 @@ Hand-off views
    * - View
      - Contents
    * - GDS
-     - Merged layout of the block with its macros
+     - Merged layout of the block with its cells and macros
    * - LEF
-     - Abstract with pins, the met5 supply straps as pins and obstructions
-       over the whole block up to met5
-   * - Liberty
-     - Timing abstract of modes ``func`` and ``shift`` at ss_100C_1v60,
-       tt_025C_1v80 and ff_n40C_1v95. Its figures rest on typical-only SRAM
-       timing and are estimates.
+     - Abstract with the signal pins, the met5 supply straps as pins and
+       obstructions over the whole block up to met5
    * - Netlist
-     - Gate-level Verilog with the scan chains stitched
+     - Gate-level Verilog with the scan chains stitched, without and with
+       supply connections
    * - SPEF
-     - Extracted parasitics of the routed block at the slow, typical and
-       fast rules
+     - Extracted parasitics at the max, nominal and min rules
    * - SDC
-     - Constraints for modes ``func`` and ``shift``
+     - Constraints of modes ``func`` and ``shift`` with every value resolved.
+       Each port budget names a register near the mean arrival as its
+       reference pin.
+   * - Liberty
+     - Timing abstract of ``func`` and ``shift`` at ss_100C_1v60,
+       tt_025C_1v80 and ff_n40C_1v95
 
-``make`` builds all views from a clean checkout. Hand-off views gives the
-files, their checks and how far the timing abstract agrees with flat timing. The block is flat, with
-one sign-off level named ``autoharp_sbc``.
+Note what the views leave out.
+
+- The timing abstract holds only the port arcs and the clock insertion. The
+  paths inside the block are not in it, the crossings between ``clk_mem``
+  and ``clk_bus`` and their 10 ns bounds included, so a chip-level check of
+  those crossings needs the netlist, its SPEF and the block's SDC.
+- The timing abstract holds no power. Use the block's 204.1 mW on the
+  workload (run r14, estimate) for the chip's power budget.
+- Each timing abstract carries its mode's case analysis (``scan_en`` and
+  ``test_mode`` at 0 in ``func``, at 1 in ``shift``), so neither times a
+  change of mode.
+- The reset pins appear in the timing abstract with setup arcs only, as the
+  10 ns bound to the synchronizers gives them, and with no hold or removal
+  check.
+- The chain list is not among the views. It stands in ``scan_chains.txt``
+  beside the layout, and the netlist gives each chain's order.
+- No view states the insertion cap as met. Until the release run, time the
+  core ports from the abstract or the netlist, not from the budgets.

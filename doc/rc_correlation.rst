@@ -1,0 +1,186 @@
+==============
+RC correlation
+==============
+
+Until Autoharp-SBC is routed, the flow times it with per-layer unit
+resistance and capacitance instead of extracted parasitics. These wire
+values stand in ``flow/layer_rc.tcl``. The flow is accepted when the median
+ratio of extracted to estimated R and C, over the block's routed nets longer
+than 100 um, is within 5 % of 1 on every layer. On the routed layout of run
+r14 every layer that carries signal wire meets it.
+
+Wire values
+-----------
+
+The values are given in the Liberty units (pF and kOhm per um). The table
+shows them per um in aF and Ohm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - C (aF/um)
+     - R (Ohm/um)
+     - Origin
+   * - li1
+     - 149.9
+     - 71.76
+     - Installed platform
+   * - met1
+     - 198.9
+     - 1.215
+     - Fitted
+   * - met2
+     - 173.1
+     - 1.215
+     - Fitted
+   * - met3
+     - 201.8
+     - 0.1673
+     - Fitted
+   * - met4
+     - 194.9
+     - 0.1680
+     - Fitted
+   * - met5
+     - 154.1
+     - 0.0178
+     - Installed platform
+
+The met1 to met4 values were fitted to OpenRCX extraction of the routed
+trial layout (run trial-route) with the kit's nominal rules
+(``rules.openrcx.sky130A.nom.calibre``). The fit takes the routed length of
+each net longer than 100 um on each layer, and finds the unit values that
+minimize the relative error of every net's total R and C by least squares,
+with the vias held at the platform's resistances. The installed platform's
+own values (met1 172.4, met2 136.2 and met4 148.1 aF/um) were well below
+extraction and cost setup slack between the clock tree and global routing
+(see the run record Trial route). li1, met5 and the vias (mcon, via, via2,
+via3, via4) keep the platform's values.
+
+How the flow uses them
+----------------------
+
+Every layout stage sources ``flow/layer_rc.tcl`` after reading the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Values used
+   * - Placement (``flow/place.tcl``)
+     - ``estimate_parasitics -placement``
+     - ``set_wire_rc -signal -layers {met2 met3}``, the mean of the two
+       layers (187.5 aF/um, 0.691 Ohm/um), on the placement's Steiner
+       trees
+   * - Clock tree (``flow/cts.tcl``)
+     - ``estimate_parasitics -placement``
+     - The same for signals, and ``set_wire_rc -clock -layer met3`` for the
+       clock nets while the tree is built and repaired
+   * - Global route (``flow/route.tcl``)
+     - ``estimate_parasitics -global_routing``
+     - The ``set_layer_rc`` value of each layer and via along each net's
+       global route
+   * - Routed repair and final (``flow/eco.tcl``)
+     - ``extract_parasitics``
+     - None. OpenRCX with the kit's max rules for the slow corner and min
+       rules for the fast corner
+
+The stage-slack sessions of the margin check (``scripts/stage_slack.tcl``)
+read the placed and clock-tree layouts with the same placement estimates.
+
+Method
+------
+
+``make check-rc`` extracts the routed layout (``CHECK_DEF``, by default the
+final DEF) with OpenRCX and the nominal rules in one place and route session
+(``scripts/extract_rc.tcl``). The session records the wire values exactly as
+the flow sets them. ``scripts/check_rc.py`` then reads the routed length of
+every net on each layer and its vias from the DEF, and computes its
+estimated total C and R from the wire values. It compares them with the
+net's total capacitance and the sum of its resistances in the SPEF.
+
+A net belongs to a layer when at least half of its routed length lies on
+that layer. A layer is judged on the median ratio over its nets once it
+holds at least 20 of them. Nets without such a layer count only in the
+median over all long nets. The check fails when a judged median is more
+than 5 % from 1, when no net is longer than 100 um, or when more than 1 % of
+the long nets are missing from the extraction. It writes its report to
+``build/checks/rc/rc_correlation.txt``.
+
+Note what the comparison leaves out. It uses the routed length, so it does
+not judge the lengths that placement estimates from Steiner trees, nor the
+met2 and met3 mean given to unrouted signals. Those errors, and the larger
+capacitance of the max rules at the slow corner, are covered by the stage
+margins (see Timing margins). The R ratio compares total resistance, not
+the resistance from the driver to each sink.
+
+Results of run r14
+------------------
+
+Run r14's final layout was extracted with the nominal rules. Of 133,098
+routed nets, 25,407 are longer than 100 um, and none is missing from the
+extraction.
+
+.. list-table:: Extracted over estimated, median per layer (run r14)
+   :header-rows: 1
+
+   * - Layer
+     - Share of long-net wire
+     - Nets judged
+     - C ratio
+     - R ratio
+     - Result
+   * - met1
+     - 30.9 %
+     - 5,946
+     - 1.046
+     - 1.002
+     - within 5 %
+   * - met2
+     - 24.0 %
+     - 4,558
+     - 1.008
+     - 1.004
+     - within 5 %
+   * - met3
+     - 26.6 %
+     - 4,602
+     - 1.001
+     - 1.001
+     - within 5 %
+   * - met4
+     - 18.5 %
+     - 3,179
+     - 0.978
+     - 1.001
+     - within 5 %
+   * - All long nets
+     - 100 %
+     - 25,407
+     - 1.026
+     - 1.001
+     - within 5 %
+
+met1 capacitance is the closest to the limit, 0.4 % inside it. A fit on run
+r14 alone would change the C values by +2.7 % (met1), -3.4 % (met2), -2.7 %
+(met3) and -3.2 % (met4), and the R values by less than 0.3 %.
+
+Layers with too few nets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+li1 and met5 carry no wire of any long net in run r14, so their values are
+not judged. met5 holds only the power grid. The via resistances are not judged
+alone. They enter each net's estimated R, which agrees on every layer.
+7,122 of the 25,407 long nets have no layer with half their length and are
+judged only in the median over all long nets.
+
+Refitting
+---------
+
+If the flow changes its routing layers, the layer adjustments or the
+extraction rules, run ``make check-rc`` on the new routed layout. The report
+lists a fitted C and R for each layer next to the values in use, and
+``tests/cases/rc_fitted_values.py`` writes them in the flow's units.
+Changing ``flow/layer_rc.tcl`` reruns every stage from the floorplan.
