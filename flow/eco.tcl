@@ -65,7 +65,9 @@ foreach mode {func shift} {
 hook_routed_limits $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_eco_drc.rpt $route_seconds
 read_modes
 
-# Fill the free rows with decap, and the gaps too narrow for it with filler
+# Fill the padding sites with fill_1, the free rows with decap, and the gaps too narrow for it with filler
+source flow/fill.tcl
+fill_beside [list $tie_cell sky130_fd_sc_hd__and2_0] sky130_fd_sc_hd__fill_1
 filler_placement [concat {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3} [lsort -decreasing $fill_cells]]
 global_connect
 

@@ -24,14 +24,14 @@ proc hook_repair_settings {} {
 # after each round, and taking back a round that loses
 proc hook_routed_repair {rules setup_margin hold_margin drc_report seconds} {
   repair_routed_timing -rounds 4 -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -design_args [list -case_ports] \
+    -extract_args [list -ext_model_file $rules] -design_args [list -case_ports -slew_margin $::slew_margin] \
     -route_args [list -output_drc $drc_report -droute_time_limit $seconds]
 }
 
 # Repair the limits once more, without hold repair, after the test controls' case analysis is lifted
 proc hook_routed_limits {rules drc_report seconds} {
   repair_routed_timing -rounds 2 -skip_hold -setup_margin 0 \
-    -extract_args [list -ext_model_file $rules] -design_args [list -case_ports] \
+    -extract_args [list -ext_model_file $rules] -design_args [list -case_ports -slew_margin $::slew_margin] \
     -route_args [list -output_drc $drc_report -droute_time_limit $seconds]
 }
 
