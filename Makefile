@@ -196,7 +196,7 @@ equivalence:
 # Clock trees, planned trees of the resets and scan enable, and repair at both corners
 cts: $(FLOW_DIR)/5_cts.odb
 $(STAMPS)/cts: FORCE | $(FLOW_DIR)/4_place.odb
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/fanout_tree.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/clock_top.tcl flow/fanout_tree.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl \
 	  constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOKS_FILE)
 $(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts
 	$(call layout_step,flow/cts.tcl,$(FLOW_DIR)/5_cts.log)

@@ -8,6 +8,12 @@ ones. The margins below come on top of the constraints' own uncertainty
 SRAMs). Every stage repairs both modes (``func`` and ``shift``) at
 ss_100C_1v60 and ff_n40C_1v95 together, hold with dlygate and buf cells alone.
 
+Every repair of slew, from placement to the routed repair, also keeps a 20 %
+slew margin below the 0.75 ns limit (runs r15 and r16). On run r14 the
+sign-off command read 20 pins at up to 0.885 ns that the flow had read just
+under the limit, 18 % apart, because the flow's timer hides slew on nets
+under case analysis and reads extracted wires a little lighter.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 14 14 54

@@ -893,104 +893,156 @@ reset a flip-flop. The macros' chip selects are not held in test mode.
 Clock plan
 ~~~~~~~~~~
 
-``clk_bus`` enters at the north centre and runs down a trunk to a root
-buffer, from which branches run to the clock gates, the leaf clusters and the
-macro clock pins. The insertion delay must stay at or below 4.0 ns at
-ss_100C_1v60 to match the cores' trees. A repeated clock wire costs 0.8 to
-0.9 ns per mm at that corner. On the placed outline the trunk to the centre
-of the central band is 0.77 mm long. The longest branches run to the south
-ends of the core-port columns (2.54 mm, Manhattan) and to the clock pins of
-the outer buffer macros (2.23 mm), which face inward.
+``clk_bus`` enters at the north centre. The insertion delay must stay at or
+below 4.0 ns at ss_100C_1v60 to match the cores' trees. The farthest clock
+pins, at the south edge of the line-buffer row and in the south corners, lie
+3.2 to 3.6 mm from the clock pin by way of the channels, so the tree is
+built for the shortest way to every pin rather than for equal wire length.
 
-The clock-tree stage first copies each clock gate once for every 250 um tile
-that holds its registers, with at most 48 registers a copy, and places every
-copy at the centre of its registers. Placement leaves a gate beside its
-enable logic, and before the copies some gates clocked registers spread over
-2.3 mm, so the tree below them took up to 1.9 ns and every other branch was
-padded to match. The tree is then built with leaves of at most 24 registers
-within 100 um, a skew bound of 0.3 ns, and without reference to the data
-paths. Only clock gates and clkbuf and clkinv cells of drive 2 to 8 are used
-in the tree.
+Repeated wire
+^^^^^^^^^^^^^
 
-The table gives the budget of each segment and the latencies measured at
-ss_100C_1v60 on placement estimates at the clock-tree stage. The stock
-column is the tree built from the port with no gate copies and with the data
-paths in view. The
-cts-gate-copies column is the tree that the flow builds now. A branch is
-measured from the root to the clock pin of a gate, and a leaf from the gate
-output to its registers.
+``scripts/wire_rate.py`` derives the delay of a repeated clock wire at
+ss_100C_1v60 from the slow Liberty tables and the flow's per-layer values
+(fitted to extraction, see RC correlation). It chains twenty equal stages
+and reads the settled edge. At the same spacing an inverter stage is about
+twice as fast as a buffer, because ``clkbuf_8`` is two stages inside.
 
-.. list-table:: ``clk_bus`` latency by segment at ss_100C_1v60 (ns)
+.. list-table:: Repeated clock wire at ss_100C_1v60, default width and spacing
    :header-rows: 1
 
-   * - Segment
+   * - Cell, layer
+     - Spacing (um)
+     - Load (pF)
+     - Stage (ns)
+     - Slew (ns)
+     - ns per mm
+   * - ``clkinv_8``, met4
+     - 300
+     - 0.079
+     - 0.196
+     - 0.158
+     - 0.66
+   * - ``clkinv_8``, met4
+     - 400
+     - 0.098
+     - 0.238
+     - 0.193
+     - 0.59
+   * - ``clkinv_8``, met4
+     - 500
+     - 0.118
+     - 0.279
+     - 0.227
+     - 0.56
+   * - ``clkinv_8``, met3
+     - 400
+     - 0.101
+     - 0.243
+     - 0.198
+     - 0.61
+   * - ``clkinv_4``, met4
+     - 400
+     - 0.088
+     - 0.368
+     - 0.314
+     - 0.92
+   * - ``clkbuf_8``, met4
+     - 400
+     - 0.082
+     - 0.435
+     - 0.236
+     - 1.09
+   * - ``clkbuf_8``, met4
+     - 600
+     - 0.121
+     - 0.551
+     - 0.332
+     - 0.92
+
+The tree uses ``clkinv_8`` stages that drive at most 500 um of wire, each
+input counted as 100 um of wire, on met3 and met4 at twice the default
+spacing. A branch point adds the second branch's wire to the stage that
+drives it, so stages near the pin, where the tree branches often, run slower
+than the table.
+
+Structure
+^^^^^^^^^
+
+The clock-tree stage builds the ``clk_bus`` tree by script
+(``flow/clock_top.tcl``) in five steps.
+
+1. Each clock gate is copied once for every 100 um tile of its registers,
+   with at most 16 registers a copy, placed at their centre and given drive
+   4, so that it drives its registers directly.
+2. The registers and macro clock pins that no gate serves get a
+   ``clkbuf_4`` stand-in buffer for every 100 um tile, at most 16 pins each,
+   so that every register sees one stage like a gate's.
+3. The gates and stand-ins are split into 128 regions of equal count by
+   cuts across the longer side, with a tap at each region's centre. The
+   taps are joined by a tree of shortest ways from the pin (a rectilinear
+   arborescence, one for each side of the pin), found on a 10 um grid that
+   goes round the macros, and ``clkinv_8`` stages are placed along it. Each
+   tap ends on an odd count of inverters.
+4. Below each tap a ``clkinv_8`` leaf driver serves the gates and stand-ins
+   of each 120 um tile, at most 16 of them.
+5. Early leaves of a tap get a ``clkinv_4`` driver, and early taps get
+   ``clkbuf_8`` pad buffers in 0.22 ns steps toward the latest tap.
+
+``clk_mem`` is built by the tree builder from its own pin. Only clock gates
+and ``clkbuf`` and ``clkinv`` cells of drive 2 to 8 are used in either
+tree.
+
+The table gives the latencies at ss_100C_1v60 at the clock-tree stage of run
+r15 on placement estimates, and on the routed layout of run r15. A gate is
+timed at its clock pin.
+
+.. list-table:: ``clk_bus`` latency at ss_100C_1v60 (ns)
+   :header-rows: 1
+
+   * - Point
      - Budget
-     - Stock tree
-     - cts-gate-copies
-   * - Trunk, clock pin to root
-     - 0.70
-     - 1.26 (3 cells, root 1.56 mm south of the pin)
-     - 1.15 (3 cells, root 1.51 mm south of the pin)
-   * - Branches, root to gate
-     - 2.30
-     - 2.77 to 4.64
-     - 3.59 to 4.63
-   * - Gate, clock to gated clock
-     - 0.40
-     - 0.26 to 0.59, mean 0.37
-     - 0.25 to 0.54, mean 0.35
-   * - Leaves below a gate
-     - 0.45
-     - 0 to 1.89, mean 0.51
-     - 0 to 0.85, mean 0.28
-   * - Total to a flip-flop
+     - Clock-tree stage, run r15
+     - Routed, run r15
+   * - Taps, before pads
+     - 2.85 to the gates
+     - 3.55 at the farthest tap, 10 inverters from the pin
+     - not read
+   * - Gate clock pins
+     - 2.85
+     - 3.48 to 4.11
+     - not read
+   * - Gate outputs
+     - 3.25
+     - 3.85 to 4.52
+     - not read
+   * - Registers
      - 3.85
-     - mean 6.21, latest 6.34
-     - mean 6.00, latest 6.15
-   * - Total to a macro pin
+     - 3.85 to 4.53
+     - 3.27 to 4.33
+   * - Macro clock pins
      - 2.96
-     - mean 6.15, latest 6.27
-     - mean 5.94, latest 6.12
+     - 3.70 to 4.39
+     - not read
 
-.. list-table:: ``clk_bus`` tree size
+.. list-table:: ``clk_bus`` tree size, run r15
    :header-rows: 1
 
-   * - Tree
-     - Cells from pin to flip-flop
-     - Buffers and inverters
-     - Clock gates
-     - Spread at the flip-flops
-   * - Stock tree
-     - 16 to 21
-     - 6,604
-     - 819
-     - 0.40 ns
-   * - cts-gate-copies
-     - 16 to 22
-     - 7,384
-     - 1,815
-     - 0.42 ns
+   * - Part
+     - Cells
+   * - Gate copies, drive 4
+     - 2,724
+   * - Stages, taps and leaf drivers
+     - 1,558
+   * - Pad buffers
+     - 714
+   * - Stand-in buffers
+     - 307
 
-The tree misses the cap by 2.0 ns, and the clock-tree check fails on it.
-The tree builder does not give the same tree twice from slightly different
-placements, and a trial of the same settings reached 5.81 ns mean and
-5.97 ns latest.
-
-Two things set the figure. The tree builder puts the root south of the
-centre (at x 1,532 um, y 801 um in cts-gate-copies), so a branch to the
-north third of the die runs down the trunk and back up again, a detour of up
-to 3 mm. The tree is also deep, with 16 to 22 cells between the clock pin
-and a flip-flop at about 0.3 ns each, and every branch is padded to the
-latest. Two planned structures measured worse. A trunk and H-tree built by
-script to the centre, with the tree builder below its taps, reached 6.49 ns
-mean with 2.5 ns of spread at 16 taps and 6.92 ns with 1.44 ns at 4 taps,
-because the trees below the taps are not balanced against each other and
-the script's branches were slower than 1 ns per mm. Four region taps placed
-by script, with the tree builder above and below them, reached 6.62 ns,
-because the root moved south again. To meet 4.0 ns, the root must stay at the centre and the
-branches must run at the repeated-wire rate. The farthest gated registers
-are 3.66 mm from the clock pin, which gives about 3.1 ns of wire, 0.36 ns of
-gate and 0.28 ns of leaf, or 3.74 ns.
+The tree misses the cap by 0.33 ns at ss on run r15, and the clock-tree
+check fails on it. It meets 4.0 ns at tt (2.37 ns latest) and ff (1.59 ns).
+The earlier trees, built by the tree builder from the pin, reached 6.98 to
+7.86 ns on run r14. runs/clock_tree.rst records every structure tried.
 
 The clock-tree check (``scripts/check_clock.tcl``) reads the built tree in
 each mode and corner and fails when a ``clk_bus`` sink is later than 4.0 ns

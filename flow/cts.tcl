@@ -64,7 +64,8 @@ set scan_port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0]
 build_fanout_tree [[[$scan_port_buffer findITerm X] getNet] getName] scan_en_tree $fanout_levels
 detailed_placement
 
-# Copy each clock gate for every 250 um tile of its registers, at most 48 a copy, and place it there
+# Copy each clock gate for every 100 um tile of its registers, at most 16 a copy, place it there and
+# give it drive 4, so that it drives its registers without a tree of its own
 # Placement leaves a gate beside its enable logic, and a gate whose registers spread over 2 mm sets
 # the latency that the tree pads every other branch to.
 set dbu [$block getDbUnitsPerMicron]
@@ -86,7 +87,7 @@ foreach gate_pin [$clock_port_net getITerms] {
     }
   }
   set index 0
-  foreach group [group_sinks $registers 250 48] {
+  foreach group [group_sinks $registers 100 16] {
     set x [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 1}]] / [llength $group]}]
     set copy $gate
@@ -107,6 +108,7 @@ foreach gate_pin [$clock_port_net getITerms] {
       }
       incr gate_copies
     }
+    $copy swapMaster [[ord::get_db] findMaster [regsub {_\d+$} [[$copy getMaster] getName] _4]]
     $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $copy setPlacementStatus PLACED
     incr index
@@ -115,9 +117,25 @@ foreach gate_pin [$clock_port_net getITerms] {
 detailed_placement
 puts "tree: $gate_copies clock gate copies placed with their registers"
 
-# Build the trees from the ports with the allowed cells, leaves of at most 24 registers within 100 um
+# Build the clk_bus tree by script, down to gates and stand-in buffers that drive the registers
+source flow/clock_top.tcl
+puts "tree: [add_stand_ins $clock_port_net 100 16 sky130_fd_sc_hd__clkbuf_4] stand-in buffers for registers without a gate"
+build_clock_tree clk_bus 128 120 16
+detailed_placement
+fix_top_tree
+rule_top_tree
+
+# Build the clk_mem tree from its pin and behind its gates with the allowed cells, leaves of at most
+# 24 registers within 100 um
+set mem_net [[$block findBTerm clk_mem] getNet]
+set tree_nets [list [$mem_net getName]]
+foreach pin [$mem_net getITerms] {
+  if {[regexp {dlclkp} [[[$pin getInst] getMaster] getName]]} {
+    lappend tree_nets [[[[$pin getInst] findITerm GCLK] getNet] getName]
+  }
+}
 set tree_cells [concat $clock_tree_buffers $clock_tree_inverters]
-clock_tree_synthesis -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_8 \
+clock_tree_synthesis -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_8 -clk_nets $tree_nets \
   -sink_clustering_size 24 -sink_clustering_max_diameter 100 {*}[hook_cts_options]
 set ::clock_tree_built 1
 set_dont_use $dont_use_repair
@@ -125,12 +143,25 @@ set_dont_use $dont_use_repair
 # Read the constraints again, so that the port budgets count from the built tree
 read_modes
 estimate_parasitics -placement
+
+# Even out the leaves of each tap, then delay the early taps with clock buffers
+puts "tree: [trim_leaves 0.08] leaf drivers made smaller"
+estimate_parasitics -placement
+set target {}
+foreach round {1 2} {
+  lassign [pad_taps sky130_fd_sc_hd__clkbuf_8 0.22 $target] padded earliest latest target
+  puts [format "tree: taps reach their registers from %.3f to %.3f ns, %d pad buffers added toward %.3f ns" $earliest $latest $padded $target]
+  detailed_placement
+  estimate_parasitics -placement
+}
+fix_top_tree
+keep_top_tree
 report_tree_budget 5_cts_tree.txt
 
 # Repair limits, setup and hold at both corners with this stage's margins
 set setup_margin 0.50
 set hold_margin 0.10
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

@@ -2,6 +2,11 @@
 
 set_thread_count $::env(THREADS)
 
+# Slew margin of every repair, in percent of the limit
+# Run r14 read 20 pins at up to 0.885 ns at sign-off where the flow had read them just under the 0.75 ns
+# limit, 18 % apart.
+set slew_margin 20
+
 # Tool hooks, with empty defaults where no hook file is given
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)

@@ -44,10 +44,10 @@ foreach port {scan_en test_mode} {
 
 # Repair slew, load and fanout, the scan enable's tree included, and again after legalizing
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 detailed_placement
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 detailed_placement
 
 # Repair setup with ideal clocks, so that the tree starts from a placement that meets

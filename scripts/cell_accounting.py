@@ -16,9 +16,13 @@ LOGIC = r"(?!s?e?df|s?dlclkp|dl[xr]|conb|diode|decap|fill|tap)[a-z0-9]+_\d+"
 
 # Classes of cells that the layout adds, by name pattern and master pattern
 # The repair and antenna steps name their cells with a prefix and a running number; the clock tree builder
-# names its cells clkbuf_<level>_<index>[_f]_<net> or clkbuf_leaf_<index>_<net>.
+# names its cells clkbuf_<level>_<index>[_f]_<net> or clkbuf_leaf_<index>_<net>, and the scripted clk_bus tree
+# names its stages, leaf drivers, pad buffers and stand-in buffers clock_<kind>_<index>.
 ADDED = [
     ("clock tree", r"(clkbuf|clkload)_.+", CLOCK_REPEATER),
+    ("clock tree", r"clock_(top|leaf)_\d+", CLOCK_REPEATER),
+    ("clock pad buffers", r"clock_pad_\d+", CLOCK_REPEATER),
+    ("clock stand-in buffers", r"clock_stand_in_\d+", CLOCK_REPEATER),
     ("fan-out trees", r"(reset_bus_tree|reset_mem_tree|scan_en_tree)_\d+_\d+_\d+", REPEATER),
     ("fan-out trees", r".+_invert", r"inv_\d+"),
     ("port buffers", r"(input|output)\d+", REPEATER),
@@ -34,7 +38,7 @@ ADDED = [
     ("fill cells", r"FILLER_\d+_\d+", r"fill_\d+"),
 ]
 ORDER = ["synthesized, unchanged", "synthesized, scan flops", "synthesized, resized", "SRAM macros",
-         "clock-gate copies", "clock tree", "fan-out trees", "port buffers", "repair buffers",
+         "clock-gate copies", "clock tree", "clock pad buffers", "clock stand-in buffers", "fan-out trees", "port buffers", "repair buffers",
          "logic rebuilt by repair", "hold cells", "tie cells added", "antenna diodes", "antenna repeaters",
          "antenna loads", "tap cells", "decap cells", "fill cells", "other"]
 # Classes that the flow leaves out of its own cell count
@@ -159,13 +163,13 @@ def classify(name, master, synthesized, twins, clocked):
         return "other"
     copy = re.fullmatch(r"(.+)_copy\d+", name)
     if copy and re.fullmatch(CLOCK_GATE, cell) and re.fullmatch(CLOCK_GATE, short(synthesized.get(copy.group(1), ""))):
-        return "clock-gate copies" if name in clocked else "other"
+        return "clock-gate copies"
     tie = re.fullmatch(r"(.+)_\d+", name)
     if cell == "conb_1" and tie and tie.group(1) in synthesized:
         return "tie cells added"
     for label, name_pattern, master_pattern in ADDED:
         if re.fullmatch(name_pattern, name) and re.fullmatch(master_pattern, cell):
-            if label == "clock tree" and name not in clocked:
+            if label == "clock tree" and name.startswith("clk") and name not in clocked:
                 return "other"
             return label
     return "other"
