@@ -6,7 +6,7 @@ run r9, 56 from run r10). Slack
 is at ss_100C_1v60 in ``func`` unless noted, hold at ff_n40C_1v95. Figures
 on paths into the SRAM macros rest on their typical-only timing views, so
 they are estimates. Other records: :doc:`placement_closure`,
-:doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`.
+:doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`, :doc:`route_r15_r16`.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +155,24 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0
      - 1.334
      - :doc:`route_r14`
+   * - r15
+     - routed repair, GDS (scripted clock tree, slew margin in every repair)
+     - -0.133 (flow)
+     - -0.171 (flow)
+     - +0.048 (flow)
+     - 0 edges over free tracks
+     - 0
+     - 1.352
+     - :doc:`route_r15_r16`
+   * - r16
+     - routed repair, GDS (r15 with the cut obstructions and the padding fill)
+     - -0.081 (flow)
+     - -0.222 (flow)
+     - +0.048 (flow)
+     - 0 edges over free tracks
+     - 0
+     - 1.352
+     - :doc:`route_r15_r16`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (run r14); ``signoff run --record`` writes it, and the record check compares

@@ -10,13 +10,18 @@ and writebacks, and compares lockstep core pairs. It is one flat block,
 `OQ_DEPTH` 56 and 12 SRAM macros (eight 256x32 tag banks, four 512x32
 line-buffer macros).
 
-![Routed layout of run r14](runs/route_r14.png)
+![Routed layout of run r16](runs/route_r16.png)
 
-**The design is not signed off.** The whole sign-off run on the routed layout of run r14 passed 26 groups and
-ended SIGNOFF FAIL: setup at ss_100C_1v60 misses by 0.114 ns on 4 of 44,355
-endpoints, 20 pins exceed the slew limit, and the DRC deck finds 34 markers
-of two rules. The `clk_bus` insertion delay is over its cap, and the
-project's own equivalence proof is undecided. Every open item stands in
+**The design is not signed off.** The last whole sign-off run, on the routed layout of run r14, passed 26 groups and
+ended SIGNOFF FAIL: setup at ss_100C_1v60 missed by 0.114 ns on 4 of 44,355
+endpoints, 20 pins exceeded the slew limit, and the DRC deck found 34
+markers of two rules. Since then the `clk_bus` tree is built by script
+(runs r15 and r16), which takes its insertion delay at ss_100C_1v60 from
+6.98-7.86 ns to 3.28-4.33 ns, still 0.33 ns over the cap; every repair
+keeps a slew margin; both DRC classes are fixed at their cause; and the
+project's own equivalence proof decides and passes. Runs r15 and r16 have
+not been through the whole sign-off, so the setup, slew and DRC figures of
+the sign-off command below are still run r14's. Every open item stands in
 `signoff/pending` with its figure and cause, and in the table below.
 
 **RTL freeze.** The RTL is frozen at commit 1dece23. An RTL change after it
@@ -34,18 +39,18 @@ flow's own extracted timing, which reads late data 2 % slow.
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Clocks | `clk_bus`, `clk_mem` 10 ns, asynchronous; shift 40 ns | as specified in the constraints; sign-off's clocks check 16 of 16 | r14 | met |
-| Setup, `func`, ss_100C_1v60 | slack >= 0 | -0.114 ns, 4 endpoints, TNS -0.222 ns (sign-off) | r14 | open |
+| Setup, `func`, ss_100C_1v60 | slack >= 0 | -0.114 ns, 4 endpoints, TNS -0.222 ns (sign-off, r14); -0.081 ns, TNS -0.222 ns (flow, r16) | r14, r16 | open |
 | Setup, `func`, tt and ff | slack >= 0 | +2.532 ns (tt), +3.293 ns (ff) | r14 | met |
 | Setup, `shift` | slack >= 0 | +6.128 ns at ss_100C_1v60 | r14 | met |
 | Hold, every mode and corner | slack >= 0 | +0.059 ns at ff_n40C_1v95, worst | r14 | met |
-| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 6.98 to 7.86 ns (own check; 3.75 to 4.18 ns at tt, 2.48 to 2.72 ns at ff) | r14 | open |
+| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 3.28 to 4.33 ns (own check; 1.81 to 2.37 ns at tt, 1.21 to 1.59 ns at ff); 6.98 to 7.86 ns on r14 | r16 | open |
 | Clock-pin slew, port registers near the mean | sign-off's clocks check | 97 ps at tt; port registers within 0.488 ns of the mean | r14 | met |
 | Outline | rectangle, about 1.4:1, 55% starting utilization | core 2992.76 x 2235.84 um (1.34:1), die 3013.00 x 2257.60 um, 54.95% | r14 | met |
-| Cells | about 78,000 | 78,315 synthesized at OQ_DEPTH 56 (sign-off counts 77,318 logic cells); 132,089 placed, 1.334 mm2 | r14 | met |
+| Cells | about 78,000 | 78,315 synthesized at OQ_DEPTH 56 (sign-off counts 77,318 logic cells on r14); 126,620 placed, 1.352 mm2 (every cell classed in runs/route_r15_r16.rst) | r16 | met |
 | Signal layers | met1 to met4 | met1 to met4; grid on met4 and met5 | r14 | met |
-| Routing, antennas | no overflow, marker, open or short | 0 overflow, 0 router markers; sign-off routing 6 of 6, antenna 1 of 1 | r14 | met |
-| DRC and LVS | the kit's decks clean | LVS 11 of 11; DRC 34 markers (npc.2 18, ct.1_b 16) | r14 | open |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 20 slew pins over at ss_100C_1v60, worst 0.885 ns | r14 | open |
+| Routing, antennas | no overflow, marker, open or short | 0 overflow, 0 router markers, 0 opens (r16); sign-off routing 6 of 6, antenna 1 of 1 (r14) | r14, r16 | met |
+| DRC and LVS | the kit's decks clean | LVS 11 of 11 and DRC 34 markers (npc.2 18, ct.1_b 16) on r14; both classes fixed at their cause, DRC 0 on a rerouted copy of r14; r16 not yet judged | r14 | open until a sign-off run |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 20 slew pins over at ss_100C_1v60, worst 0.885 ns (r14); a 20 % slew margin in every repair from r15, not yet judged | r14 | open |
 | Static IR drop | <= 3% per rail | 0.516% (9.3 mV), estimate (macro power from the specification) | r14 | met |
 | Power | reported | 204.1 mW on the workload, estimate | r14 | reported |
 | Per-layer R and C before routing | within 5% of extraction | medians 0.979 to 1.046 (C), 1.001 to 1.004 (R) | r14 | met |
@@ -56,7 +61,7 @@ flow's own extracted timing, which reads late data 2 % slow.
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | r14 | met |
 | Scan | 16 chains, one clock each, within 10% per clock, every chain shifts | 15 x 1,319/1,320 on `clk_bus`, 1 x 1,132 on `clk_mem`; 16 of 16 shift | r14 | met |
 | Four-state reset | no control output unknown after reset | none | r14 | met |
-| Equivalence of the routed netlist with the RTL | proved | sign-off's rtl and equiv checks pass; the own proof is undecided after 1,537 s | r14 | open |
+| Equivalence of the routed netlist with the RTL | proved | own proof in two steps passes in 24 s (RTL against the synthesized netlist, then against the layout's, `scan_en` at 0); sign-off's rtl and equiv checks pass on r14 | r16 | met |
 
 ## Building and checking
 
