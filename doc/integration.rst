@@ -29,6 +29,16 @@ ss_100C_1v60 to match the cores' trees (Specification, section Clock plan).
 Run r14 misses the cap at the slow and typical corners, and this stands as
 an open item. ``clk_mem`` has no cap.
 
+From run r15 the ``clk_bus`` tree is built by script (Specification, section
+Clock plan). On the final layout of run r16 ``scripts/check_clock.tcl``
+reads ``clk_bus`` at 3.275 to 4.326 ns at ss_100C_1v60, 1.806 to 2.371 ns at
+tt_025C_1v80 and 1.213 to 1.587 ns at ff_n40C_1v95, and ``clk_mem`` at 2.150
+to 4.999 ns, 1.187 to 2.750 ns and 0.796 to 1.820 ns. The cap is still
+missed by 0.33 ns at ss. The sign-off mean and the port-register spread
+have not been measured on run r16, and the ``clk_mem`` spread has grown,
+because its gated branches are now built apart from its root tree. The
+table below is run r14's.
+
 .. list-table:: Insertion delay from the clock pin to the register and macro clock pins, run r14 (ns)
    :header-rows: 1
 

@@ -132,6 +132,13 @@ clock-tree stage in both).
    equivalence: step 2 synthesized netlist against the layout's netlist: PASS (3 s)
    check_clock: clk_bus insertion delay 3.275 to 4.326 ns at ss_100C_1v60: FAIL (1.806 to 2.371 ns at tt, 1.213 to 1.587 ns at ff)
 
+``clk_mem``, still built by the tree builder, now reaches its registers at
+2.150 to 4.999 ns at ss_100C_1v60 (4.97 to 5.21 ns on run r14): with its
+gated nets named to the builder one by one, the gated branches are not
+balanced against the root tree. The flow's timing covers that skew (setup
+and hold above), but the port-register spread of sign-off's clocks check on
+the memory port has not been measured.
+
 Not run
 -------
 
