@@ -970,28 +970,41 @@ Structure
 ^^^^^^^^^
 
 The clock-tree stage builds the ``clk_bus`` tree by script
-(``flow/clock_top.tcl``) in five steps.
+(``flow/clock_top.tcl``) in six steps.
 
 1. Each clock gate is copied once for every 100 um tile of its registers,
    with at most 16 registers a copy, placed at their centre and given drive
-   4, so that it drives its registers directly.
+   4, so that it drives its registers directly. A group is halved across its
+   longer side until its estimated load (0.0025 pF a register pin and
+   0.0002 pF a um of spanning wire) stays within 0.040 pF, where a
+   ``sdlclkp_4`` output reaches about 0.13 ns at tt_025C_1v80, under the
+   clock-pin slew limit of 0.15 ns.
 2. The registers and macro clock pins that no gate serves get a
-   ``clkbuf_4`` stand-in buffer for every 100 um tile, at most 16 pins each,
-   so that every register sees one stage like a gate's.
+   ``clkbuf_4`` stand-in buffer, grouped in the same way, so that every
+   register sees one stage like a gate's.
 3. The gates and stand-ins are split into 128 regions of equal count by
    cuts across the longer side, with a tap at each region's centre. The
-   taps are joined by a tree of shortest ways from the pin (a rectilinear
-   arborescence, one for each side of the pin), found on a 10 um grid that
-   goes round the macros, and ``clkinv_8`` stages are placed along it. Each
-   tap ends on an odd count of inverters.
-4. Below each tap a ``clkinv_8`` leaf driver serves the gates and stand-ins
-   of each 120 um tile, at most 16 of them.
-5. Early leaves of a tap get a ``clkinv_4`` driver, and early taps get
+   regions are grouped into 8 sectors of equal count.
+4. From the pin, a fan-out stage for every four sectors drives one trunk
+   for each sector: an unbranched way of ``clkinv_8`` stages that drive at
+   most 650 um of wire, to a root in the sector. The root is the point
+   within the sector's taps that makes the latest tap earliest, with the
+   trunk at 0.6 ns/mm and the sector's trees at 0.95 ns/mm. From the root,
+   a tree of shortest ways (a rectilinear arborescence, one for each
+   quadrant around the root), found on a 10 um grid that goes round the
+   macros, joins the sector's taps with ``clkinv_8`` stages that drive at
+   most 500 um of wire, each input counted as 100 um.
+5. Each tap ends in as many tap stages as its leaf drivers need, so that no
+   tap stage carries more than 500 um of wire and inputs counted as a star,
+   and on an odd count of inverters. Below them a ``clkinv_8`` leaf driver
+   serves the gates and stand-ins of each 120 um tile, at most 16 of them.
+6. Early leaves of a tap get a ``clkinv_4`` driver, and early taps get
    ``clkbuf_8`` pad buffers in 0.22 ns steps toward the latest tap.
 
-``clk_mem`` is built by the tree builder from its own pin. Only clock gates
-and ``clkbuf`` and ``clkinv`` cells of drive 2 to 8 are used in either
-tree.
+``clk_mem`` gets the same gate copies and stand-in buffers (steps 1 and 2),
+and the tree builder then builds its tree from its pin to them, so that its
+registers sit one stage below a balanced tree. Only clock gates and
+``clkbuf`` and ``clkinv`` cells of drive 2 to 8 are used in either tree.
 
 The table gives the latencies at ss_100C_1v60 at the clock-tree stage of run
 r15 on placement estimates, and on the routed layout of run r15. A gate is

@@ -1,10 +1,11 @@
 # Top of the clk_bus tree
 
 # The tree runs from the clock pin to one tap in each of a set of regions with equal counts of clock
-# gates and stand-in buffers, which in turn drive at most 16 registers each. The taps are joined by a
-# tree of shortest ways from the pin, so no tap is farther from the pin by wire than the floorplan
-# makes it, and clkinv_8 stages repeat the wire. Early taps are then delayed with clock buffers, and
-# below each tap, leaf drivers serve the gates and stand-ins of one tile each.
+# gates and stand-in buffers, which in turn drive at most 16 registers each. The regions are grouped
+# into sectors of equal count; an unbranched trunk of clkinv_8 stages runs from the pin to a root in
+# each sector, and trees of shortest ways join the sector's taps from that root. Each tap ends in as
+# many tap stages as its leaf drivers need, below them leaf drivers serve the gates and stand-ins of
+# one tile each, and early taps are then delayed with clock buffers.
 
 set top_block [ord::get_db_block]
 set top_dbu [$top_block getDbUnitsPerMicron]
@@ -14,6 +15,10 @@ set top_input_wire 100.0
 set top_grid 10.0
 set top_macro_halo 6.0
 set top_clock_ndr clock_top_rule
+set top_trunk_load 650.0
+set top_trunk_rate 0.6
+set top_branch_rate 0.95
+set top_sectors 8
 
 # Mark the routing grid points that macros cover
 set core [$top_block getCoreArea]
@@ -155,7 +160,7 @@ proc place_top_cell {name master_name input location} {
 
 # Give the registers and macro pins that no gate serves a stand-in buffer for every tile, so that they
 # see a stage like a gate's and the tree balances one kind of sink
-proc add_stand_ins {net tile limit master_name} {
+proc add_stand_ins {net tile limit master_name prefix} {
   set loads {}
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
@@ -167,10 +172,10 @@ proc add_stand_ins {net tile limit master_name} {
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $::top_dbu}] $pin]
   }
   set count 0
-  foreach group [group_sinks $loads $tile $limit] {
+  foreach group [group_clock_sinks $loads $tile $limit $::clock_group_load $::clock_pin_load $::clock_wire_load] {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    set output [place_top_cell clock_stand_in_[incr count] $master_name $net [grid_location [free_point $x $y]]]
+    set output [place_top_cell ${prefix}_[incr count] $master_name $net [grid_location [free_point $x $y]]]
     foreach load $group {
       set pin [lindex $load 2]
       $pin disconnect
@@ -193,13 +198,13 @@ proc top_inputs {net} {
   return $inputs
 }
 
-# Join the taps of one side of the pin into a tree of shortest ways from the pin: repeatedly merge the
-# two subtrees whose common corner lies farthest from the pin; a subtree is {point children inputs}
-proc shortest_way_tree {pin_x pin_y taps side} {
+# Join the taps of one quadrant around a root into a tree of shortest ways from the root: repeatedly
+# merge the two subtrees whose common corner lies farthest from the root; a subtree is {u v content}
+proc shortest_way_tree {root_x root_y taps sx sy} {
   set nodes {}
   foreach tap $taps {
     lassign [grid_location [lindex $tap 0]] x y
-    lappend nodes [list [expr {$side * ($x - $pin_x)}] [expr {$pin_y - $y}] [list tap $tap]]
+    lappend nodes [list [expr {$sx * ($x - $root_x)}] [expr {$sy * ($y - $root_y)}] [list tap $tap]]
   }
   while {[llength $nodes] > 1} {
     set best -1
@@ -225,14 +230,83 @@ proc shortest_way_tree {pin_x pin_y taps side} {
 }
 
 # Turn a merged subtree back into die coordinates: {kind point children tap}
-proc tree_points {node pin_x pin_y side} {
+proc tree_points {node root_x root_y sx sy} {
   lassign $node u v content
-  set point [free_point [expr {$pin_x + $side * $u}] [expr {$pin_y - $v}]]
+  set point [free_point [expr {$root_x + $sx * $u}] [expr {$root_y + $sy * $v}]]
   if {[lindex $content 0] eq "tap"} {
     return [list tap [lindex [lindex $content 1] 0] {} [lindex $content 1]]
   }
-  set children [list [tree_points [lindex $content 1] $pin_x $pin_y $side] [tree_points [lindex $content 2] $pin_x $pin_y $side]]
+  set children [list [tree_points [lindex $content 1] $root_x $root_y $sx $sy] [tree_points [lindex $content 2] $root_x $root_y $sx $sy]]
   return [list node $point $children {}]
+}
+
+# Trees of shortest ways from a root point to taps, one for each quadrant around it
+proc quadrant_trees {root_point taps} {
+  lassign [grid_location $root_point] root_x root_y
+  set trees {}
+  foreach {sx sy} {1 1 -1 1 -1 -1 1 -1} {
+    set quadrant_taps {}
+    foreach tap $taps {
+      lassign [grid_location [lindex $tap 0]] x y
+      set dx [expr {$x - $root_x}]
+      set dy [expr {$y - $root_y}]
+      # each tap goes to one quadrant: x ties to the right, y ties upward
+      if {($sx > 0) == ($dx >= 0) && ($sy > 0) == ($dy >= 0)} {
+        lappend quadrant_taps $tap
+      }
+    }
+    if {[llength $quadrant_taps]} {
+      lappend trees [tree_points [shortest_way_tree $root_x $root_y $quadrant_taps $sx $sy] $root_x $root_y $sx $sy]
+    }
+  }
+  return $trees
+}
+
+# The root of a sector's trees: the free point within the sector's taps that makes the latest tap
+# earliest, with the trunk's wire at the repeated rate and the sector's trees at the rate of a
+# branching way (ns per mm, from the repeated-wire table and the trees of run r16)
+proc sector_root {pin_point xs ys} {
+  lassign [grid_location $pin_point] px py
+  set best {}
+  set best_cost 1e18
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  for {set x $x0} {$x <= $x1} {set x [expr {$x + 2 * $::top_grid}]} {
+    for {set y $y0} {$y <= $y1} {set y [expr {$y + 2 * $::top_grid}]} {
+      if {[info exists ::grid_blocked([join [grid_point $x $y] ,])]} {
+        continue
+      }
+      set reach 0.0
+      foreach tx $xs ty $ys {
+        set reach [expr {max($reach, abs($tx - $x) + abs($ty - $y))}]
+      }
+      set cost [expr {$::top_trunk_rate * (abs($x - $px) + abs($y - $py)) + $::top_branch_rate * $reach}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [grid_point $x $y]
+      }
+    }
+  }
+  return $best
+}
+
+# An unbranched way from a point to another with a stage wherever the net would carry more than a
+# stage's load; returns {net inverters length}
+proc place_trunk {from to input inverters} {
+  set way [grid_search $from $to]
+  set net $input
+  set length 0.0
+  foreach step [lrange $way 1 end] {
+    set length [expr {$length + $::top_grid}]
+    if {$::net_load($net) + $::top_grid > $::top_trunk_load} {
+      set net [add_stage $step $net]
+      incr inverters
+    }
+    set ::net_load($net) [expr {$::net_load($net) + $::top_grid}]
+  }
+  return [list $net $inverters $length]
 }
 
 proc add_stage {point input} {
@@ -244,8 +318,7 @@ proc add_stage {point input} {
 }
 
 # Walk the tree from a point, starting a stage wherever the net that drives the way would carry more
-# than a stage's load of wire and inputs, counted over all its branches, and end each tap on an odd
-# count of inverters
+# than a stage's load of wire and inputs, counted over all its branches; taps are ended later
 proc place_ways {from tree input inverters length} {
   lassign $tree kind point children tap
   set way [grid_search $from $point]
@@ -259,13 +332,7 @@ proc place_ways {from tree input inverters length} {
     set ::net_load($net) [expr {$::net_load($net) + $::top_grid}]
   }
   if {$kind eq "tap"} {
-    set net [add_stage $point $net]
-    incr inverters
-    if {$inverters % 2 == 0} {
-      set net [add_stage $point $net]
-      incr inverters
-    }
-    lappend ::top_taps [list $net [lindex $tap 1] $length $inverters]
+    lappend ::tap_points [list $net [expr {$::top_stage_load - $::net_load($net) + $::top_input_wire}] $point $tap $length $inverters]
     return
   }
   foreach child $children {
@@ -273,22 +340,81 @@ proc place_ways {from tree input inverters length} {
   }
 }
 
-# Drive each tap's gates and stand-ins from leaf drivers of at most a given count within a tile
-proc place_tap_leaves {tap_net inputs tile limit} {
+# Leaf drivers of a tap's region, one for each tile of at most a given count: {x y 1 inputs}
+proc tap_leaf_groups {tap} {
+  set inputs [lindex $tap 1]
   set loads [lmap input $inputs {list [lindex $input 0] [lindex $input 1] [lindex $input 3]}]
-  foreach group [group_sinks $loads $tile $limit] {
+  set leaves {}
+  foreach group [group_sinks $loads $::leaf_tile $::leaf_inputs] {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    set leaf_net [place_top_cell clock_leaf_[incr ::top_leaf_count] $::top_cell $tap_net [grid_location [free_point $x $y]]]
-    lappend ::top_leaves [lindex $::top_insts end]
-    foreach load $group {
-      set pin [lindex $load 2]
-      $pin disconnect
-      $pin connect $leaf_net
+    lappend leaves [list $x $y 1 $group]
+  }
+  return $leaves
+}
+
+# Tap stages that a tap needs so that none drives more than a stage's load
+proc tap_parts {point tap} {
+  set leaves [tap_leaf_groups $tap]
+  set parts [expr {max(1, int(ceil([star_load $point $leaves] / $::top_stage_load)))}]
+  return [expr {min($parts, [llength $leaves], int($::top_stage_load / $::top_input_wire) - 1)}]
+}
+
+# Wire and inputs that a driver at a point carries to some leaf drivers, counted as a star
+proc star_load {point leaves} {
+  lassign [grid_location $point] x0 y0
+  set load 0.0
+  foreach leaf $leaves {
+    lassign $leaf x y
+    set load [expr {$load + abs($x - $x0) + abs($y - $y0) + $::top_input_wire}]
+  }
+  return $load
+}
+
+# End each way at its tap: the leaf drivers of the tap's region are split into groups that one stage
+# can drive, each group gets its own tap stage at the tap, and the tap ends on an odd count of inverters
+proc place_taps {} {
+  foreach entry $::tap_points {
+    lassign $entry net left point tap length inverters
+    set leaves [tap_leaf_groups $tap]
+    set parts [tap_parts $point $tap]
+    while {$left < $parts * $::top_input_wire || ($inverters + 1) % 2 == 0} {
+      set net [add_stage $point $net]
+      incr inverters
+      set left $::top_stage_load
+    }
+    if {$parts == 1} {
+      set pending [list [list leaf $leaves]]
+    } else {
+      set pending [list [split_sinks $leaves $parts]]
+    }
+    while {[llength $pending]} {
+      set tree [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[lindex $tree 0] ne "leaf"} {
+        lappend pending [lindex $tree 1] [lindex $tree 2]
+        continue
+      }
+      set tap_net [add_stage $point $net]
+      set members [lindex $tree 1]
+      set first [llength $::top_leaves]
+      foreach leaf $members {
+        lassign $leaf x y weight group
+        set leaf_net [place_top_cell clock_leaf_[incr ::top_leaf_count] $::top_cell $tap_net [grid_location [free_point $x $y]]]
+        lappend ::top_leaves [lindex $::top_insts end]
+        foreach load $group {
+          set pin [lindex $load 2]
+          $pin disconnect
+          $pin connect $leaf_net
+        }
+      }
+      lappend ::top_taps [list $tap_net {} $length [expr {$inverters + 1}]]
+      lappend ::tap_leaves [lrange $::top_leaves $first end]
     }
   }
 }
 
+# Build the tree from a clock port to a number of taps, with leaf drivers of at most some inputs a tile
 proc build_clock_tree {port_name taps leaf_tile leaf_inputs} {
   set ::top_insts {}
   set ::top_nets {}
@@ -296,6 +422,8 @@ proc build_clock_tree {port_name taps leaf_tile leaf_inputs} {
   set ::top_leaves {}
   set ::top_count 0
   set ::top_leaf_count 0
+  set ::tap_points {}
+  set ::tap_leaves {}
   set port [$::top_block findBTerm $port_name]
   set port_net [$port getNet]
   set inputs [top_inputs $port_net]
@@ -317,39 +445,57 @@ proc build_clock_tree {port_name taps leaf_tile leaf_inputs} {
     }
   }
 
-  # One tree of shortest ways on each side of the pin, both driven from a stage at the pin
+  # The regions are grouped into sectors of equal count. From the pin, an unbranched trunk runs to a
+  # root in each sector, and trees of shortest ways join the sector's taps from there, one for each
+  # quadrant around the root.
   set pin_box [$port getBBox]
   set pin_point [free_point [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::top_dbu}] \
     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $::top_dbu}]]
-  lassign [grid_location $pin_point] pin_x pin_y
   foreach pin [$port_net getITerms] {
     $pin disconnect
   }
   array unset ::net_load
   set root_net [add_stage $pin_point $port_net]
-  foreach side {-1 1} {
-    set side_taps [lmap region $regions {
-      expr {($side < 0) == ([lindex [grid_location [lindex $region 0]] 0] < $pin_x) ? $region : [continue]}
-    }]
-    if {[llength $side_taps] == 0} {
-      continue
-    }
-    set tree [tree_points [shortest_way_tree $pin_x $pin_y $side_taps $side] $pin_x $pin_y $side]
-    place_ways $pin_point $tree [add_stage $pin_point $root_net] 2 0.0
+  set sector_taps {}
+  foreach region $regions {
+    lassign [grid_location [lindex $region 0]] x y
+    lappend sector_taps [list $x $y 1 $region]
   }
+  set sectors {}
+  set pending [list [split_sinks $sector_taps $::top_sectors]]
+  while {[llength $pending]} {
+    set tree [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[lindex $tree 0] eq "leaf"} {
+      lappend sectors [lmap member [lindex $tree 1] {lindex $member 3}]
+    } else {
+      lappend pending [lindex $tree 1] [lindex $tree 2]
+    }
+  }
+  # A fan-out stage at the pin for every group of four trunks
+  set fan_nets {}
+  for {set i 0} {$i < ($::top_sectors + 3) / 4} {incr i} {
+    lappend fan_nets [add_stage $pin_point $root_net]
+  }
+  set index 0
+  foreach sector $sectors {
+    set xs [lmap region $sector {lindex [grid_location [lindex $region 0]] 0}]
+    set ys [lmap region $sector {lindex [grid_location [lindex $region 0]] 1}]
+    set centre [sector_root $pin_point $xs $ys]
+    set first [add_stage $pin_point [lindex $fan_nets [expr {$index / 4}]]]
+    incr index
+    lassign [place_trunk $pin_point $centre $first 3] net inverters length
+    foreach tree [quadrant_trees $centre $sector] {
+      place_ways $centre $tree $net $inverters $length
+    }
+  }
+  set ::leaf_tile $leaf_tile
+  set ::leaf_inputs $leaf_inputs
+  place_taps
   set lengths [lmap tap $::top_taps {lindex $tap 2}]
   set counts [lmap tap $::top_taps {lindex $tap 3}]
   puts [format "clock_top: pin to tap %.0f to %.0f um, %d to %d inverters" [tcl::mathfunc::min {*}$lengths] \
     [tcl::mathfunc::max {*}$lengths] [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts]]
-
-  # Leaf drivers below each tap
-  set ::tap_leaves {}
-  foreach tap $::top_taps {
-    lassign $tap tap_net inputs
-    set first [llength $::top_leaves]
-    place_tap_leaves $tap_net $inputs $leaf_tile $leaf_inputs
-    lappend ::tap_leaves [lrange $::top_leaves $first end]
-  }
   puts "clock_top: [expr {[llength $::top_insts] - [llength $::top_leaves]}] tree stages, [llength $::top_taps] taps, [llength $::top_leaves] leaf drivers"
 }
 

@@ -68,72 +68,83 @@ detailed_placement
 # give it drive 4, so that it drives its registers without a tree of its own
 # Placement leaves a gate beside its enable logic, and a gate whose registers spread over 2 mm sets
 # the latency that the tree pads every other branch to.
+# A group is halved until its estimated load stays within 0.040 pF: at tt_025C_1v80 a sdlclkp_4 or
+# clkbuf_4 output then reaches about 0.13 ns, under the clock-pin slew limit of 0.15 ns, which run r16
+# missed at 4,799 of 20,922 register clock pins with groups of 16 (up to 0.283 ns at sign-off).
+# A register clock pin takes up to 0.0025 pF, a um of unrouted clock wire 0.0002 pF (met1, layer_rc.tcl).
+set clock_group_load 0.040
+set clock_pin_load 0.0025
+set clock_wire_load 0.0002
 set dbu [$block getDbUnitsPerMicron]
-set clock_port_net [[$block findBTerm clk_bus] getNet]
-set gate_copies 0
-foreach gate_pin [$clock_port_net getITerms] {
-  set gate [$gate_pin getInst]
-  if {![$gate_pin isInputSignal] || ![regexp {dlclkp} [[$gate getMaster] getName]]} {
-    continue
-  }
-  set gated_net [[$gate findITerm GCLK] getNet]
-  if {$gated_net eq "NULL"} {
-    continue
-  }
-  set registers {}
-  foreach pin [$gated_net getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend registers [concat [instance_centre [$pin getInst]] [list $pin]]
+proc copy_clock_gates {port_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gate_copies 0
+  foreach gate_pin [$port_net getITerms] {
+    set gate [$gate_pin getInst]
+    if {![$gate_pin isInputSignal] || ![regexp {dlclkp} [[$gate getMaster] getName]]} {
+      continue
     }
-  }
-  set index 0
-  foreach group [group_sinks $registers 100 16] {
-    set x [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 0}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 1}]] / [llength $group]}]
-    set copy $gate
-    if {$index > 0} {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-      foreach pin_name {CLK GATE SCE VPWR VGND VPB VNB} {
-        set net [[$gate findITerm $pin_name] getNet]
-        if {$net ne "NULL"} {
-          [$copy findITerm $pin_name] connect $net
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    set registers {}
+    foreach pin [$gated_net getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend registers [concat [instance_centre [$pin getInst]] [list $pin]]
+      }
+    }
+    set index 0
+    foreach group [group_clock_sinks $registers 100 16 $::clock_group_load $::clock_pin_load $::clock_wire_load] {
+      set x [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 1}]] / [llength $group]}]
+      set copy $gate
+      if {$index > 0} {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+        foreach pin_name {CLK GATE SCE VPWR VGND VPB VNB} {
+          set net [[$gate findITerm $pin_name] getNet]
+          if {$net ne "NULL"} {
+            [$copy findITerm $pin_name] connect $net
+          }
         }
+        set copy_net [odb::dbNet_create $block "[$gate getName]_copy${index}_gclk"]
+        [$copy findITerm GCLK] connect $copy_net
+        foreach register $group {
+          set pin [lindex $register 2]
+          $pin disconnect
+          $pin connect $copy_net
+        }
+        incr gate_copies
       }
-      set copy_net [odb::dbNet_create $block "[$gate getName]_copy${index}_gclk"]
-      [$copy findITerm GCLK] connect $copy_net
-      foreach register $group {
-        set pin [lindex $register 2]
-        $pin disconnect
-        $pin connect $copy_net
-      }
-      incr gate_copies
+      $copy swapMaster [[ord::get_db] findMaster [regsub {_\d+$} [[$copy getMaster] getName] _4]]
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+      incr index
     }
-    $copy swapMaster [[ord::get_db] findMaster [regsub {_\d+$} [[$copy getMaster] getName] _4]]
-    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $copy setPlacementStatus PLACED
-    incr index
   }
+  return $gate_copies
 }
+set clock_port_net [[$block findBTerm clk_bus] getNet]
+set mem_net [[$block findBTerm clk_mem] getNet]
+set gate_copies [copy_clock_gates $clock_port_net]
+set mem_gate_copies [copy_clock_gates $mem_net]
 detailed_placement
-puts "tree: $gate_copies clock gate copies placed with their registers"
+puts "tree: $gate_copies clk_bus and $mem_gate_copies clk_mem clock gate copies placed with their registers"
 
 # Build the clk_bus tree by script, down to gates and stand-in buffers that drive the registers
 source flow/clock_top.tcl
-puts "tree: [add_stand_ins $clock_port_net 100 16 sky130_fd_sc_hd__clkbuf_4] stand-in buffers for registers without a gate"
+puts "tree: [add_stand_ins $mem_net 100 16 sky130_fd_sc_hd__clkbuf_4 clock_mem_stand_in] clk_mem stand-in buffers for registers without a gate"
+puts "tree: [add_stand_ins $clock_port_net 100 16 sky130_fd_sc_hd__clkbuf_4 clock_stand_in] stand-in buffers for registers without a gate"
 build_clock_tree clk_bus 128 120 16
 detailed_placement
 fix_top_tree
 rule_top_tree
 
-# Build the clk_mem tree from its pin and behind its gates with the allowed cells, leaves of at most
-# 24 registers within 100 um
-set mem_net [[$block findBTerm clk_mem] getNet]
+# Build the clk_mem tree from its pin with the allowed cells, to its gates and stand-in buffers, which
+# each drive at most 16 registers within 100 um, so that its registers sit one stage below a balanced
+# tree and the port budgets, which count from the tree, hold for every register
 set tree_nets [list [$mem_net getName]]
-foreach pin [$mem_net getITerms] {
-  if {[regexp {dlclkp} [[[$pin getInst] getMaster] getName]]} {
-    lappend tree_nets [[[[$pin getInst] findITerm GCLK] getNet] getName]
-  }
-}
 set tree_cells [concat $clock_tree_buffers $clock_tree_inverters]
 clock_tree_synthesis -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_8 -clk_nets $tree_nets \
   -sink_clustering_size 24 -sink_clustering_max_diameter 100 {*}[hook_cts_options]

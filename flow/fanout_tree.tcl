@@ -111,6 +111,73 @@ proc group_sinks {sinks tile limit} {
   return $groups
 }
 
+# Length of a minimum spanning tree over points {x y}, in um, a bound on the wire that joins them
+proc spanning_length {points} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0.0
+  }
+  set inside [list 0]
+  set best {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend best 1e18
+  }
+  set length 0.0
+  set last 0
+  for {set added 1} {$added < $count} {incr added} {
+    lassign [lindex $points $last] lx ly
+    set next -1
+    set next_distance 1e18
+    for {set i 0} {$i < $count} {incr i} {
+      if {$i in $inside} {
+        continue
+      }
+      lassign [lindex $points $i] x y
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$distance < [lindex $best $i]} {
+        lset best $i $distance
+      }
+      if {[lindex $best $i] < $next_distance} {
+        set next_distance [lindex $best $i]
+        set next $i
+      }
+    }
+    lappend inside $next
+    set length [expr {$length + $next_distance}]
+    set last $next
+  }
+  return $length
+}
+
+# Group clock sinks {x y pin} as group_sinks does, then halve each group across its longer side until
+# its driver, at the group's centre, carries at most a given load: the pins' capacitance and the
+# spanning wire at the unrouted clock rate (pF). A driver of the clock's last stage then keeps the
+# clock-pin slew limit.
+proc group_clock_sinks {sinks tile limit max_load pin_load wire_load} {
+  set pending [group_sinks $sinks $tile $limit]
+  set groups {}
+  while {[llength $pending]} {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set xs [lmap sink $group {lindex $sink 0}]
+    set ys [lmap sink $group {lindex $sink 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+    set points [concat [list [list $x $y]] [lmap sink $group {lrange $sink 0 1}]]
+    set load [expr {[llength $group] * $pin_load + [spanning_length $points] * $wire_load}]
+    if {$load <= $max_load || [llength $group] == 1} {
+      lappend groups $group
+      continue
+    }
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide >= $tall ? 0 : 1}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend pending [lrange $sorted 0 $half-1] [lrange $sorted $half end]
+  }
+  return $groups
+}
+
 # Rebuild a net's fanout as trees: leaves by tile, then coarser levels until one buffer drives the rest.
 # Each level is {cell tile limit}; the last one, whose tile must cover the die, repeats until one group is left.
 proc build_fanout_tree {net_name prefix levels} {

@@ -4,8 +4,10 @@ set_thread_count $::env(THREADS)
 
 # Slew margin of every repair, in percent of the limit
 # Run r14 read 20 pins at up to 0.885 ns at sign-off where the flow had read them just under the 0.75 ns
-# limit, 18 % apart.
-set slew_margin 20
+# limit, 18 % apart. Run r16, repaired with a 20 % margin, still read 9 pins at up to 0.770 ns at
+# sign-off: long nets that routing made longer after the last repair that could still buffer them,
+# where the flow's final extraction read 0.66 to 0.69 ns and 10 % less capacitance.
+set slew_margin 30
 
 # Tool hooks, with empty defaults where no hook file is given
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {

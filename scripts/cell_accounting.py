@@ -22,7 +22,7 @@ ADDED = [
     ("clock tree", r"(clkbuf|clkload)_.+", CLOCK_REPEATER),
     ("clock tree", r"clock_(top|leaf)_\d+", CLOCK_REPEATER),
     ("clock pad buffers", r"clock_pad_\d+", CLOCK_REPEATER),
-    ("clock stand-in buffers", r"clock_stand_in_\d+", CLOCK_REPEATER),
+    ("clock stand-in buffers", r"clock_(mem_)?stand_in_\d+", CLOCK_REPEATER),
     ("fan-out trees", r"(reset_bus_tree|reset_mem_tree|scan_en_tree)_\d+_\d+_\d+", REPEATER),
     ("fan-out trees", r".+_invert", r"inv_\d+"),
     ("port buffers", r"(input|output)\d+", REPEATER),
