@@ -16,14 +16,19 @@ proc hook_timing_aim {} {
 }
 
 # Keep the port buffers through every later repair, which sign-off's electrical check asks for
+# Price 1 % of the period at 10 % of cell area (default 1.2): the core has room (62 % utilization), area is
+# no target, and on run r21 the routed repair stopped at -0.97 ns with RSZ-9933, further steps costing
+# more area than the default price allowed.
 proc hook_repair_settings {} {
-  set_opt_config -keep_port_buffers 1
+  set_opt_config -keep_port_buffers 1 -area_per_period 10
 }
 
 # Repair the routed design on extracted wires: limits, setup and hold, routing and extracting again
 # after each round, and taking back a round that loses
+# With -more_rounds and -all_gains a narrow miss gets further rounds, and late nets that go round and the
+# clocks of late registers are mended at the end (after the clock balance of run r22: -1.0 to -0.26 ns).
 proc hook_routed_repair {rules setup_margin hold_margin drc_report seconds} {
-  repair_routed_timing -rounds 4 -setup_margin $setup_margin -hold_margin $hold_margin \
+  repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -design_args [list -case_ports -slew_margin $::slew_margin] \
     -route_args [list -output_drc $drc_report -droute_time_limit $seconds]
 }
