@@ -30,7 +30,7 @@ define layout_step
 	@$(LAYOUT) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
-.PHONY: all tech synth floorplan scan pdn power-sources place picture check-floorplan early cts route eco final views route-picture FORCE
+.PHONY: all tech synth floorplan scan pdn power-sources place picture check-floorplan early cts route eco final views route-picture run-picture FORCE
 all: final route-picture check-floorplan
 
 # Technology set-up from the installed kit
@@ -214,7 +214,7 @@ $(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route
 # Repair on the routed design, fill, extraction and the final timing of both modes at both corners
 eco: $(FLOW_DIR)/6_final.odb
 $(STAMPS)/eco: FORCE | $(FLOW_DIR)/6_2_route.odb
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_2_route.odb flow/eco.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_2_route.odb flow/eco.tcl flow/clock_balance.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl \
 	  constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOKS_FILE) =ROUTE_SECONDS=$(ROUTE_SECONDS)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/eco
 	$(call layout_step,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
@@ -285,6 +285,11 @@ $(FLOW_DIR)/6_final.png: $(STAMPS)/route_picture
 	@PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$(abspath $@) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/route_picture.log; exit 1)
 	@test -s $@ && echo "picture: $@"
 
+# The layout picture of a run's record, shrunk for the repository: make run-picture RUN=r17
+RUN ?= latest
+run-picture: $(FLOW_DIR)/6_final.png
+	$(PYTHON) scripts/shrink_png.py $< runs/route_$(RUN).png --width 640
+
 # Protocol models, outside CI
 include model/model.mk
 
@@ -303,7 +308,9 @@ ci:
 	$(MAKE) equivalence || $(PYTHON) scripts/pending_row.py equivalence
 
 # Every stage from a clean checkout to GDS and views, the whole sign-off, and the own checks
+# A release passes SIGNOFF_ARGS=--release, under which an open item fails.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) final views
-	signoff run signoff/autoharp_sbc.toml
+	signoff run signoff/autoharp_sbc.toml $(SIGNOFF_ARGS)
 	$(MAKE) stage-slack checks

@@ -2,8 +2,9 @@
 
 # The tree runs from the clock pin to one tap in each of a set of regions with equal counts of clock
 # gates and stand-in buffers, which in turn drive at most 16 registers each. The regions are grouped
-# into sectors of equal count; an unbranched trunk of clkinv_8 stages runs from the pin to a root in
-# each sector, and trees of shortest ways join the sector's taps from that root. Each tap ends in as
+# into 8 sectors of equal count, and each sector into 4 sub-sectors; an unbranched trunk of clkinv_8
+# stages runs from the pin to a root in each sector, and from there to a root in each sub-sector, and
+# trees of shortest ways join the sub-sector's taps from that root. Each tap ends in as
 # many tap stages as its leaf drivers need, below them leaf drivers serve the gates and stand-ins of
 # one tile each, and early taps are then delayed with clock buffers.
 
@@ -19,6 +20,8 @@ set top_trunk_load 650.0
 set top_trunk_rate 0.6
 set top_branch_rate 0.95
 set top_sectors 8
+set top_sector_levels 1
+set top_subsectors 4
 
 # Mark the routing grid points that macros cover
 set core [$top_block getCoreArea]
@@ -262,34 +265,130 @@ proc quadrant_trees {root_point taps} {
   return $trees
 }
 
-# The root of a sector's trees: the free point within the sector's taps that makes the latest tap
-# earliest, with the trunk's wire at the repeated rate and the sector's trees at the rate of a
-# branching way (ns per mm, from the repeated-wire table and the trees of run r16)
-proc sector_root {pin_point xs ys} {
-  lassign [grid_location $pin_point] px py
-  set best {}
-  set best_cost 1e18
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set y1 [tcl::mathfunc::max {*}$ys]
-  for {set x $x0} {$x <= $x1} {set x [expr {$x + 2 * $::top_grid}]} {
-    for {set y $y0} {$y <= $y1} {set y [expr {$y + 2 * $::top_grid}]} {
-      if {[info exists ::grid_blocked([join [grid_point $x $y] ,])]} {
+
+# Way lengths on the grid from a point to the free points of a box of grid points, in um
+proc box_distances {from box var} {
+  upvar 1 $var distance
+  array unset distance
+  lassign $box bx0 by0 bx1 by1
+  set start [join $from ,]
+  set distance($start) 0.0
+  set queue [list $from]
+  set head 0
+  while {$head < [llength $queue]} {
+    lassign [lindex $queue $head] ix iy
+    incr head
+    set d [expr {$distance($ix,$iy) + $::top_grid}]
+    foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+      set nx [expr {$ix + $dx}]
+      set ny [expr {$iy + $dy}]
+      if {$nx < $bx0 || $ny < $by0 || $nx > $bx1 || $ny > $by1} {
         continue
       }
-      set reach 0.0
-      foreach tx $xs ty $ys {
-        set reach [expr {max($reach, abs($tx - $x) + abs($ty - $y))}]
+      if {[info exists distance($nx,$ny)] || [info exists ::grid_blocked($nx,$ny)]} {
+        continue
       }
-      set cost [expr {$::top_trunk_rate * (abs($x - $px) + abs($y - $py)) + $::top_branch_rate * $reach}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [grid_point $x $y]
-      }
+      set distance($nx,$ny) $d
+      lappend queue [list $nx $ny]
     }
   }
+}
+
+# The root of a sector's trees: the free point within the box of the sector's taps that makes the
+# latest tap earliest, with the trunk's wire at the repeated rate and the sector's trees at the rate of
+# a branching way (ns per mm, from the repeated-wire table and the trees of run r16), both along the
+# grid round the macros; distances are searched within 400 um of the points
+
+proc sector_root {from regions} {
+  set points [concat [list $from] [lmap region $regions {lindex $region 0}]]
+  set margin [expr {int(400 / $::top_grid)}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set box [list [expr {max(0, [tcl::mathfunc::min {*}$xs] - $margin)}] [expr {max(0, [tcl::mathfunc::min {*}$ys] - $margin)}] \
+    [expr {min($::grid_nx, [tcl::mathfunc::max {*}$xs] + $margin)}] [expr {min($::grid_ny, [tcl::mathfunc::max {*}$ys] + $margin)}]]
+  box_distances $from $box from_distance
+  array set reach {}
+  foreach region $regions {
+    box_distances [lindex $region 0] $box tap_distance
+    foreach key [array names tap_distance] {
+      if {[info exists reach($key)]} {
+        set reach($key) [expr {max($reach($key), $tap_distance($key))}]
+      } else {
+        set reach($key) $tap_distance($key)
+      }
+      incr seen($key)
+    }
+  }
+  set best {}
+  set best_cost 1e18
+  set count [llength $regions]
+  set rx [lmap region $regions {lindex [lindex $region 0] 0}]
+  set ry [lmap region $regions {lindex [lindex $region 0] 1}]
+  set cx0 [tcl::mathfunc::min {*}$rx]
+  set cx1 [tcl::mathfunc::max {*}$rx]
+  set cy0 [tcl::mathfunc::min {*}$ry]
+  set cy1 [tcl::mathfunc::max {*}$ry]
+  foreach key [lsort [array names reach]] {
+    if {$seen($key) < $count || ![info exists from_distance($key)]} {
+      continue
+    }
+    lassign [split $key ,] kx ky
+    if {$kx < $cx0 || $kx > $cx1 || $ky < $cy0 || $ky > $cy1} {
+      continue
+    }
+    set cost [expr {$::top_trunk_rate * $from_distance($key) + $::top_branch_rate * $reach($key)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $kx $ky]
+    }
+  }
+  if {$best eq ""} {
+    error "clock_top: no root for a sector of $count taps"
+  }
   return $best
+}
+
+# Split regions into a number of groups of equal count, cutting across the longer side each time
+proc split_regions {regions count} {
+  set sinks {}
+  foreach region $regions {
+    lassign [grid_location [lindex $region 0]] x y
+    lappend sinks [list $x $y 1 $region]
+  }
+  set groups {}
+  set pending [list [split_sinks $sinks $count]]
+  while {[llength $pending]} {
+    set tree [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[lindex $tree 0] eq "leaf"} {
+      lappend groups [lmap member [lindex $tree 1] {lindex $member 3}]
+    } else {
+      lappend pending [lindex $tree 1] [lindex $tree 2]
+    }
+  }
+  return $groups
+}
+
+# From a sector's root, either join its taps by trees of shortest ways, or split it again into
+# sub-sectors, each reached by an unbranched trunk from this root to its own root
+proc place_sector {from net inverters length regions levels} {
+  if {$levels == 0 || [llength $regions] <= $::top_subsectors} {
+    foreach tree [quadrant_trees $from $regions] {
+      place_ways $from $tree $net $inverters $length
+    }
+    return
+  }
+  set subsectors [split_regions $regions $::top_subsectors]
+  if {$::net_load($net) + [llength $subsectors] * $::top_input_wire > $::top_trunk_load} {
+    set net [add_stage $from $net]
+    incr inverters
+  }
+  foreach subsector $subsectors {
+    set root [sector_root $from $subsector]
+    set first [add_stage $from $net]
+    lassign [place_trunk $from $root $first [expr {$inverters + 1}]] sub_net sub_inverters sub_length
+    place_sector $root $sub_net $sub_inverters [expr {$length + $sub_length}] $subsector [expr {$levels - 1}]
+  }
 }
 
 # An unbranched way from a point to another with a stage wherever the net would carry more than a
@@ -456,22 +555,7 @@ proc build_clock_tree {port_name taps leaf_tile leaf_inputs} {
   }
   array unset ::net_load
   set root_net [add_stage $pin_point $port_net]
-  set sector_taps {}
-  foreach region $regions {
-    lassign [grid_location [lindex $region 0]] x y
-    lappend sector_taps [list $x $y 1 $region]
-  }
-  set sectors {}
-  set pending [list [split_sinks $sector_taps $::top_sectors]]
-  while {[llength $pending]} {
-    set tree [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[lindex $tree 0] eq "leaf"} {
-      lappend sectors [lmap member [lindex $tree 1] {lindex $member 3}]
-    } else {
-      lappend pending [lindex $tree 1] [lindex $tree 2]
-    }
-  }
+  set sectors [split_regions $regions $::top_sectors]
   # A fan-out stage at the pin for every group of four trunks
   set fan_nets {}
   for {set i 0} {$i < ($::top_sectors + 3) / 4} {incr i} {
@@ -479,15 +563,11 @@ proc build_clock_tree {port_name taps leaf_tile leaf_inputs} {
   }
   set index 0
   foreach sector $sectors {
-    set xs [lmap region $sector {lindex [grid_location [lindex $region 0]] 0}]
-    set ys [lmap region $sector {lindex [grid_location [lindex $region 0]] 1}]
-    set centre [sector_root $pin_point $xs $ys]
+    set centre [sector_root $pin_point $sector]
     set first [add_stage $pin_point [lindex $fan_nets [expr {$index / 4}]]]
     incr index
     lassign [place_trunk $pin_point $centre $first 3] net inverters length
-    foreach tree [quadrant_trees $centre $sector] {
-      place_ways $centre $tree $net $inverters $length
-    }
+    place_sector $centre $net $inverters $length $sector $::top_sector_levels
   }
   set ::leaf_tile $leaf_tile
   set ::leaf_inputs $leaf_inputs
@@ -557,9 +637,19 @@ proc fix_top_tree {} {
   }
 }
 
-# Keep repairs off the finished tree
+# Keep repairs off the finished tree, its cells and the nets they drive
+# In run r17, where only the cells were kept, repair put buf_12 wire buffers on five stage nets.
 proc keep_top_tree {} {
   set_dont_touch [lmap inst $::top_insts {$inst getName}]
+  set names {}
+  foreach inst $::top_insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+  }
+  set_dont_touch [get_nets $names]
 }
 
 # Latest clock arrival at the registers and macro pins behind each of some leaf drivers, at the slow corner

@@ -33,26 +33,31 @@ proc reset_net_after {net_name} {
   if {$net eq "NULL"} {
     error "cts: no net $net_name"
   }
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
-      continue
-    }
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
-        lappend found [[$output getNet] getName]
-      }
-    }
-  }
-  if {[llength $found] == 0} {
-    error "cts: $net_name reaches no bypass"
-  }
 
-  # A repair buffer toward the scan chain may stand beside the bypass, which is the mux
-  foreach name $found {
-    set driver [[$block findNet $name] getFirstOutput]
-    if {$driver ne "NULL" && [regexp {__mux2i?_\d+$} [[[$driver getInst] getMaster] getName]]} {
-      return $name
+  # Walk through the repair's buffers and inverters, which may stand before the bypass too (run r18)
+  set pending [list $net]
+  set seen [list $net_name]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      foreach output [[$iterm getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} {
+          continue
+        }
+        set output_net [$output getNet]
+        if {[regexp {__mux2i?_\d+$} $master]} {
+          return [$output_net getName]
+        }
+        if {[regexp {__(buf|inv|clkbuf)_\d+$} $master] && [$output_net getName] ni $seen} {
+          lappend seen [$output_net getName]
+          lappend pending $output_net
+        }
+      }
     }
   }
   error "cts: $net_name reaches no bypass mux"
@@ -68,11 +73,13 @@ detailed_placement
 # give it drive 4, so that it drives its registers without a tree of its own
 # Placement leaves a gate beside its enable logic, and a gate whose registers spread over 2 mm sets
 # the latency that the tree pads every other branch to.
-# A group is halved until its estimated load stays within 0.040 pF: at tt_025C_1v80 a sdlclkp_4 or
-# clkbuf_4 output then reaches about 0.13 ns, under the clock-pin slew limit of 0.15 ns, which run r16
-# missed at 4,799 of 20,922 register clock pins with groups of 16 (up to 0.283 ns at sign-off).
+# A group is halved until its estimated load stays within 0.032 pF: at tt_025C_1v80 a sdlclkp_4 or
+# clkbuf_4 output then stays under the clock-pin slew limit of 0.15 ns, which run r16 missed at 4,799
+# of 20,922 register clock pins with groups of 16 (up to 0.283 ns at sign-off). With a bound of 0.040 pF,
+# run r17 still missed it at 10 pins (up to 0.162 ns), where a group's routed load came to 0.049 to
+# 0.052 pF against its estimate of 0.040 pF.
 # A register clock pin takes up to 0.0025 pF, a um of unrouted clock wire 0.0002 pF (met1, layer_rc.tcl).
-set clock_group_load 0.040
+set clock_group_load 0.032
 set clock_pin_load 0.0025
 set clock_wire_load 0.0002
 set dbu [$block getDbUnitsPerMicron]

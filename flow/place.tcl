@@ -29,6 +29,14 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Place for timing with room for buffers and routes around the macros
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Give every load of a constant its own tie cell beside it
+# Synthesis ties each constant with one cell: in run r17 one tie cell drove the bit 6 of every write-back
+# entry's next pointer through a chain of repair buffers, and that net, constant to the flow's timer,
+# reached 1.24 ns of slew at sign-off.
+foreach port [list $tie_cell/LO $tie_cell/HI] {
+  repair_tie_fanout -separation 5 $port
+}
+
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)

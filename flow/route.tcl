@@ -57,7 +57,55 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "route: $clock_cell_swaps antenna buffers on clock nets made clock buffers"
+
+# Put a diode beside each input of the SRAM macros, joined to the input's net
+# The macros' abstract gives an input a gate area of 0.06 um2 (technology set-up), so about 15 um of
+# met3 on the input breaks the side-area ratio of 400 where the driver joins only on met4. The flow's
+# antenna check credits that driver and passed such a net that sign-off's antenna check failed (run r17:
+# addr1[1] of a tag bank, ratio 905), so the inputs get a diode whether or not the check asks for one.
+proc protect_macro_inputs {diode_master halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $diode_master]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      # Step out of the macro and its halo across the nearest edge
+      set step [expr {round(($halo + 2.0) * $dbu)}]
+      set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] distance dx dy
+      set diode [odb::dbInst_create $block $master "macro_diode_[incr added]"]
+      [$diode findITerm DIODE] connect $net
+      foreach {pin_name supply} {VPWR VPWR VGND VGND VPB VPWR VNB VGND} {
+        set supply_net [$block findNet $supply]
+        if {$supply_net ne "NULL"} {
+          [$diode findITerm $pin_name] connect $supply_net
+        }
+      }
+      $diode setLocation $dx $dy
+      $diode setPlacementStatus PLACED
+    }
+  }
+  return $added
+}
+global_route -start_incremental
+puts "route: [protect_macro_inputs sky130_fd_sc_hd__diode_2 10.0] diodes beside the inputs of the SRAM macros"
 detailed_placement
+global_route -end_incremental
 check_placement
 estimate_parasitics -global_routing
 report_stage 6_1_grt

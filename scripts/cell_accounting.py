@@ -30,7 +30,7 @@ ADDED = [
     ("repair buffers", r"(rebuffer|load_slew|max_cap|wire|split)\d+", REPEATER),
     ("logic rebuilt by repair", r"remap\d+", LOGIC),
     ("hold cells", r"hold\d+", r"(buf_\d+|dlygate4sd[123]_1)"),
-    ("antenna diodes", r"ANTENNA_\d+", r"diode_\d+"),
+    ("antenna diodes", r"(ANTENNA|macro_diode)_\d+", r"diode_\d+"),
     ("antenna repeaters", r"antbuf\d+", REPEATER),
     ("antenna loads", r"antload\d+", REPEATER),
     ("tap cells", r"TAP_TAPCELL_ROW_\d+_\d+(_\d+)?", r"tapvpwrvgnd_1"),
