@@ -91,10 +91,83 @@ foreach mode {func shift} {
 hook_routed_limits $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_eco_drc.rpt $route_seconds
 read_modes
 
+# Buffer the long nets whose far loads the flow reads within the slew margin of the limit, on extracted wires
+# of the slow rules, and route what changed
+# The routed repair runs its limit repair only where the flow reads a limit broken, so a pin that the flow
+# reads between the margin and the limit stays: in run r23, rebuffer36604/A at the end of a 2.2 mm net read
+# 0.630 ns in the flow and 0.785 ns at sign-off, against 0.75 ns. A limit repair with the margin on every net
+# (run r25) changed 1,083 nets and took setup from +0.056 to -0.886 ns, so only nets of 1 mm and more get a
+# buffer halfway to each such load; this comes before the last setup repair, which after it (run r25) was
+# left at -0.131 ns.
+proc long_slow_loads {limit margin min_length} {
+  set tight [expr {$limit * (1.0 - $margin / 100.0)}]
+  set text ""
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $tight [current_design]
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    append text $report
+  }
+  set loads [dict create]
+  foreach {match pin_name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[[$net getWire] getLength] < $min_length * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      continue
+    }
+    dict set loads $pin_name $net
+  }
+  return $loads
+}
+proc buffer_halfway {loads buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {pin_name net} $loads {
+    set driver [[$net getFirstOutput] getBBox]
+    set load [[$block findITerm $pin_name] getBBox]
+    set x [expr {([$driver xMin] + [$driver xMax] + [$load xMin] + [$load xMax]) / 4.0 / $dbu}]
+    set y [expr {([$driver yMin] + [$driver yMax] + [$load yMin] + [$load yMax]) / 4.0 / $dbu}]
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin_name] -location [list $x $y] \
+      -buffer_name long_slew -net_name long_slew
+    incr count
+  }
+  return $count
+}
+extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.max.calibre
+write_spef $out_dir/6_3_limits.spef
+foreach scene {func_slow shift_slow} {
+  read_spef -corner $scene $out_dir/6_3_limits.spef
+}
+set places [cell_places]
+global_route -start_incremental
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set loads [long_slow_loads 0.75 $slew_margin 1000.0]
+set buffered [buffer_halfway $loads sky130_fd_sc_hd__buf_8]
+read_modes
+detailed_placement
+lassign [unroute_moved $places {}] moved rerouted
+global_route -end_incremental
+puts "eco: $buffered loads of long nets buffered halfway for the slew margin, $moved cells placed or moved, $rerouted nets to route again"
+if {$rerouted > 0} {
+  detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
+}
+report_stage 6_3_limits
+
 # Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
 # The margins cover the fast corner's smaller capacitance, which this repair does not extract.
 hook_routed_repair $rules_dir/rules.openrcx.sky130A.max.calibre 0.05 0.05 $out_dir/6_3_eco_drc.rpt $route_seconds
 report_stage 6_3_eco
+
 
 # Fill the padding sites with fill_1, the free rows with decap, and the gaps too narrow for it with filler
 source flow/fill.tcl
