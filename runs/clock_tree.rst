@@ -106,3 +106,160 @@ ff_n40C_1v95 (``scripts/check_clock.tcl`` on the final layout), against 6.98
 to 7.86 ns, 3.75 to 4.18 ns and 2.48 to 2.72 ns on run r14. The cap is still
 missed by 0.33 ns at ss, on the registers behind the taps farthest from the
 pin, so it stays in the pending list with this figure.
+
+Attempt 8: sector trunks
+------------------------
+
+Run r16's latest registers sat behind taps whose ways from the pin carried
+side branches every 100 to 200 um: on the way to the latest tap, stages
+drove 0.17 to 0.29 pF (fan-out up to 8) and took 0.33 to 0.48 ns each,
+against 0.24 ns for a clean 500 um stage, and tap nets drove up to 0.45 pF
+of leaf drivers spread over their region (slew up to 0.66 ns at a leaf
+driver's input at ss). The table gives the latest register at the
+clock-tree stage on run r16's placement, on placement estimates at
+ss_100C_1v60, before and after pads; each row was built and timed in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Latest register (ns)
+     - What it showed
+   * - Attempt 7 as in run r16
+     - 4.53
+     - 298 stages, 128 taps, 11 inverters at most
+   * - Each branch point splits its net's load between its branches, tap
+       stages split by load (below)
+     - 6.44
+     - Up to 29 inverters: the way to a far tap passes 20 and more branch
+       points
+   * - Stages planned from the taps up, the heaviest branch given a stage
+       of its own where a net is full
+     - 6.34
+     - Up to 27 inverters, for the same reason
+   * - As before, the branch with the shortest reach given a stage first
+     - 5.51
+     - Up to 21 inverters; the trunk still carries a side branch every
+       100 to 200 um
+   * - Unbranched trunks from the pin to the centre of 16 or 8 sectors of
+       equal tap count, trees of shortest ways from there
+     - 4.57 (16), 4.39 (8)
+     - The sector centre lies off the way to the sector's farthest tap
+   * - Trunks to the root that makes the latest tap earliest (trunk at
+       0.6 ns/mm, sector tree at 0.95 ns/mm), 8 or 16 sectors
+     - 4.27 (8), 4.40 (16)
+     - The latest registers now sit behind heavy tap nets
+   * - Root chosen by way lengths round the macros instead of distance
+     - 4.47 (8)
+     - Worse; the distance rule stays
+   * - No stage between the pin and the fan-out stages
+     - 4.47 (8), 4.32 (12), 4.29 (16)
+     - The port drives the fan-out stages more slowly than a stage does
+   * - 8 sectors with as many tap stages as a tap's leaf drivers need (at
+       most 500 um of wire and inputs each, counted as a star)
+     - 4.14 (8), 4.17 (16)
+     - Tap nets now drive at most 0.13 pF
+   * - As before, trunk stages driving 650 um (400, 800)
+     - 4.08 (4.45, 4.22)
+     - 650 um is nearest the repeated-wire optimum at this load
+   * - As before, with each gate copy's and stand-in's load bounded for
+       the clock-pin slew limit (3,704 copies, 559 stand-ins)
+     - 4.08
+     - In the flow (``flow/clock_top.tcl``, ``flow/cts.tcl``)
+
+In run r17 the placement changed with the 30 % slew margin, and the tree
+reached the registers at 3.66 to 4.23 ns at the clock-tree stage (555 stages,
+327 tap stages, 678 leaf drivers, 1,404 pad buffers; 1,020 to 4,130 um and 7
+to 13 inverters from the pin to a tap). Routed, ``scripts/check_clock.tcl``
+reads 3.30 to 3.96 ns at ss_100C_1v60, 1.81 to 2.18 ns at tt_025C_1v80 and
+1.22 to 1.46 ns at ff_n40C_1v95: the cap of 4.0 ns is met, with 0.04 ns to
+spare at ss. ``clk_mem``, now with
+gate copies and stand-ins below a builder's tree, reaches 3.95 to 4.29 ns at
+ss (2.15 to 5.00 ns on run r16), 2.13 to 2.31 ns at tt and 1.41 to 1.52 ns
+at ff. The worst slew on a tree pin is 0.591 ns at ss (0.360 ns at tt), at
+the input of a leaf driver whose tap stage drives leaf drivers 200 um and
+more apart.
+
+Attempt 9: balance on the routed tree
+-------------------------------------
+
+Runs r17 to r21 showed the tree balanced at the clock-tree stage spreading
+again once routed. On run r20 (8 sectors of 4 sub-sectors, gate copies
+bounded at 0.032 pF), the tree stage gave 4.09 to 4.37 ns at the registers
+after pads, and the routed, extracted tree (``scripts/check_clock.tcl``)
+3.47 to 4.24 ns at ss_100C_1v60. Timed at each of the 731 leaf drivers on
+both databases, the way from the pin to the leaf driver came out 0.32 ns
+faster to 0.13 ns slower routed than estimated (standard deviation
+0.084 ns), while the part below the leaf drivers kept its delay (standard
+deviation 0.009 ns). The tree's nets carried 0.82 to 1.36 times their
+estimated wire capacitance (10th to 90th percentile), from their routed
+length and layers, so no one set of wire values at the tree stage can
+balance them. The same held on global routes, where the tree's estimated
+skew reached 1.10 ns.
+
+The flow therefore balances the taps once more on the routed and
+extracted tree (``flow/clock_balance.tcl``, in the routed repair stage):
+each tap's chain of pad buffers is made shorter or longer so that every tap
+reaches its latest register within one pad's delay (0.228 ns at ss) under
+the earliest time at which the latest tap can be reached, and the changed
+nets are routed again before the routed repair. The builder's own
+clock-tree repair was tried on the same database and changed no cell.
+
+.. list-table:: Routed repair stage on the same routed databases (flow's setup slack at ss, ns)
+   :header-rows: 1
+
+   * - Run and change
+     - Taps before (late, derated)
+     - Taps after
+     - Final setup
+   * - r20 as routed, no balance
+     - 3.815 to 4.446
+     - as before
+     - +0.026
+   * - r20, balanced
+     - 3.815 to 4.446
+     - 3.915 to 4.154
+     - -1.017
+   * - r20, balanced, routed repair with more rounds and all gains
+     - 3.815 to 4.446
+     - 3.915 to 4.154
+     - -0.256
+   * - r20, only taps above the target made earlier, more rounds
+     - 3.815 to 4.446
+     - 3.815 to 4.154
+     - -0.163
+   * - r21 (8 sectors, no sub-sectors) as routed
+     - 3.475 to 4.104
+     - as before
+     - -1.057
+   * - r21, balanced
+     - 3.475 to 4.104
+     - 3.863 to 4.118
+     - -1.124
+
+The routed repair stopped short in these runs because further steps cost
+more cell area than its default price allowed (1.2 % of area for 1 % of
+the period). With that price at 10 % (the core has room, and area is no
+target) from placement on, and the extra rounds, runs r23 (sub-sectors)
+and r24 (no sub-sectors) were made from placement with the balance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree stage (after pads)
+     - Routed taps before / after balance (late, derated)
+     - Final setup (flow)
+   * - r23, 8 sectors of 4 sub-sectors
+     - 3.871 to 4.151
+     - 3.606 to 4.185 / 3.647 to 3.887
+     - +0.025
+   * - r24, 8 sectors
+     - 3.935 to 4.269
+     - 3.717 to 4.313 / 3.717 to 3.954
+     - +0.002
+
+Run r23 carries on. ``scripts/check_clock.tcl`` on its final layout reads
+``clk_bus`` at 3.185 to 3.708 ns at ss_100C_1v60, 1.764 to 2.047 ns at
+tt_025C_1v80: the cap of 4.0 ns is met with 0.29 ns to spare, and the
+spread is 0.52 ns against 0.77 ns on run r20.

@@ -8,11 +8,11 @@ autoharp_sbc,core_area_um2,6.69133e+06
 autoharp_sbc,die_area_um2,6.80215e+06
 autoharp_sbc,excepted_endpoints,1912
 autoharp_sbc,exceptions,13
-autoharp_sbc,hold_slack_ns,0.058584
+autoharp_sbc,hold_slack_ns,0.041718
 autoharp_sbc,max_delays_ns,10
 autoharp_sbc,period_ns,10
-autoharp_sbc,power_mw,204.103
-autoharp_sbc,setup_slack_ns,-0.114136
+autoharp_sbc,power_mw,242.339
+autoharp_sbc,setup_slack_ns,0.217204
 autoharp_sbc,synth_cells,78303
 autoharp_sbc,timed_endpoints,93763
-autoharp_sbc,wire_length_um,1.00731e+07
+autoharp_sbc,wire_length_um,1.01679e+07
