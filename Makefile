@@ -308,9 +308,10 @@ ci:
 	$(MAKE) equivalence || $(PYTHON) scripts/pending_row.py equivalence
 
 # Every stage from a clean checkout to GDS and views, the whole sign-off, and the own checks
-# A release passes SIGNOFF_ARGS=--release, under which an open item fails.
+# A release passes SIGNOFF_ARGS=--release, under which an open item fails. The own checks all run (-k), and
+# make fails if any of them fails.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) final views
 	signoff run signoff/autoharp_sbc.toml $(SIGNOFF_ARGS)
-	$(MAKE) stage-slack checks
+	$(MAKE) -k stage-slack checks
