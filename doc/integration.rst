@@ -9,8 +9,8 @@ level. These notes give what you need to place it, connect it and time it
 at the chip level. The port behaviour is in the interface specification, and
 the floorplan and clocking are in the specification.
 
-The figures here come from run r14, the current routed layout, which is not
-signed off (see the README). The release run's figures will replace them.
+The figures here come from run r26, the release run of release 1.0 (see the
+README), unless a figure names another run.
 Figures that rest on the SRAM macros' timing or power are estimates (see
 `SRAM macros`_).
 
@@ -26,20 +26,11 @@ asserted.
 
 The specification caps the ``clk_bus`` insertion delay at 4.0 ns at
 ss_100C_1v60 to match the cores' trees (Specification, section Clock plan).
-Run r14 misses the cap at the slow and typical corners, and this stands as
-an open item. ``clk_mem`` has no cap.
+Run r26 meets it with 0.29 ns to spare. ``clk_mem`` has no cap; its
+insertion delay is longer than ``clk_bus``'s, and the memory port's budgets
+count from its own mean arrival.
 
-From run r15 the ``clk_bus`` tree is built by script (Specification, section
-Clock plan). On the final layout of run r16 ``scripts/check_clock.tcl``
-reads ``clk_bus`` at 3.275 to 4.326 ns at ss_100C_1v60, 1.806 to 2.371 ns at
-tt_025C_1v80 and 1.213 to 1.587 ns at ff_n40C_1v95, and ``clk_mem`` at 2.150
-to 4.999 ns, 1.187 to 2.750 ns and 0.796 to 1.820 ns. The cap is still
-missed by 0.33 ns at ss. The sign-off mean and the port-register spread
-have not been measured on run r16, and the ``clk_mem`` spread has grown,
-because its gated branches are now built apart from its root tree. The
-table below is run r14's.
-
-.. list-table:: Insertion delay from the clock pin to the register and macro clock pins, run r14 (ns)
+.. list-table:: Insertion delay from the clock pin to the register and macro clock pins, run r26 (ns)
    :header-rows: 1
 
    * - Clock
@@ -51,54 +42,56 @@ table below is run r14's.
      - Worst tree slew
    * - ``clk_bus``
      - ss_100C_1v60
-     - 6.982
-     - 7.858
-     - 8.251
-     - 7.639
-     - 0.385
+     - 3.180
+     - 3.709
+     - 3.895
+     - 3.598
+     - 0.516
    * - ``clk_bus``
      - tt_025C_1v80
-     - 3.753
-     - 4.181
-     - 4.390
-     - 4.137
-     - 0.220
+     - 1.761
+     - 2.046
+     - 2.149
+     - 1.993
+     - 0.317
    * - ``clk_bus``
      - ff_n40C_1v95
-     - 2.478
-     - 2.715
-     - 2.850
-     - 2.716
-     - 0.149
+     - 1.179
+     - 1.379
+     - 1.448
+     - 1.337
+     - 0.224
    * - ``clk_mem``
      - ss_100C_1v60
-     - 4.973
-     - 5.209
-     - 5.470
-     - 5.259
-     - 0.290
+     - 4.326
+     - 4.563
+     - 4.792
+     - 4.580
+     - 0.261
    * - ``clk_mem``
      - tt_025C_1v80
-     - 2.673
-     - 2.810
-     - 2.951
-     - 2.875
-     - 0.174
+     - 2.339
+     - 2.475
+     - 2.599
+     - 2.520
+     - 0.147
    * - ``clk_mem``
      - ff_n40C_1v95
-     - 1.756
-     - 1.839
-     - 1.931
-     - 1.899
-     - 0.120
+     - 1.542
+     - 1.627
+     - 1.709
+     - 1.668
+     - 0.108
 
 The first three columns and the slew come from the clock-tree check
 (``scripts/check_clock.tcl``) on extracted wires of the max, nominal and min
 rules. Both modes give the same figures. The mean arrival is the sign-off
 command's, over the block's registers, and it is the reference of the port
-budgets below. The ``clk_bus`` tree has 19,814 clock pins and 9,854 cells
-(clock gates included), the ``clk_mem`` tree 1,132 pins and 726 cells. The
-worst slew at a register clock pin is 97 ps at tt_025C_1v80 (sign-off).
+budgets below. The worst tree slew lies at the input of a leaf driver, not
+at a register. The ``clk_bus`` tree has 19,814 clock pins and 8,435 cells
+(clock gates included), the ``clk_mem`` tree 1,132 pins and 676 cells. The
+worst slew at a register clock pin is 111 ps at tt_025C_1v80 (sign-off,
+limit 150 ps).
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -108,7 +101,7 @@ registers on port paths are held close to the mean arrival, so that one
 reference serves every port. The sign-off limit is 0.5 ns in ``func`` and
 1.2 ns in ``shift``.
 
-.. list-table:: Port registers, largest distance from the mean arrival, run r14 (ns)
+.. list-table:: Port registers, largest distance from the mean arrival, run r26 (ns)
    :header-rows: 1
 
    * - Clock
@@ -117,24 +110,24 @@ reference serves every port. The sign-off limit is 0.5 ns in ``func`` and
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_bus``
-     - 1,782
-     - 0.488
-     - 0.250
-     - 0.142
+     - 1,784
+     - 0.282
+     - 0.159
+     - 0.112
    * - ``clk_mem``
      - 799
-     - 0.178
-     - 0.096
-     - 0.061
+     - 0.192
+     - 0.108
+     - 0.066
 
 Pins
 ----
 
 All signal pins lie on the die edge. The specification gives each group's
 region (Specification, section Floorplan, table Pin regions). The table
-lists what run r14 placed.
+lists what run r26 placed.
 
-.. list-table:: Signal pins by edge, run r14
+.. list-table:: Signal pins by edge, run r26
    :header-rows: 1
 
    * - Pins
@@ -231,12 +224,11 @@ time the core ports from the budgets in that case. Time them with the timing
 abstract or with the netlist and SPEF, whose arcs carry the block's real
 insertion delay.
 
-At sign-off, run r14 misses setup in ``func`` at ss_100C_1v60 by up to
-0.114 ns on 4 endpoints. Three of them are input-port paths, from
-``core0_awprot[0]`` into the lockstep compare of pair 0 (-0.092 ns) and from
-two ``core2_wdata`` bits into core 2's write beat registers (-0.012 and
--0.005 ns). Every port path
-meets setup at tt_025C_1v80 and ff_n40C_1v95 and hold at every corner.
+At sign-off, run r26 meets setup and hold on every path, port paths
+included, in both modes at every corner: setup +0.217 ns at ss_100C_1v60,
++2.554 ns at tt_025C_1v80 and +3.336 ns at ff_n40C_1v95 in ``func``, hold
++0.042 ns at ff_n40C_1v95 (worst). Run r14 missed setup on three input-port
+paths by up to 0.092 ns.
 
 The resets have no budget. Their wires to the synchronizers are bounded at
 10 ns and have no hold check, because both resets assert asynchronously.
@@ -317,7 +309,7 @@ Power
 vertical straps and met5 horizontal straps, all 1.6 um wide on met4 and
 met5.
 
-.. list-table:: Supply grid, run r14
+.. list-table:: Supply grid, run r26
    :header-rows: 1
 
    * - Layer
@@ -345,32 +337,31 @@ the list of points is written by the power-grid stage
 (``3_power_sources.toml``, copied into ``signoff/autoharp_sbc.power.toml``).
 The LEF gives the straps as the supply pins, on met5 only.
 
-.. list-table:: Static IR drop from the strap ends, run r14 (estimates)
+.. list-table:: Static IR drop from the strap ends, run r26 (estimates)
    :header-rows: 1
 
    * - Rail
      - Drop
-     - Worst point
      - Limit
    * - ``VDD``
-     - 0.516 % (9.29 mV)
-     - Fill buffer, upper macro (x 1,135, y 262 um)
+     - 0.55 % (9.93 mV)
      - 3 %
    * - ``VSS``
-     - 0.504 % (9.07 mV)
-     - Writeback buffer, lower macro (x 1,878, y 262 um)
+     - 0.54 % (9.65 mV)
      - 3 %
 
-The drop was computed at tt_025C_1v80 with the activity of the sustained
-workload and 6 mW per 256x32 macro and 9 mW per 512x32 macro. The block
-draws 204.1 mW on that workload, an estimate because the macros' power is
-assumed.
+The drop was computed by the sign-off command at tt_025C_1v80 with the
+activity of the sustained workload and 6 mW per 256x32 macro and 9 mW per
+512x32 macro. The block draws 242.3 mW on that workload (137.1 mW of it
+in the macros, 75.4 mW in the clock network), an estimate because the
+macros' power is assumed. The worst points were not read out for run r26
+(run r14 had them beside the macros, at 0.52 %).
 
 Drops of the levels add. The block is signed off against 3 % per rail of
-its own, measured from the strap ends, and uses 0.52 % of it in run r14.
+its own, measured from the strap ends, and uses 0.55 % of it in run r26.
 Your grid's drop up to the strap ends comes on top. If your chip holds 3 %
-per rail from its supply to the cells, your grid may drop at most 2.48 %
-(44.7 mV at 1.80 V) up to the strap ends with the run r14 figure. Keep a
+per rail from its supply to the cells, your grid may drop at most 2.45 %
+(44.1 mV at 1.80 V) up to the strap ends with the run r26 figure. Keep a
 reserve for the block until its macro power is measured.
 
 Scan
@@ -383,7 +374,7 @@ the test enable of every clock gate, so the gated registers shift.
 ``test_mode`` passes both reset pins straight to the logic, so the tester
 controls the resets and shifting cannot reset a flip-flop.
 
-.. list-table:: Scan chains, run r14
+.. list-table:: Scan chains, run r26
    :header-rows: 1
 
    * - Chains
@@ -402,8 +393,8 @@ controls the resets and shifting cannot reset a flip-flop.
 Each ``scan_out`` is connected to the last flop of its chain. The
 placement stage writes each chain's clock, length, first flop and last flop
 to ``scan_chains.txt`` beside the layout. The shift check simulates all 16
-chains on the routed netlist, and all shift in run r14. At sign-off, mode
-``shift`` has +6.128 ns setup slack at ss_100C_1v60 and +0.059 ns hold slack
+chains on the routed netlist, and all shift in run r26. At sign-off, mode
+``shift`` has +6.147 ns setup slack at ss_100C_1v60 and +0.042 ns hold slack
 at ff_n40C_1v95.
 
 SRAM macros
@@ -464,8 +455,8 @@ Note what the views leave out.
   paths inside the block are not in it, the crossings between ``clk_mem``
   and ``clk_bus`` and their 10 ns bounds included, so a chip-level check of
   those crossings needs the netlist, its SPEF and the block's SDC.
-- The timing abstract holds no power. Use the block's 204.1 mW on the
-  workload (run r14, estimate) for the chip's power budget.
+- The timing abstract holds no power. Use the block's 242.3 mW on the
+  workload (run r26, estimate) for the chip's power budget.
 - Each timing abstract carries its mode's case analysis (``scan_en`` and
   ``test_mode`` at 0 in ``func``, at 1 in ``shift``), so neither times a
   change of mode.
@@ -474,5 +465,6 @@ Note what the views leave out.
   check.
 - The chain list is not among the views. It stands in ``scan_chains.txt``
   beside the layout, and the netlist gives each chain's order.
-- No view states the insertion cap as met. Until the release run, time the
-  core ports from the abstract or the netlist, not from the budgets.
+- The views carry no statement of the insertion cap; run r26 meets it
+  (3.709 ns at ss_100C_1v60), and the abstract gives each corner's clock
+  insertion for matching the cores' trees.

@@ -8,11 +8,19 @@ ones. The margins below come on top of the constraints' own uncertainty
 SRAMs). Every stage repairs both modes (``func`` and ``shift``) at
 ss_100C_1v60 and ff_n40C_1v95 together, hold with dlygate and buf cells alone.
 
-Every repair of slew, from placement to the routed repair, also keeps a 20 %
-slew margin below the 0.75 ns limit (runs r15 and r16). On run r14 the
-sign-off command read 20 pins at up to 0.885 ns that the flow had read just
-under the limit, 18 % apart, because the flow's timer hides slew on nets
-under case analysis and reads extracted wires a little lighter.
+Every repair of slew, from placement to the routed repair, also keeps a 30 %
+slew margin below the 0.75 ns limit. On run r14 the sign-off command read 20
+pins at up to 0.885 ns that the flow had read just under the limit, 18 %
+apart, and on run r23 one pin at 0.785 ns that the flow read at 0.630 ns,
+25 % apart, at the end of a 2.2 mm net. The routed repair calls its limit
+repair only where the flow reads a limit broken, so the routed stage adds a
+buffer halfway to each load within the margin on nets of 1 mm and more
+(247 loads on run r26), before its last setup repair.
+
+Every setup repair prices 1 % of the period at 10 % of cell area (the
+tool's default is 1.2 %): the core has room and cell area is no target,
+and on run r21 the routed repair stopped 0.97 ns short where the default
+price ended it.
 
 .. list-table::
    :header-rows: 1
@@ -52,18 +60,54 @@ under case analysis and reads extracted wires a little lighter.
    * - Routed repair
      - 0.05 ns
      - 0.05 ns
-     - Limits, setup and hold on extracted wires of the slow rules, each
-       round routed and extracted again and taken back if it loses. The
-       margins cover the fast corner's smaller capacitance, which this
-       repair does not extract.
+     - First the ``clk_bus`` taps are balanced on extracted wires (the
+       spread at the registers falls from 3.61-4.19 to 3.65-3.89 ns, late
+       and derated, on run r26), the limits are repaired with the test
+       controls free, and long nets within the slew margin are buffered.
+       Then limits, setup and hold on extracted wires of the slow rules,
+       each round routed and extracted again and taken back if it loses,
+       with extra rounds where a miss is closing. The margins cover the
+       fast corner's smaller capacitance, which this repair does not
+       extract, and the fill that follows (0.03 ns of setup on run r26).
    * - Final
      - 0
      - 0
      - Extracted parasitics at both corners. Flow timing reads late data
        2 % slow, which on run r7 read 0.06 ns below the sign-off command.
 
-Clock latency at the clock-tree stage
--------------------------------------
+Stage slack and the margin rule on run r26
+------------------------------------------
+
+.. list-table:: Worst setup slack of ``func`` at ss_100C_1v60 (ns), run r26
+   :header-rows: 1
+
+   * - Stage
+     - Slack
+   * - Placement (ideal clocks)
+     - -0.306
+   * - Clock-tree stage
+     - +0.311
+   * - Global routes, before repair
+     - -1.074
+   * - Global routes, after repair and the incremental route
+     - -1.491
+   * - Routed repair
+     - +0.064
+   * - Final (flow)
+     - +0.036
+   * - Sign-off
+     - +0.217
+
+The global routes read the ``clk_bus`` tree with 1.10 ns of skew, against
+0.77 ns routed (run r20), and some nets with long detours round closed
+regions; their repair loses there on run r26 and is recovered on the routed
+wires. ``scripts/check_margins.py`` on run r26: every endpoint that met the
+placement target of 0.40 ns (47,660 of 47,670 in ``func``, 43,905 of 43,905
+in ``shift``) or the clock-tree target of 0.50 ns (52,409 of 52,409 and
+48,644 of 48,644) meets its late checks at sign-off, so the rule holds.
+
+Clock latency at the clock-tree stage (run cts-gate-copies)
+-----------------------------------------------------------
 
 The port budgets count from the mean clock arrival at the registers, so the
 latency of ``clk_bus`` does not shorten a port path by itself. It enters the

@@ -7,7 +7,8 @@ resistance and capacitance instead of extracted parasitics. These wire
 values stand in ``flow/layer_rc.tcl``. The flow is accepted when the median
 ratio of extracted to estimated R and C, over the block's routed nets longer
 than 100 um, is within 5 % of 1 on every layer. On the routed layout of run
-r14 every layer that carries signal wire meets it.
+r26, the release run, met1 capacitance misses it at 1.054 and every other
+layer and every resistance meets it; on run r14 all met it (met1 at 1.046).
 
 Wire values
 -----------
@@ -116,14 +117,14 @@ capacitance of the max rules at the slow corner, are covered by the stage
 margins (see Timing margins). The R ratio compares total resistance, not
 the resistance from the driver to each sink.
 
-Results of run r14
+Results of run r26
 ------------------
 
-Run r14's final layout was extracted with the nominal rules. Of 133,098
-routed nets, 25,407 are longer than 100 um, and none is missing from the
-extraction.
+Run r26's final layout (the release build) was extracted with the nominal
+rules by ``make check-rc``. 25,640 routed nets are longer than 100 um, and
+none is missing from the extraction.
 
-.. list-table:: Extracted over estimated, median per layer (run r14)
+.. list-table:: Extracted over estimated, median per layer (run r26)
    :header-rows: 1
 
    * - Layer
@@ -133,48 +134,63 @@ extraction.
      - R ratio
      - Result
    * - met1
-     - 30.9 %
-     - 5,946
-     - 1.046
-     - 1.002
-     - within 5 %
+     - 30.3 %
+     - 5,668
+     - 1.054
+     - 1.003
+     - C misses 5 %
    * - met2
-     - 24.0 %
-     - 4,558
-     - 1.008
-     - 1.004
+     - 24.3 %
+     - 4,743
+     - 1.017
+     - 1.003
      - within 5 %
    * - met3
-     - 26.6 %
-     - 4,602
-     - 1.001
-     - 1.001
+     - 26.7 %
+     - 4,312
+     - 1.015
+     - 1.000
      - within 5 %
    * - met4
-     - 18.5 %
-     - 3,179
-     - 0.978
+     - 18.7 %
+     - 3,149
+     - 0.987
      - 1.001
      - within 5 %
    * - All long nets
      - 100 %
-     - 25,407
-     - 1.026
-     - 1.001
+     - 25,640
+     - 1.035
+     - 1.000
      - within 5 %
 
-met1 capacitance is the closest to the limit, 0.4 % inside it. A fit on run
-r14 alone would change the C values by +2.7 % (met1), -3.4 % (met2), -2.7 %
-(met3) and -3.2 % (met4), and the R values by less than 0.3 %.
+met1 capacitance, 0.4 % inside the limit on run r14, is 0.4 % outside it on
+run r26. Its cause was not analysed; the layout of run r26 is denser (62.1 %
+against 60.9 % utilization) and its tree and repair differ. The fit on run
+r26 alone gives 205.0 aF/um for met1 against 198.9 aF/um in use (met2 170.6,
+met3 199.1, met4 187.8 aF/um; R within 0.3 %). The values were not refitted
+before release 1.0, since a refit changes the estimates of every stage from
+placement on and needs a run of its own; the miss stands in
+``signoff/pending``. By estimate, a 5.4 % higher met1 capacitance on the 30 % of
+long-net wire that runs on met1 raises a long net's wire capacitance by
+about 1.6 % before routing; the routed repair and every figure after it
+work on extracted wires.
+
+Run r14
+~~~~~~~
+
+On run r14, 25,407 long nets: C ratios 1.046 (met1), 1.008 (met2), 1.001
+(met3), 0.978 (met4), 1.026 in all; R ratios 1.001 to 1.004.
 
 Layers with too few nets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-li1 and met5 carry no wire of any long net in run r14, so their values are
+li1 and met5 carry no wire of any long net in run r26 (nor in run r14), so their values are
 not judged. met5 holds only the power grid. The via resistances are not judged
 alone. They enter each net's estimated R, which agrees on every layer.
-7,122 of the 25,407 long nets have no layer with half their length and are
-judged only in the median over all long nets.
+Long nets with no layer that holds half their length are judged only in the
+median over all long nets (7,122 of 25,407 on run r14; run r26 judges 17,872
+of 25,640 by layer).
 
 Refitting
 ---------

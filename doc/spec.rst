@@ -970,36 +970,50 @@ Structure
 ^^^^^^^^^
 
 The clock-tree stage builds the ``clk_bus`` tree by script
-(``flow/clock_top.tcl``) in six steps.
+(``flow/clock_top.tcl``) in six steps, and the routed repair stage balances
+its taps once more on the routed wires (step 7, ``flow/clock_balance.tcl``).
 
 1. Each clock gate is copied once for every 100 um tile of its registers,
    with at most 16 registers a copy, placed at their centre and given drive
    4, so that it drives its registers directly. A group is halved across its
    longer side until its estimated load (0.0025 pF a register pin and
-   0.0002 pF a um of spanning wire) stays within 0.040 pF, where a
-   ``sdlclkp_4`` output reaches about 0.13 ns at tt_025C_1v80, under the
-   clock-pin slew limit of 0.15 ns.
+   0.0002 pF a um of spanning wire) stays within 0.032 pF, so that a
+   ``sdlclkp_4`` output stays under the clock-pin slew limit of 0.15 ns at
+   tt_025C_1v80 once routed (with 0.040 pF, routed groups reached 0.049 to
+   0.052 pF and 0.162 ns).
 2. The registers and macro clock pins that no gate serves get a
    ``clkbuf_4`` stand-in buffer, grouped in the same way, so that every
    register sees one stage like a gate's.
 3. The gates and stand-ins are split into 128 regions of equal count by
    cuts across the longer side, with a tap at each region's centre. The
-   regions are grouped into 8 sectors of equal count.
+   regions are grouped into 8 sectors of equal count, and each sector into
+   4 sub-sectors.
 4. From the pin, a fan-out stage for every four sectors drives one trunk
    for each sector: an unbranched way of ``clkinv_8`` stages that drive at
-   most 650 um of wire, to a root in the sector. The root is the point
-   within the sector's taps that makes the latest tap earliest, with the
-   trunk at 0.6 ns/mm and the sector's trees at 0.95 ns/mm. From the root,
-   a tree of shortest ways (a rectilinear arborescence, one for each
-   quadrant around the root), found on a 10 um grid that goes round the
-   macros, joins the sector's taps with ``clkinv_8`` stages that drive at
-   most 500 um of wire, each input counted as 100 um.
+   most 650 um of wire, to a root in the sector, and from there one trunk to
+   a root in each sub-sector. A root is the point that makes the latest tap
+   earliest, by distances on a 10 um grid that goes round the macros, with
+   trunks at 0.6 ns/mm and trees at 0.95 ns/mm. From a sub-sector's root, a
+   tree of shortest ways (a rectilinear arborescence, one for each quadrant
+   around the root) on that grid joins its taps with ``clkinv_8`` stages
+   that drive at most 500 um of wire, each input counted as 100 um.
 5. Each tap ends in as many tap stages as its leaf drivers need, so that no
    tap stage carries more than 500 um of wire and inputs counted as a star,
    and on an odd count of inverters. Below them a ``clkinv_8`` leaf driver
    serves the gates and stand-ins of each 120 um tile, at most 16 of them.
-6. Early leaves of a tap get a ``clkinv_4`` driver, and early taps get
-   ``clkbuf_8`` pad buffers in 0.22 ns steps toward the latest tap.
+6. Early leaves of a tap get a smaller driver, and early taps get
+   ``clkbuf_8`` pad buffers in 0.22 ns steps toward the latest tap, on
+   placement estimates. The tree's stages and nets are then kept from
+   repair, and its nets are routed on met3 and met4 at twice the default
+   spacing.
+7. Routed and extracted, the tree's nets carry 0.82 to 1.36 times their
+   estimated wire capacitance, and the way to a leaf driver came out up to
+   0.32 ns faster or 0.13 ns slower than estimated (run r20). After
+   detailed routing, each tap's chain of pad buffers is therefore made
+   shorter or longer on extracted wires of the slow rules, so that every tap
+   reaches its latest register within one pad's delay under the earliest
+   time at which the latest tap can be reached, and the changed nets are
+   routed again before the routed repair.
 
 ``clk_mem`` gets the same gate copies and stand-in buffers (steps 1 and 2),
 and the tree builder then builds its tree from its pin to them, so that its
@@ -1007,55 +1021,53 @@ registers sit one stage below a balanced tree. Only clock gates and
 ``clkbuf`` and ``clkinv`` cells of drive 2 to 8 are used in either tree.
 
 The table gives the latencies at ss_100C_1v60 at the clock-tree stage of run
-r15 on placement estimates, and on the routed layout of run r15. A gate is
-timed at its clock pin.
+r26 on placement estimates, and on its routed layout. A gate is timed at
+its clock pin.
 
 .. list-table:: ``clk_bus`` latency at ss_100C_1v60 (ns)
    :header-rows: 1
 
    * - Point
      - Budget
-     - Clock-tree stage, run r15
-     - Routed, run r15
-   * - Taps, before pads
-     - 2.85 to the gates
-     - 3.55 at the farthest tap, 10 inverters from the pin
-     - not read
+     - Clock-tree stage, run r26
+     - Routed, run r26
    * - Gate clock pins
      - 2.85
-     - 3.48 to 4.11
+     - 3.35 to 3.80
      - not read
    * - Gate outputs
      - 3.25
-     - 3.85 to 4.52
+     - 3.65 to 4.15
      - not read
    * - Registers
      - 3.85
-     - 3.85 to 4.53
-     - 3.27 to 4.33
+     - 3.57 to 4.15
+     - 3.18 to 3.71
    * - Macro clock pins
      - 2.96
-     - 3.70 to 4.39
+     - 3.66 to 4.13
      - not read
 
-.. list-table:: ``clk_bus`` tree size, run r15
+The segment budgets of the plan are missed before the gates (the trunk and
+branches take 3.35 to 3.80 ns against 2.85 ns), and the whole tree meets the
+cap: routed, ``scripts/check_clock.tcl`` reads 3.180 to 3.709 ns at
+ss_100C_1v60, 1.761 to 2.046 ns at tt_025C_1v80 and 1.179 to 1.379 ns at ff_n40C_1v95. The
+earlier trees, built by the tree builder from the pin, reached 6.98 to
+7.86 ns on run r14. runs/clock_tree.rst records every structure tried.
+
+.. list-table:: ``clk_bus`` tree size, run r26, clock-tree stage
    :header-rows: 1
 
    * - Part
      - Cells
    * - Gate copies, drive 4
-     - 2,724
+     - 4,433
    * - Stages, taps and leaf drivers
-     - 1,558
+     - 1,332
    * - Pad buffers
-     - 714
+     - 1,499 (before the routed balance)
    * - Stand-in buffers
-     - 307
-
-The tree misses the cap by 0.33 ns at ss on run r15, and the clock-tree
-check fails on it. It meets 4.0 ns at tt (2.37 ns latest) and ff (1.59 ns).
-The earlier trees, built by the tree builder from the pin, reached 6.98 to
-7.86 ns on run r14. runs/clock_tree.rst records every structure tried.
+     - 692
 
 The clock-tree check (``scripts/check_clock.tcl``) reads the built tree in
 each mode and corner and fails when a ``clk_bus`` sink is later than 4.0 ns

@@ -101,119 +101,116 @@ core ports and the north edge, 5.0 ns on the memory port, 10 ns clocks), and
 times the routed block flat with its SPEF and the same constraints. The
 wrapper counts each budget from the early and late arrival of the flat
 block's reference register at that corner. The table gives the worst slack
-of each port group in ns as abstract / flat, on run r14. All figures are
+of each port group in ns as abstract / flat, on run r26. All figures are
 estimates, because they rest on typical-only SRAM timing.
 
-.. list-table:: Worst port slack in ns, abstract / flat, ``func`` mode, run r14 (estimates)
+.. list-table:: Worst port slack in ns, abstract / flat, ``func`` mode, run r26 (estimates)
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
 
    * - Ports
-     - Setup ss
-     - Hold ss
-     - Setup tt
-     - Hold tt
-     - Setup ff
-     - Hold ff
+     - Setup ss_100C_1v60
+     - Hold ss_100C_1v60
+     - Setup tt_025C_1v80
+     - Hold tt_025C_1v80
+     - Setup ff_n40C_1v95
+     - Hold ff_n40C_1v95
    * - Core 0 inputs
-     - -0.415 / -0.176
-     - 0.529 / 0.525
-     - 2.590 / 2.784
-     - 0.255 / 0.253
-     - 3.725 / 3.845
-     - 0.135 / 0.133
+     - -0.232 / 0.096
+     - 0.608 / 0.603
+     - 2.657 / 2.812
+     - 0.286 / 0.283
+     - 3.834 / 3.874
+     - 0.158 / 0.156
    * - Core 0 outputs
-     - 0.987 / 0.569
-     - 0.911 / 0.752
-     - 3.184 / 2.929
-     - 0.415 / 0.292
-     - 4.083 / 3.939
-     - 0.249 / 0.213
+     - 1.037 / 0.638
+     - 1.130 / 0.937
+     - 3.189 / 2.947
+     - 0.548 / 0.437
+     - 4.066 / 3.898
+     - 0.334 / 0.255
    * - Core 1 inputs
-     - -0.345 / -0.051
-     - 0.667 / 0.656
-     - 2.627 / 2.783
-     - 0.318 / 0.316
-     - 3.726 / 3.806
-     - 0.155 / 0.152
-   * - Core 1 outputs
-     - 0.754 / 0.213
-     - 1.343 / 1.190
-     - 3.132 / 2.851
-     - 0.660 / 0.524
-     - 4.058 / 3.875
-     - 0.356 / 0.315
-   * - Core 2 inputs
-     - -0.382 / -0.040
-     - 0.690 / 0.685
-     - 2.695 / 2.747
-     - 0.318 / 0.315
-     - 3.821 / 3.861
-     - 0.154 / 0.153
-   * - Core 2 outputs
-     - 0.925 / 0.499
-     - 1.067 / 0.821
-     - 3.155 / 2.896
-     - 0.556 / 0.400
-     - 4.051 / 3.904
-     - 0.334 / 0.233
-   * - Core 3 inputs
-     - -0.390 / -0.151
-     - 0.558 / 0.553
-     - 2.679 / 2.779
-     - 0.241 / 0.238
-     - 3.806 / 3.866
+     - -0.230 / 0.144
+     - 0.594 / 0.590
+     - 2.788 / 2.935
+     - 0.258 / 0.256
+     - 3.847 / 3.930
      - 0.130 / 0.128
+   * - Core 1 outputs
+     - 0.850 / 0.385
+     - 0.937 / 0.862
+     - 3.138 / 2.888
+     - 0.433 / 0.328
+     - 4.086 / 3.918
+     - 0.216 / 0.142
+   * - Core 2 inputs
+     - 0.031 / 0.102
+     - 0.449 / 0.445
+     - 2.769 / 2.759
+     - 0.190 / 0.188
+     - 3.884 / 3.876
+     - 0.081 / 0.079
+   * - Core 2 outputs
+     - 1.117 / 0.720
+     - 0.837 / 0.627
+     - 3.242 / 3.002
+     - 0.385 / 0.271
+     - 4.095 / 3.928
+     - 0.225 / 0.193
+   * - Core 3 inputs
+     - -0.084 / 0.074
+     - 0.486 / 0.474
+     - 2.804 / 2.871
+     - 0.212 / 0.205
+     - 3.923 / 3.960
+     - 0.109 / 0.107
    * - Core 3 outputs
-     - 0.525 / -0.027
-     - 1.272 / 0.964
-     - 2.932 / 2.636
-     - 0.612 / 0.450
-     - 3.935 / 3.743
-     - 0.344 / 0.242
+     - 0.761 / 0.291
+     - 1.130 / 0.905
+     - 3.129 / 2.879
+     - 0.500 / 0.380
+     - 4.067 / 3.898
+     - 0.276 / 0.206
    * - Memory port inputs
-     - 0.624 / 0.660
-     - 0.460 / 0.456
-     - 2.531 / 2.553
-     - 0.243 / 0.237
-     - 3.294 / 3.309
-     - 0.119 / 0.111
+     - 0.521 / 0.587
+     - 0.578 / 0.574
+     - 2.535 / 2.566
+     - 0.291 / 0.289
+     - 3.305 / 3.336
+     - 0.165 / 0.163
    * - Memory port outputs
-     - 0.746 / 0.402
-     - 0.984 / 0.980
-     - 2.668 / 2.488
-     - 0.495 / 0.465
-     - 3.417 / 3.301
-     - 0.304 / 0.275
+     - 0.576 / 0.279
+     - 0.664 / 0.567
+     - 2.587 / 2.520
+     - 0.309 / 0.259
+     - 3.379 / 3.283
+     - 0.177 / 0.147
    * - Resets, scan and test inputs
-     - 1.532 / 1.527
-     - 0.689 / 0.685
-     - 3.494 / 3.492
-     - 0.321 / 0.319
-     - 4.297 / 4.295
-     - 0.190 / 0.189
+     - 1.642 / 1.635
+     - 0.544 / 0.540
+     - 3.559 / 3.555
+     - 0.243 / 0.240
+     - 4.332 / 4.330
+     - 0.126 / 0.124
    * - Status and scan outputs
-     - 2.031 / 1.692
-     - 1.104 / 0.858
-     - 3.751 / 3.539
-     - 0.546 / 0.499
-     - 4.433 / 4.316
-     - 0.328 / 0.246
+     - 2.097 / 1.851
+     - 1.157 / 0.946
+     - 3.808 / 3.608
+     - 0.582 / 0.523
+     - 4.494 / 4.357
+     - 0.359 / 0.278
 
-Input hold agrees within 8 ps. The worst difference is on output setup, where
-the abstract reads 0.552 ns more slack than flat timing (core 3 outputs at
-ss_100C_1v60), and it reads up to 0.30 ns at tt_025C_1v80 and 0.19 ns at
+Input hold agrees within 12 ps. The worst difference is on output setup, where
+the abstract reads 0.470 ns more slack than flat timing (core 3 outputs at
+ss_100C_1v60), and up to 0.25 ns at tt_025C_1v80 and 0.17 ns at
 ff_n40C_1v95. The abstract's clock-to-output arcs carry the launching
-register's early clock arrival. On ``core3_rresp[0]`` at ss_100C_1v60 the
-arc gives 12.26 ns where flat timing gives 12.95 ns, the gap between that
-register's early and late arrival (7.17 and 7.92 ns). Flat timing also
-credits the clock path shared by the launching and the reference register
-(0.15 ns on that path), which the abstract cannot see. Output hold is up to
-0.31 ns optimistic for the same reason. Input setup is up to 0.34 ns
-pessimistic on the core ports at ss_100C_1v60 and within 0.04 ns on the
-other inputs. Keep 0.6 ns of output setup margin at ss_100C_1v60 when you
-budget with the abstract, and time the block flat from the netlist, SPEF and
-SDC for chip sign-off.
+register's early clock arrival, where flat timing takes the late one, and
+flat timing credits the clock path that the launching and the reference
+register share, which the abstract cannot see. Output hold is up to 0.23 ns
+optimistic for the same reason. Input setup is up to 0.37 ns pessimistic on
+the core ports at ss_100C_1v60 and within 0.07 ns on the other inputs. Keep
+0.5 ns of output setup margin at ss_100C_1v60 when you budget with the
+abstract, and time the block flat from the netlist, SPEF and SDC for chip
+sign-off.
 
 The abstract also leaves out the following:
 
@@ -223,8 +220,7 @@ The abstract also leaves out the following:
   block and are bounded there by 10 ns. The abstract keeps no exception with
   a ``-to`` or ``-through`` point, and your top needs no relation between the
   two clocks.
-- Paths between registers inside the block. Their worst setup slack is given
-  only as each clock's minimum period (10.22 ns for ``clk_bus`` at
-  ss_100C_1v60 on run r14).
+- Paths between registers inside the block. Their worst setup slack at
+  ss_100C_1v60 is +0.217 ns at sign-off on run r26.
 - Real SRAM timing at ss_100C_1v60 and ff_n40C_1v95, since the macros have a
   typical view only.

@@ -259,7 +259,11 @@ and r24 (no sub-sectors) were made from placement with the balance:
      - 3.717 to 4.313 / 3.717 to 3.954
      - +0.002
 
-Run r23 carries on. ``scripts/check_clock.tcl`` on its final layout reads
-``clk_bus`` at 3.185 to 3.708 ns at ss_100C_1v60, 1.764 to 2.047 ns at
-tt_025C_1v80: the cap of 4.0 ns is met with 0.29 ns to spare, and the
-spread is 0.52 ns against 0.77 ns on run r20.
+Run r23 carries on into runs r25 and r26 (the release run, with the long-net
+slew buffers of the routed repair stage). ``scripts/check_clock.tcl`` on run
+r26's final layout reads ``clk_bus`` at 3.180 to 3.709 ns at ss_100C_1v60,
+1.761 to 2.046 ns at tt_025C_1v80 and 1.179 to 1.379 ns at ff_n40C_1v95: the
+cap of 4.0 ns is met with 0.29 ns to spare, and the spread is 0.53 ns
+against 0.77 ns on run r20. Sign-off's clocks check passes 16 of 16 on it
+(clock-pin slew 111 ps at tt against 150 ps; port registers within 0.282 ns
+of the mean arrival).

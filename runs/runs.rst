@@ -6,7 +6,8 @@ run r9, 56 from run r10). Slack
 is at ss_100C_1v60 in ``func`` unless noted, hold at ff_n40C_1v95. Figures
 on paths into the SRAM macros rest on their typical-only timing views, so
 they are estimates. Other records: :doc:`placement_closure`,
-:doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`, :doc:`route_r15_r16`.
+:doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`, :doc:`route_r15_r16`, :doc:`route_r17_r19`,
+:doc:`route_r20_r25`, :doc:`release_r26`.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +174,89 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0
      - 1.352
      - :doc:`route_r15_r16`
+   * - r17
+     - routed repair, GDS, whole sign-off (sector trunks)
+     - +0.157 (flow); setup met (sign-off)
+     - 0.000 (flow)
+     - +0.067 (flow)
+     - 0 edges over free tracks
+     - 0
+     - 1.424
+     - :doc:`route_r17_r19`
+   * - r18
+     - routed repair, GDS (tie cells, SRAM diodes)
+     - -1.122 (flow)
+     - not read
+     - not read
+     - 0 edges over free tracks
+     - 0
+     - not read
+     - :doc:`route_r17_r19`
+   * - r19
+     - routed repair, GDS (sub-sectors)
+     - -0.496 (flow)
+     - -6.7 (flow)
+     - +0.048 (flow)
+     - 0 edges over free tracks
+     - 0
+     - 1.382
+     - :doc:`route_r17_r19`
+   * - r20
+     - routed repair, GDS (sub-sectors, gate copies at 0.032 pF)
+     - +0.026 (flow)
+     - 0.000 (flow)
+     - +0.113 (flow)
+     - 0 edges over free tracks
+     - 0
+     - 1.414
+     - :doc:`route_r20_r25`
+   * - r21
+     - routed repair, GDS (8 sectors)
+     - -1.057 (flow)
+     - -32.690 (flow)
+     - +0.076 (flow)
+     - 0 edges over free tracks
+     - 0
+     - 1.391
+     - :doc:`route_r20_r25`
+   * - r23
+     - routed repair, GDS (area price, routed balance)
+     - +0.025 (flow)
+     - 0.000 (flow)
+     - +0.036 (flow)
+     - 0 edges over free tracks
+     - 0
+     - 1.420
+     - :doc:`route_r20_r25`
+   * - r24
+     - routed repair, GDS (as r23, 8 sectors)
+     - +0.002 (flow)
+     - 0.000 (flow)
+     - +0.021 (flow)
+     - 0 edges over free tracks
+     - 0
+     - 1.454
+     - :doc:`route_r20_r25`
+   * - r25
+     - routed repair stage of r23 with the long-net buffers
+     - +0.217 (sign-off)
+     - 0.000 (flow)
+     - +0.042 (sign-off)
+     - 0 edges over free tracks
+     - 0
+     - 1.426
+     - :doc:`route_r20_r25`
+   * - r26
+     - release run: clean clone, GDS, views, whole sign-off
+     - +0.217 (sign-off)
+     - 0.000 (flow)
+     - +0.042 (sign-off)
+     - 0 edges over free tracks
+     - 0
+     - 1.426
+     - :doc:`release_r26`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run r14); ``signoff run --record`` writes it, and the record check compares
+(run r26, written by a whole sign-off run of its own with ``--record`` on
+the release build, since a release run compares with it); ``signoff run --record`` writes it, and the record check compares
 later runs with it.

@@ -10,19 +10,15 @@ and writebacks, and compares lockstep core pairs. It is one flat block,
 `OQ_DEPTH` 56 and 12 SRAM macros (eight 256x32 tag banks, four 512x32
 line-buffer macros).
 
-![Routed layout of run r16](runs/route_r16.png)
+![Routed layout of run r26, release 1.0](runs/route_r26.png)
 
-**The design is not signed off.** The last whole sign-off run, on the routed layout of run r14, passed 26 groups and
-ended SIGNOFF FAIL: setup at ss_100C_1v60 missed by 0.114 ns on 4 of 44,355
-endpoints, 20 pins exceeded the slew limit, and the DRC deck found 34
-markers of two rules. Since then the `clk_bus` tree is built by script
-(runs r15 and r16), which takes its insertion delay at ss_100C_1v60 from
-6.98-7.86 ns to 3.28-4.33 ns, still 0.33 ns over the cap; every repair
-keeps a slew margin; both DRC classes are fixed at their cause; and the
-project's own equivalence proof decides and passes. Runs r15 and r16 have
-not been through the whole sign-off, so the setup, slew and DRC figures of
-the sign-off command below are still run r14's. Every open item stands in
-`signoff/pending` with its figure and cause, and in the table below.
+**Release 1.0** is commit eb93557, and its release run is run r26
+(record: `runs/release_r26.rst`). `make signoff SIGNOFF_ARGS=--release` at
+that commit gave **SIGNOFF PASS** under the release bars (30 groups passed;
+frozen, rebuilt, levels and faults not applicable: the configuration
+freezes nothing, lists no rebuilt view or fault, and the design has one
+level). Of the project's own checks, all pass but the RC correlation, whose
+met1 capacitance (1.054 against 5 %) stays open in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 1dece23. An RTL change after it
 needs a reason from a report, a review or a failing test, named in its
@@ -30,38 +26,65 @@ commit.
 
 ## Targets and results
 
-Figures name the run that made them; the records are in `runs/`. Figures on
-paths into the SRAM macros rest on their typical-only timing views, and the
-macros' power on the specification's figures, so those are estimates.
-"Sign-off" figures come from the `signoff` command, "flow" figures from the
-flow's own extracted timing, which reads late data 2 % slow.
+Every figure is run r26's, at commit eb93557, unless its row names
+another run; the records are in `runs/`. Figures on paths into the SRAM
+macros rest on their typical-only timing views, and the macros' power on
+the specification's figures, so those are estimates. "Sign-off" figures come
+from the `signoff` command, "flow" figures from the flow's own extracted
+timing, which reads late data 2 % slow.
 
-| Target | Specification | Measured | Run | Status |
-|---|---|---|---|---|
-| Clocks | `clk_bus`, `clk_mem` 10 ns, asynchronous; shift 40 ns | as specified in the constraints; sign-off's clocks check 16 of 16 | r14 | met |
-| Setup, `func`, ss_100C_1v60 | slack >= 0 | -0.114 ns, 4 endpoints, TNS -0.222 ns (sign-off, r14); -0.081 ns, TNS -0.222 ns (flow, r16) | r14, r16 | open |
-| Setup, `func`, tt and ff | slack >= 0 | +2.532 ns (tt), +3.293 ns (ff) | r14 | met |
-| Setup, `shift` | slack >= 0 | +6.128 ns at ss_100C_1v60 | r14 | met |
-| Hold, every mode and corner | slack >= 0 | +0.059 ns at ff_n40C_1v95, worst | r14 | met |
-| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 3.28 to 4.33 ns (own check; 1.81 to 2.37 ns at tt, 1.21 to 1.59 ns at ff); 6.98 to 7.86 ns on r14 | r16 | open |
-| Clock-pin slew, port registers near the mean | sign-off's clocks check | 97 ps at tt; port registers within 0.488 ns of the mean | r14 | met |
-| Outline | rectangle, about 1.4:1, 55% starting utilization | core 2992.76 x 2235.84 um (1.34:1), die 3013.00 x 2257.60 um, 54.95% | r14 | met |
-| Cells | about 78,000 | 78,315 synthesized at OQ_DEPTH 56 (sign-off counts 77,318 logic cells on r14); 126,620 placed, 1.352 mm2 (every cell classed in runs/route_r15_r16.rst) | r16 | met |
-| Signal layers | met1 to met4 | met1 to met4; grid on met4 and met5 | r14 | met |
-| Routing, antennas | no overflow, marker, open or short | 0 overflow, 0 router markers, 0 opens (r16); sign-off routing 6 of 6, antenna 1 of 1 (r14) | r14, r16 | met |
-| DRC and LVS | the kit's decks clean | LVS 11 of 11 and DRC 34 markers (npc.2 18, ct.1_b 16) on r14; both classes fixed at their cause, DRC 0 on a rerouted copy of r14; r16 not yet judged | r14 | open until a sign-off run |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 20 slew pins over at ss_100C_1v60, worst 0.885 ns (r14); a 20 % slew margin in every repair from r15, not yet judged | r14 | open |
-| Static IR drop | <= 3% per rail | 0.516% (9.3 mV), estimate (macro power from the specification) | r14 | met |
-| Power | reported | 204.1 mW on the workload, estimate | r14 | reported |
-| Per-layer R and C before routing | within 5% of extraction | medians 0.979 to 1.046 (C), 1.001 to 1.004 (R) | r14 | met |
-| Stage margins | no endpoint that met its stage target fails at sign-off | 4 (placement) and 3 (clock tree) do | r14 | open |
-| Sustained data rate | >= 245 lines per 1000 cycles | 250 | r14 | met |
-| Bench, gate-level simulation | every run passes | 12 of 12; gatesim 24 of 24 | r14 | met |
-| Coverage | 90% of lines and branches | 99.89% lines, 99.56% branches | r14 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | r14 | met |
-| Scan | 16 chains, one clock each, within 10% per clock, every chain shifts | 15 x 1,319/1,320 on `clk_bus`, 1 x 1,132 on `clk_mem`; 16 of 16 shift | r14 | met |
-| Four-state reset | no control output unknown after reset | none | r14 | met |
-| Equivalence of the routed netlist with the RTL | proved | own proof in two steps passes in 24 s (RTL against the synthesized netlist, then against the layout's, `scan_en` at 0); sign-off's rtl and equiv checks pass on r14 | r16 | met |
+| Target | Specification | Measured (run r26) | Status |
+|---|---|---|---|
+| Clocks | `clk_bus`, `clk_mem` 10 ns, asynchronous; shift 40 ns | as specified in the constraints; sign-off's clocks check 16 of 16 | met |
+| Setup, `func`, ss_100C_1v60 | slack >= 0 | +0.217 ns (sign-off; flow +0.036 ns); every endpoint meets it | met |
+| Setup, `func`, tt and ff | slack >= 0 | +2.554 ns (tt), +3.336 ns (ff), sign-off | met |
+| Setup, `shift` | slack >= 0 | +6.147 ns at ss_100C_1v60, sign-off | met |
+| Hold, every mode and corner | slack >= 0 | +0.042 ns, worst, sign-off | met |
+| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 3.180 to 3.709 ns (own check; 1.761 to 2.046 ns at tt, 1.179 to 1.379 ns at ff); 6.98 to 7.86 ns on r14 | met |
+| Clock-pin slew, port registers near the mean | sign-off's clocks check | 111 ps at tt (limit 150 ps); port registers within 0.282 ns (`clk_bus`) and 0.192 ns (`clk_mem`) at ss of the mean | met |
+| Outline | rectangle, about 1.4:1, 55% starting utilization | core 2992.76 x 2235.84 um (1.34:1), die 3013.00 x 2257.60 um, 54.95% | met |
+| Cells | about 78,000 | 78,315 synthesized at OQ_DEPTH 56; 133,567 placed in the flow's count, 1.426 mm2 (every cell classed in `runs/release_r26.rst`) | met |
+| Signal layers | met1 to met4 | met1 to met4; grid on met4 and met5 | met |
+| Routing, antennas | no overflow, marker, open or short | 0 overflow, 0 router markers; sign-off routing 6 of 6, antenna 1 of 1 | met |
+| DRC and LVS | the kit's decks clean | sign-off drc 3 of 3 (0 markers), lvs 11 of 11 | met |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | sign-off electrical 19 of 19; a 30 % slew margin in every repair and halfway buffers on long nets | met |
+| Static IR drop | <= 3% per rail | 0.55 % on VDD (9.93 mV), 0.54 % on VSS (9.65 mV), estimate (macro power from the specification) | met |
+| Power | reported | 242.3 mW on the workload, estimate | reported |
+| Per-layer R and C before routing | within 5% of extraction | R 1.000 to 1.003 on every layer; C 0.987 to 1.017 on met2 to met4, **1.054 on met1** (own check, `doc/rc_correlation.rst`) | open (met1 C) |
+| Stage margins | no endpoint that met its stage target fails at sign-off | none does (own check) | met |
+| Sustained data rate | >= 245 lines per 1000 cycles | 250 | met |
+| Bench, gate-level simulation | every run passes | bench 16 of 16; gatesim 24 of 24 | met |
+| Coverage | 90% of lines and branches | 99.89% lines, 99.56% branches | met |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% of all, 85.0% in control; 7 survivors listed in the sign-off notes | met |
+| Scan | 16 chains, one clock each, within 10% per clock, every chain shifts | 15 x 1,319/1,320 on `clk_bus`, 1 x 1,132 on `clk_mem`; 16 of 16 shift (own check) | met |
+| Four-state reset | no control output unknown after reset | none (own check) | met |
+| Equivalence of the routed netlist with the RTL | proved | sign-off's rtl (7 of 7) and equiv (6 of 6, `scan_en` at 0); the project's own two-step proof (`make equivalence`, run in CI) passed on run r16 and was not run on r26 | met |
+
+Open: the met1 capacitance of the per-layer wire values (1.054 against
+5 %), listed in `signoff/pending` with its cause. Closed since run r14: the
+`clk_bus` insertion cap (now built by script and balanced on its routes,
+`runs/clock_tree.rst`), setup at ss, the slew limit, both DRC classes and
+the stage-margin rule.
+
+## Release notes, release 1.0
+
+- Version 1.0, commit eb93557, release run r26 (`runs/release_r26.rst`).
+- Signed off: the whole sign-off under the release bars, SIGNOFF PASS, and
+  the project's own checks but one (below).
+- Open: the met1 capacitance of the per-layer wire values, 1.054 against
+  the 5 % bar of the RC correlation (`signoff/pending`,
+  `doc/rc_correlation.rst`).
+- Views, from run r26's routed layout by `make views` (`doc/views.rst`):
+  the merged GDS that passed sign-off's DRC and LVS; the LEF abstract; the
+  netlist without and with supply pins; SPEF at the max, nominal and min
+  rules; the SDC of `func` and `shift` with resolved values; the Liberty
+  timing abstract of both modes at ss_100C_1v60, tt_025C_1v80 and
+  ff_n40C_1v95, each corner written in a session of its own. The abstract
+  reads output setup up to 0.47 ns more optimistic than flat timing at
+  ss_100C_1v60, and figures through the SRAMs are estimates.
+- Integration: `doc/integration.rst` (clock insertion by corner, port
+  budgets, pins, power hook-up and IR share, resets, scan, SRAM caveats,
+  software rules).
 
 ## Building and checking
 
@@ -73,7 +96,7 @@ equivalence.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants groups, the flow at full size through detailed routing and the routed repair to GDS, the floorplan and route gates, the early sign-off run on the placed design, and the equivalence of the routed netlist with the RTL |
-| `make signoff` | Rebuilds every stage from a clean checkout to GDS and the hand-off views, runs the whole sign-off and the project's own checks |
+| `make signoff` | Rebuilds every stage from a clean checkout to GDS and the hand-off views, runs the whole sign-off and every one of the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars, which compare with `runs/signoff.csv`, written beforehand by `signoff run signoff/autoharp_sbc.toml --record` in a run of its own |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views` | One stage each; a stage is redone only when its inputs' content changes |
 | `make checks` | The project's own checks: scan shift, four-state reset check, clock-tree insertion and slew, cell lists, RC correlation, stage margins, hand-off views |
 | `make compare-abstract` | Port slack of the timing abstract in a wrapper beside the flat routed block's, at each corner |
