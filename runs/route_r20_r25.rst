@@ -44,7 +44,7 @@ Two causes stood out, read on the same nets at both stages:
   1.10 ns, against 0.77 ns routed and extracted (run r20).
 - Wire: the net of ``rebuffer37395/Y`` (three pins, 770 um across) carried
   0.165 pF on placement estimates and 1.04 pF on its global route, which
-  went round closed regions (EST-0332: all signal layers closed in places).
+  went round regions where the estimator reports every signal layer closed.
 
 The repair on global routes works on both, and part of what it mends is not
 there once routed. The failing paths of run r21's final layout (35 ends)
@@ -63,7 +63,7 @@ higher effort. The table in attempt 9 of :doc:`clock_tree` gives the
 figures. The builder's clock-tree repair changed no cell, and the higher
 effort changed nothing on run r21. The repair's log named the cause of its
 stop: further steps cost more cell area than its price of 1 % of the period
-allowed (RSZ-9933).
+allowed.
 
 Runs r23 and r24: area priced lower, balance on routes
 ------------------------------------------------------
