@@ -33,10 +33,11 @@ endef
 .PHONY: all tech synth floorplan scan pdn power-sources place picture check-floorplan early cts route eco final views route-picture run-picture FORCE
 all: final route-picture check-floorplan
 
-# Technology set-up from the installed kit
+# Technology set-up from the installed kit. The kit file names the build folder's own copies by their
+# resolved path, so a tech folder copied from another build folder is made anew
 tech: $(TECH_DIR)/kit.tcl
 $(STAMPS)/tech: FORCE
-	@$(PYTHON) flow/stamp.py $@ flow/tech_setup.py =$(PDK_ROOT) =$(FLOW_HOME)
+	@$(PYTHON) flow/stamp.py $@ flow/tech_setup.py =$(PDK_ROOT) =$(FLOW_HOME) =$(shell readlink -f $(TECH_DIR))
 $(TECH_DIR)/kit.tcl: $(STAMPS)/tech
 	$(PYTHON) flow/tech_setup.py --out $(TECH_DIR)
 
