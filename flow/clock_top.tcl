@@ -243,7 +243,37 @@ proc tree_points {node root_x root_y sx sy} {
   return [list node $point $children {}]
 }
 
-# Trees of shortest ways from a root point to taps, one for each quadrant around it
+# Length of the way on the grid between two grid points, round the macros, in um
+proc way_length {from to} {
+  return [expr {([llength [grid_search $from $to]] - 1) * $::top_grid}]
+}
+
+# Taps of a tree whose way from the root through the tree's branch points is longer than their own
+# way from the root by more than a limit
+proc detoured_taps {node from length root limit} {
+  lassign $node kind point children tap
+  set length [expr {$length + [way_length $from $point]}]
+  if {$kind eq "tap"} {
+    if {$length > [way_length $root $point] + $limit} {
+      return [list $tap]
+    }
+    return {}
+  }
+  set found {}
+  foreach child $children {
+    lappend found {*}[detoured_taps $child $point $length $root $limit]
+  }
+  return $found
+}
+
+# Trees of shortest ways from a root point to taps, one for each quadrant around it. The trees join
+# taps at the common corners of their ways, which assumes free ground: where a macro stands between
+# a corner and a tap, the tap's way can run round the macro twice. Run r27 reached a tap beside a
+# line-buffer macro over 1,500 um of tree from a root 800 um away. A tap whose way through the tree
+# exceeds its own way from the root by more than the detour limit gets a way of its own from the root,
+# and the tree of the others is built again.
+set top_detour_limit 150.0
+set top_detached 0
 proc quadrant_trees {root_point taps} {
   lassign [grid_location $root_point] root_x root_y
   set trees {}
@@ -258,8 +288,22 @@ proc quadrant_trees {root_point taps} {
         lappend quadrant_taps $tap
       }
     }
-    if {[llength $quadrant_taps]} {
-      lappend trees [tree_points [shortest_way_tree $root_x $root_y $quadrant_taps $sx $sy] $root_x $root_y $sx $sy]
+    while {[llength $quadrant_taps]} {
+      set tree [tree_points [shortest_way_tree $root_x $root_y $quadrant_taps $sx $sy] $root_x $root_y $sx $sy]
+      set detours {}
+      if {[llength $quadrant_taps] > 1} {
+        set detours [detoured_taps $tree $root_point 0.0 $root_point $::top_detour_limit]
+      }
+      if {![llength $detours]} {
+        lappend trees $tree
+        break
+      }
+      foreach tap $detours {
+        lappend trees [list tap [lindex $tap 0] {} $tap]
+        set index [lsearch -exact $quadrant_taps $tap]
+        set quadrant_taps [lreplace $quadrant_taps $index $index]
+        incr ::top_detached
+      }
     }
   }
   return $trees
@@ -577,6 +621,7 @@ proc build_clock_tree {port_name taps leaf_tile leaf_inputs} {
   puts [format "clock_top: pin to tap %.0f to %.0f um, %d to %d inverters" [tcl::mathfunc::min {*}$lengths] \
     [tcl::mathfunc::max {*}$lengths] [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts]]
   puts "clock_top: [expr {[llength $::top_insts] - [llength $::top_leaves]}] tree stages, [llength $::top_taps] taps, [llength $::top_leaves] leaf drivers"
+  puts "clock_top: $::top_detached taps given a way of their own from their root, past a detour of $::top_detour_limit um"
 }
 
 # Latest arrival at a pin of the tree from the clock's rising edge, of either polarity
