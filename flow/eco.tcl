@@ -125,18 +125,42 @@ proc long_slow_loads {limit margin min_length} {
   }
   return $loads
 }
-proc buffer_halfway {loads buffer} {
+# The slow loads of one net share a buffer where they lie in one tile, at most a group's count to a buffer:
+# in run r28 a leaf net of the scan-enable tree had 110 slow loads, and a buffer for each loaded its
+# driver so that the buffers' own inputs read 0.93 ns at sign-off
+proc buffer_halfway {loads buffer tile group_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set count 0
+  set by_net [dict create]
   dict for {pin_name net} $loads {
+    dict lappend by_net [$net getName] $pin_name
+  }
+  set count 0
+  dict for {net_name pin_names} $by_net {
+    set net [$block findNet $net_name]
     set driver [[$net getFirstOutput] getBBox]
-    set load [[$block findITerm $pin_name] getBBox]
-    set x [expr {([$driver xMin] + [$driver xMax] + [$load xMin] + [$load xMax]) / 4.0 / $dbu}]
-    set y [expr {([$driver yMin] + [$driver yMax] + [$load yMin] + [$load yMax]) / 4.0 / $dbu}]
-    insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin_name] -location [list $x $y] \
-      -buffer_name long_slew -net_name long_slew
-    incr count
+    set driver_x [expr {([$driver xMin] + [$driver xMax]) / 2.0 / $dbu}]
+    set driver_y [expr {([$driver yMin] + [$driver yMax]) / 2.0 / $dbu}]
+    array unset tiles
+    foreach pin_name $pin_names {
+      set box [[$block findITerm $pin_name] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      lappend tiles([expr {int($x / $tile)}],[expr {int($y / $tile)}]) [list $x $y $pin_name]
+    }
+    foreach key [lsort [array names tiles]] {
+      set members [lsort -real -index 0 $tiles($key)]
+      set parts [expr {([llength $members] + $group_limit - 1) / $group_limit}]
+      for {set part 0} {$part < $parts} {incr part} {
+        set group [lrange $members [expr {$part * [llength $members] / $parts}] [expr {($part + 1) * [llength $members] / $parts - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins [lmap member $group {lindex $member 2}]] \
+          -location [list [expr {($driver_x + $x) / 2.0}] [expr {($driver_y + $y) / 2.0}]] \
+          -buffer_name long_slew -net_name long_slew
+        incr count
+      }
+    }
   }
   return $count
 }
@@ -152,12 +176,12 @@ foreach mode {func shift} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 set loads [long_slow_loads 0.75 $slew_margin 1000.0]
-set buffered [buffer_halfway $loads sky130_fd_sc_hd__buf_8]
+set buffered [buffer_halfway $loads sky130_fd_sc_hd__buf_8 200.0 8]
 read_modes
 detailed_placement
 lassign [unroute_moved $places {}] moved rerouted
 global_route -end_incremental
-puts "eco: $buffered loads of long nets buffered halfway for the slew margin, $moved cells placed or moved, $rerouted nets to route again"
+puts "eco: [dict size $loads] loads of long nets behind $buffered halfway buffers for the slew margin, $moved cells placed or moved, $rerouted nets to route again"
 if {$rerouted > 0} {
   detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
 }
