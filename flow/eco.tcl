@@ -82,6 +82,17 @@ if {$rerouted > 0} {
 }
 balance_report $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_balance.spef
 
+# Launch the clk_bus reset tree from the earliest leaf net near its release flop (flow/reset_launch.tcl)
+source flow/reset_launch.tcl
+set places [cell_places]
+global_route -start_incremental
+lassign [early_reset_launch u_reset_sync_bus.u_release.q 150.0] flop old_net new_net before after
+lassign [unroute_moved $places [list $old_net $new_net]] moved rerouted
+global_route -end_incremental
+puts [format "eco: clock of %s moved from %s (%.3f ns) to %s (%.3f ns), %d nets to route again" \
+  [$flop getName] [$old_net getName] $before [$new_net getName] $after $rerouted]
+detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
+
 # Repair the slew behind the test controls, which case analysis hides from the timer, then restore it
 # This comes first: run r18 repaired it last, and the round it kept took setup in func from -0.65 to -1.12 ns.
 foreach mode {func shift} {
