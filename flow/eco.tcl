@@ -93,15 +93,6 @@ puts [format "eco: clock of %s moved from %s (%.3f ns) to %s (%.3f ns), %d nets 
   [$flop getName] [$old_net getName] $before [$new_net getName] $after $rerouted]
 detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
 
-# Repair the slew behind the test controls, which case analysis hides from the timer, then restore it
-# This comes first: run r18 repaired it last, and the round it kept took setup in func from -0.65 to -1.12 ns.
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-hook_routed_limits $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_eco_drc.rpt $route_seconds
-read_modes
-
 # Buffer the long nets whose far loads the flow reads within the slew margin of the limit, on extracted wires
 # of the slow rules, and route what changed
 # The routed repair runs its limit repair only where the flow reads a limit broken, so a pin that the flow
@@ -196,6 +187,18 @@ puts "eco: [dict size $loads] loads of long nets behind $buffered halfway buffer
 if {$rerouted > 0} {
   detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
 }
+
+# Repair the limits behind the test controls, which case analysis hides from the timer, then restore it
+# This comes before the last setup repair: run r18 repaired it last, and the round it kept took setup in func
+# from -0.65 to -1.12 ns. It comes after the halfway buffers, which it may have to mend: on run r30 a buf_1 of
+# the scan-enable tree was left driving six halfway buffers, 8.4 ns of slew at sign-off, since the repairs
+# that followed timed that tree under case analysis.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+hook_routed_limits $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_eco_drc.rpt $route_seconds
+read_modes
 report_stage 6_3_limits
 
 # Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
