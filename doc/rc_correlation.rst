@@ -7,8 +7,9 @@ resistance and capacitance instead of extracted parasitics. These wire
 values stand in ``flow/layer_rc.tcl``. The flow is accepted when the median
 ratio of extracted to estimated R and C, over the block's routed nets longer
 than 100 um, is within 5 % of 1 on every layer. On the routed layout of run
-r26, the release run, met1 capacitance misses it at 1.054 and every other
-layer and every resistance meets it; on run r14 all met it (met1 at 1.046).
+r31, every layer meets it, met1 capacitance with the least to spare (1.048).
+On run r26, the release run of release 1.0, met1 capacitance missed it at
+1.054, and the met1 value was refitted for run r27 on.
 
 Wire values
 -----------
@@ -28,9 +29,9 @@ shows them per um in aF and Ohm.
      - 71.76
      - Installed platform
    * - met1
-     - 198.9
+     - 205.0
      - 1.215
-     - Fitted
+     - Fitted (C refitted on run r26)
    * - met2
      - 173.1
      - 1.215
@@ -57,7 +58,9 @@ with the vias held at the platform's resistances. The installed platform's
 own values (met1 172.4, met2 136.2 and met4 148.1 aF/um) were well below
 extraction and cost setup slack between the clock tree and global routing
 (see the run record Trial route). li1, met5 and the vias (mcon, via, via2,
-via3, via4) keep the platform's values.
+via3, via4) keep the platform's values. The met1 capacitance was refitted
+in the same way on run r26's routed layout, from 198.9 to 205.0 aF/um, and
+the other values were kept, since their medians read within 1.7 % there.
 
 How the flow uses them
 ----------------------
@@ -117,14 +120,14 @@ capacitance of the max rules at the slow corner, are covered by the stage
 margins (see Timing margins). The R ratio compares total resistance, not
 the resistance from the driver to each sink.
 
-Results of run r26
+Results of run r31
 ------------------
 
-Run r26's final layout (the release build) was extracted with the nominal
-rules by ``make check-rc``. 25,640 routed nets are longer than 100 um, and
-none is missing from the extraction.
+Run r31's final layout was extracted with the nominal rules by ``make
+check-rc``. 26,260 routed nets are longer than 100 um, and none is missing
+from the extraction.
 
-.. list-table:: Extracted over estimated, median per layer (run r26)
+.. list-table:: Extracted over estimated, median per layer (run r31)
    :header-rows: 1
 
    * - Layer
@@ -134,47 +137,54 @@ none is missing from the extraction.
      - R ratio
      - Result
    * - met1
-     - 30.3 %
-     - 5,668
-     - 1.054
-     - 1.003
-     - C misses 5 %
+     - 30.7 %
+     - 5,597
+     - 1.048
+     - 1.002
+     - within 5 %
    * - met2
-     - 24.3 %
-     - 4,743
-     - 1.017
-     - 1.003
+     - 24.7 %
+     - 4,701
+     - 1.033
+     - 1.002
      - within 5 %
    * - met3
-     - 26.7 %
-     - 4,312
-     - 1.015
+     - 26.2 %
+     - 4,350
+     - 1.038
      - 1.000
      - within 5 %
    * - met4
-     - 18.7 %
-     - 3,149
-     - 0.987
+     - 18.4 %
+     - 3,141
+     - 1.008
      - 1.001
      - within 5 %
    * - All long nets
      - 100 %
-     - 25,640
-     - 1.035
+     - 26,260
+     - 1.046
      - 1.000
      - within 5 %
 
-met1 capacitance, 0.4 % inside the limit on run r14, is 0.4 % outside it on
-run r26. Its cause was not analysed; the layout of run r26 is denser (62.1 %
-against 60.9 % utilization) and its tree and repair differ. The fit on run
-r26 alone gives 205.0 aF/um for met1 against 198.9 aF/um in use (met2 170.6,
-met3 199.1, met4 187.8 aF/um; R within 0.3 %). The values were not refitted
-before release 1.0, since a refit changes the estimates of every stage from
-placement on and needs a run of its own; the miss stands in
-``signoff/pending``. By estimate, a 5.4 % higher met1 capacitance on the 30 % of
-long-net wire that runs on met1 raises a long net's wire capacitance by
-about 1.6 % before routing; the routed repair and every figure after it
-work on extracted wires.
+The refit took met1's value up by 3.1 %, and its median came down by
+0.6 % only (from 1.054 on run r26): the refit changed the placement and the
+tree (run record of runs r27 to r31), and on the new layout every layer's
+capacitance reads 1.5 to 2.3 % higher than on run r26 (met2 1.033 against
+1.017, met3 1.038 against 1.015). met1 now meets the bar with 0.2 % to
+spare. The fit on run r31 alone gives 208.2 aF/um for met1 (met2 172.9,
+met3 205.3, met4 190.8 aF/um; R within 0.4 %). All layers reading high
+together points at the layout rather than at one layer's value; the cause
+was not analysed further. The flow's final timing and its routed repair
+work on extracted wires, so the ratios bear on the stages before routing.
+
+Run r26
+~~~~~~~
+
+On run r26, with met1 at 198.9 aF/um, 25,640 long nets: C ratios 1.054
+(met1, 5,668 nets, over the bar), 1.017 (met2), 1.015 (met3), 0.987
+(met4), 1.035 in all; R ratios 1.000 to 1.003. The fit on run r26 gave
+205.0 aF/um for met1 (met2 170.6, met3 199.1, met4 187.8 aF/um).
 
 Run r14
 ~~~~~~~
@@ -185,12 +195,12 @@ On run r14, 25,407 long nets: C ratios 1.046 (met1), 1.008 (met2), 1.001
 Layers with too few nets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-li1 and met5 carry no wire of any long net in run r26 (nor in run r14), so their values are
-not judged. met5 holds only the power grid. The via resistances are not judged
+li1 and met5 carry no wire of any long net in run r31 (nor in runs r26 and r14), so their
+values are not judged. met5 holds only the power grid. The via resistances are not judged
 alone. They enter each net's estimated R, which agrees on every layer.
 Long nets with no layer that holds half their length are judged only in the
-median over all long nets (7,122 of 25,407 on run r14; run r26 judges 17,872
-of 25,640 by layer).
+median over all long nets (7,122 of 25,407 on run r14; run r31 judges 17,789
+of 26,260 by layer).
 
 Refitting
 ---------

@@ -996,7 +996,10 @@ its taps once more on the routed wires (step 7, ``flow/clock_balance.tcl``).
    trunks at 0.6 ns/mm and trees at 0.95 ns/mm. From a sub-sector's root, a
    tree of shortest ways (a rectilinear arborescence, one for each quadrant
    around the root) on that grid joins its taps with ``clkinv_8`` stages
-   that drive at most 500 um of wire, each input counted as 100 um.
+   that drive at most 500 um of wire, each input counted as 100 um. A tap
+   whose way through the tree's branch points would exceed its own way
+   from the root by more than 150 um, round a macro, gets a way of its own
+   from the root.
 5. Each tap ends in as many tap stages as its leaf drivers need, so that no
    tap stage carries more than 500 um of wire and inputs counted as a star,
    and on an odd count of inverters. Below them a ``clkinv_8`` leaf driver
@@ -1021,7 +1024,7 @@ registers sit one stage below a balanced tree. Only clock gates and
 ``clkbuf`` and ``clkinv`` cells of drive 2 to 8 are used in either tree.
 
 The table gives the latencies at ss_100C_1v60 at the clock-tree stage of run
-r26 on placement estimates, and on its routed layout. A gate is timed at
+r31 on placement estimates, and on its routed layout. A gate is timed at
 its clock pin.
 
 .. list-table:: ``clk_bus`` latency at ss_100C_1v60 (ns)
@@ -1029,45 +1032,50 @@ its clock pin.
 
    * - Point
      - Budget
-     - Clock-tree stage, run r26
-     - Routed, run r26
+     - Clock-tree stage, run r31
+     - Routed, run r31
    * - Gate clock pins
      - 2.85
-     - 3.35 to 3.80
+     - 3.49 to 3.92
      - not read
    * - Gate outputs
      - 3.25
-     - 3.65 to 4.15
+     - 3.79 to 4.26
      - not read
    * - Registers
      - 3.85
-     - 3.57 to 4.15
-     - 3.18 to 3.71
+     - 3.75 to 4.26
+     - 3.26 to 3.88
    * - Macro clock pins
      - 2.96
-     - 3.66 to 4.13
+     - 3.77 to 4.26
      - not read
 
 The segment budgets of the plan are missed before the gates (the trunk and
-branches take 3.35 to 3.80 ns against 2.85 ns), and the whole tree meets the
-cap: routed, ``scripts/check_clock.tcl`` reads 3.180 to 3.709 ns at
-ss_100C_1v60, 1.761 to 2.046 ns at tt_025C_1v80 and 1.179 to 1.379 ns at ff_n40C_1v95. The
-earlier trees, built by the tree builder from the pin, reached 6.98 to
-7.86 ns on run r14. runs/clock_tree.rst records every structure tried.
+branches take 3.49 to 3.92 ns against 2.85 ns), and the whole tree meets the
+cap: routed, ``scripts/check_clock.tcl`` reads 3.258 to 3.880 ns at
+ss_100C_1v60, 1.808 to 2.144 ns at tt_025C_1v80 and 1.220 to 1.432 ns at
+ff_n40C_1v95 on run r31 (3.180 to 3.709 ns at ss on run r26, before the met1
+capacitance was refitted and the placement changed with it). The release
+flop of the ``clk_bus`` reset synchronizer is clocked from a leaf net
+ahead of the gates (``flow/reset_launch.tcl``), which launches the reset
+tree about 0.44 ns earlier. The earlier trees, built by the tree builder
+from the pin, reached 6.98 to 7.86 ns on run r14. runs/clock_tree.rst
+records every structure tried.
 
-.. list-table:: ``clk_bus`` tree size, run r26, clock-tree stage
+.. list-table:: ``clk_bus`` tree size, run r31, clock-tree stage
    :header-rows: 1
 
    * - Part
      - Cells
    * - Gate copies, drive 4
-     - 4,433
+     - 4,307
    * - Stages, taps and leaf drivers
-     - 1,332
+     - 1,299
    * - Pad buffers
-     - 1,499 (before the routed balance)
+     - 1,599 (before the routed balance)
    * - Stand-in buffers
-     - 692
+     - 683
 
 The clock-tree check (``scripts/check_clock.tcl``) reads the built tree in
 each mode and corner and fails when a ``clk_bus`` sink is later than 4.0 ns

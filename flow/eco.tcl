@@ -204,6 +204,20 @@ report_stage 6_3_limits
 # Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
 # The margins cover the fast corner's smaller capacitance, which this repair does not extract.
 hook_routed_repair $rules_dir/rules.openrcx.sky130A.max.calibre 0.05 0.05 $out_dir/6_3_eco_drc.rpt $route_seconds
+
+# A buffer of its own for each SRAM input whose met3 side-area ratio the flow reads over the rule's 400
+# without a diode's credit (flow/macro_inputs.tcl), and route what changed
+source flow/macro_inputs.tcl
+set places [cell_places]
+global_route -start_incremental
+set macro_buffers [buffer_macro_inputs [exposed_macro_inputs 400.0] sky130_fd_sc_hd__buf_4]
+detailed_placement
+lassign [unroute_moved $places {}] moved rerouted
+global_route -end_incremental
+puts "eco: $macro_buffers SRAM inputs given a buffer of their own against the met3 antenna ratio, $moved cells placed or moved, $rerouted nets to route again"
+if {$rerouted > 0} {
+  detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
+}
 report_stage 6_3_eco
 
 

@@ -267,3 +267,48 @@ cap of 4.0 ns is met with 0.29 ns to spare, and the spread is 0.53 ns
 against 0.77 ns on run r20. Sign-off's clocks check passes 16 of 16 on it
 (clock-pin slew 111 ps at tt against 150 ps; port registers within 0.282 ns
 of the mean arrival).
+
+Attempt 10: ways of their own round the macros
+----------------------------------------------
+
+The met1 capacitance refitted after run r26 (:doc:`route_r27_r31`) changed
+the placement, and on run r27's placement the tree stage reached the
+registers at 4.11 to 4.62 ns after pads on estimates (3.57 to 4.15 ns on
+run r26), with ways of up to 4,360 um from the pin to a tap (3,590 um on
+run r26). The latest taps lay in the strip between the core's south-east
+corner and the line-buffer macro ``u_writeback_buffer.u_sram_hi``. Their
+sub-sector root stood north of that macro, and the tree of shortest ways
+joined a tap east of the macro and a tap south of it at a branch point south
+of it: the way to the eastern tap ran west round the macro, then east along
+its south side, 1,511 um of tree from a root 801 um away along the grid.
+The trees join taps at the common corners of their ways, which is the
+shortest join on free ground only.
+
+Each quadrant tree is now checked against the grid: a tap whose way through
+the tree's branch points exceeds its own way from the root by more than
+150 um gets a way of its own from the root, and the tree of the other taps
+is built again (``flow/clock_top.tcl``). On run r27's placement, at the
+tree stage on placement estimates at ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Longest way, pin to tap
+     - Taps before pads (latest)
+     - Registers after pads
+   * - Attempt 9 as on run r26
+     - 4,360 um
+     - 4.520 ns
+     - 4.111 to 4.620 ns
+   * - With ways of their own (2 taps)
+     - 3,860 um
+     - 4.183 ns
+     - 3.746 to 4.256 ns
+
+The latest taps are now those of the strip south of the macro itself
+(3,770 to 4,120 um of way from the pin to their leaf drivers, 13
+inverters), which the tree can reach only round the macro. Routed and balanced, ``scripts/check_clock.tcl`` reads
+``clk_bus`` at 3.385 to 3.868 ns at ss_100C_1v60 on run r28 (1.842 to
+2.144 ns at tt_025C_1v80, 1.223 to 1.434 ns at ff_n40C_1v95): the cap of
+4.0 ns is met with 0.13 ns to spare, against 0.29 ns on run r26.

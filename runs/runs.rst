@@ -7,7 +7,7 @@ is at ss_100C_1v60 in ``func`` unless noted, hold at ff_n40C_1v95. Figures
 on paths into the SRAM macros rest on their typical-only timing views, so
 they are estimates. Other records: :doc:`placement_closure`,
 :doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`, :doc:`route_r15_r16`, :doc:`route_r17_r19`,
-:doc:`route_r20_r25`, :doc:`release_r26`.
+:doc:`route_r20_r25`, :doc:`release_r26`, :doc:`route_r27_r31`.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +255,51 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0
      - 1.426
      - :doc:`release_r26`
+   * - r27
+     - met1 capacitance refitted; stopped in the routed repair (tree 4.11-4.62 ns on estimates)
+     - -2.037 (flow, before the last repair)
+     - -911.815 (flow)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - :doc:`route_r27_r31`
+   * - r28
+     - taps given ways of their own round the macros; GDS
+     - -0.039 (sign-off, recovery)
+     - -1.178 (flow)
+     - +0.036 (sign-off)
+     - 0 edges over free tracks
+     - 0
+     - 1.418
+     - :doc:`route_r27_r31`
+   * - r29
+     - routed repair stage of r28 with shared halfway buffers
+     - -0.032 (sign-off, recovery)
+     - -1.080 (flow)
+     - +0.038 (sign-off)
+     - 0 edges over free tracks
+     - 0
+     - 1.418
+     - :doc:`route_r27_r31`
+   * - r30
+     - routed repair stage with the reset tree launched early
+     - -0.039 (sign-off)
+     - -3.348 (flow)
+     - +0.037 (flow)
+     - 0 edges over free tracks
+     - 0
+     - 1.420
+     - :doc:`route_r27_r31`
+   * - r31
+     - routed repair stage with the limits repaired after the halfway buffers; whole sign-off
+     - @R31_SETUP@
+     - -0.021 (flow)
+     - @R31_HOLD@
+     - 0 edges over free tracks
+     - 0
+     - 1.423
+     - :doc:`route_r27_r31`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (run r26, written by a whole sign-off run of its own with ``--record`` on

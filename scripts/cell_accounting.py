@@ -38,11 +38,12 @@ ADDED = [
     ("fill cells", r"FILLER_\d+_\d+", r"fill_\d+"),
     ("fill cells", r"PADFILL_\d+", r"fill_\d+"),
     ("long-net slew buffers", r"long_slew\d+", REPEATER),
+    ("SRAM input buffers", r"macro_input\d+", REPEATER),
     ("tie cells added", r"(rebuffer|load_slew|max_cap|wire|split|remap)\d+_\d+", r"conb_1"),
 ]
 ORDER = ["synthesized, unchanged", "synthesized, scan flops", "synthesized, resized", "SRAM macros",
          "clock-gate copies", "clock tree", "clock pad buffers", "clock stand-in buffers", "fan-out trees", "port buffers", "repair buffers",
-         "logic rebuilt by repair", "long-net slew buffers", "hold cells", "tie cells added", "antenna diodes", "antenna repeaters",
+         "logic rebuilt by repair", "long-net slew buffers", "SRAM input buffers", "hold cells", "tie cells added", "antenna diodes", "antenna repeaters",
          "antenna loads", "tap cells", "decap cells", "fill cells", "other"]
 # Classes that the flow leaves out of its own cell count
 NOT_COUNTED = {"SRAM macros", "tap cells", "decap cells", "fill cells"}
