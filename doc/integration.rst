@@ -9,8 +9,10 @@ level. These notes give what you need to place it, connect it and time it
 at the chip level. The port behaviour is in the interface specification, and
 the floorplan and clocking are in the specification.
 
-The figures here come from run r26, the release run of release 1.0 (see the
-README), unless a figure names another run.
+The figures here come from run r32, the sign-off run of main after release
+1.0 (see the README), unless a figure names another run. Release 1.0 (run
+r26) was built before the met1 wire capacitance was refitted; its figures
+are in git history at commit ba18892.
 Figures that rest on the SRAM macros' timing or power are estimates (see
 `SRAM macros`_).
 
@@ -26,11 +28,11 @@ asserted.
 
 The specification caps the ``clk_bus`` insertion delay at 4.0 ns at
 ss_100C_1v60 to match the cores' trees (Specification, section Clock plan).
-Run r26 meets it with 0.29 ns to spare. ``clk_mem`` has no cap; its
+Run r32 meets it with 0.12 ns to spare (run r26: 0.29 ns). ``clk_mem`` has no cap; its
 insertion delay is longer than ``clk_bus``'s, and the memory port's budgets
 count from its own mean arrival.
 
-.. list-table:: Insertion delay from the clock pin to the register and macro clock pins, run r26 (ns)
+.. list-table:: Insertion delay from the clock pin to the register and macro clock pins, run r32 (ns)
    :header-rows: 1
 
    * - Clock
@@ -42,56 +44,58 @@ count from its own mean arrival.
      - Worst tree slew
    * - ``clk_bus``
      - ss_100C_1v60
-     - 3.180
-     - 3.709
-     - 3.895
-     - 3.598
-     - 0.516
+     - 3.258
+     - 3.880
+     - 4.074
+     - 3.788
+     - 0.636
    * - ``clk_bus``
      - tt_025C_1v80
-     - 1.761
-     - 2.046
-     - 2.149
-     - 1.993
-     - 0.317
+     - 1.808
+     - 2.144
+     - 2.251
+     - 2.097
+     - 0.389
    * - ``clk_bus``
      - ff_n40C_1v95
-     - 1.179
-     - 1.379
-     - 1.448
-     - 1.337
-     - 0.224
+     - 1.220
+     - 1.432
+     - 1.503
+     - 1.404
+     - 0.281
    * - ``clk_mem``
      - ss_100C_1v60
-     - 4.326
-     - 4.563
-     - 4.792
-     - 4.580
-     - 0.261
+     - 4.125
+     - 4.486
+     - 4.711
+     - 4.515
+     - 0.274
    * - ``clk_mem``
      - tt_025C_1v80
-     - 2.339
-     - 2.475
-     - 2.599
-     - 2.520
-     - 0.147
+     - 2.224
+     - 2.403
+     - 2.523
+     - 2.469
+     - 0.150
    * - ``clk_mem``
      - ff_n40C_1v95
-     - 1.542
-     - 1.627
-     - 1.709
-     - 1.668
-     - 0.108
+     - 1.457
+     - 1.580
+     - 1.659
+     - 1.630
+     - 0.110
 
 The first three columns and the slew come from the clock-tree check
 (``scripts/check_clock.tcl``) on extracted wires of the max, nominal and min
 rules. Both modes give the same figures. The mean arrival is the sign-off
 command's, over the block's registers, and it is the reference of the port
 budgets below. The worst tree slew lies at the input of a leaf driver, not
-at a register. The ``clk_bus`` tree has 19,814 clock pins and 8,435 cells
-(clock gates included), the ``clk_mem`` tree 1,132 pins and 676 cells. The
-worst slew at a register clock pin is 111 ps at tt_025C_1v80 (sign-off,
-limit 150 ps).
+at a register. The ``clk_bus`` tree has 19,814 clock pins and 8,420 cells
+(clock gates included), the ``clk_mem`` tree 1,132 pins and 556 cells. The
+worst slew at a register clock pin is 121 ps at tt_025C_1v80 (sign-off,
+limit 150 ps), at the release flop of the ``clk_bus`` reset synchronizer,
+which is clocked from a leaf net ahead of the gates so that the reset tree
+is launched about 0.44 ns earlier.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -101,7 +105,7 @@ registers on port paths are held close to the mean arrival, so that one
 reference serves every port. The sign-off limit is 0.5 ns in ``func`` and
 1.2 ns in ``shift``.
 
-.. list-table:: Port registers, largest distance from the mean arrival, run r26 (ns)
+.. list-table:: Port registers, largest distance from the mean arrival, run r32 (ns)
    :header-rows: 1
 
    * - Clock
@@ -110,24 +114,24 @@ reference serves every port. The sign-off limit is 0.5 ns in ``func`` and
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_bus``
-     - 1,784
-     - 0.282
-     - 0.159
-     - 0.112
+     - 1,783
+     - 0.302
+     - 0.155
+     - 0.093
    * - ``clk_mem``
      - 799
-     - 0.192
-     - 0.108
-     - 0.066
+     - 0.163
+     - 0.088
+     - 0.058
 
 Pins
 ----
 
 All signal pins lie on the die edge. The specification gives each group's
 region (Specification, section Floorplan, table Pin regions). The table
-lists what run r26 placed.
+lists what run r32 placed.
 
-.. list-table:: Signal pins by edge, run r26
+.. list-table:: Signal pins by edge, run r32
    :header-rows: 1
 
    * - Pins
@@ -224,10 +228,10 @@ time the core ports from the budgets in that case. Time them with the timing
 abstract or with the netlist and SPEF, whose arcs carry the block's real
 insertion delay.
 
-At sign-off, run r26 meets setup and hold on every path, port paths
-included, in both modes at every corner: setup +0.217 ns at ss_100C_1v60,
-+2.554 ns at tt_025C_1v80 and +3.336 ns at ff_n40C_1v95 in ``func``, hold
-+0.042 ns at ff_n40C_1v95 (worst). Run r14 missed setup on three input-port
+At sign-off, run r32 meets setup and hold on every path, port paths
+included, in both modes at every corner: setup +0.064 ns at ss_100C_1v60,
++2.672 ns at tt_025C_1v80 and +3.383 ns at ff_n40C_1v95 in ``func``, hold
++0.041 ns at ff_n40C_1v95 (worst). Run r14 missed setup on three input-port
 paths by up to 0.092 ns.
 
 The resets have no budget. Their wires to the synchronizers are bounded at
@@ -309,7 +313,7 @@ Power
 vertical straps and met5 horizontal straps, all 1.6 um wide on met4 and
 met5.
 
-.. list-table:: Supply grid, run r26
+.. list-table:: Supply grid, run r32
    :header-rows: 1
 
    * - Layer
@@ -337,31 +341,32 @@ the list of points is written by the power-grid stage
 (``3_power_sources.toml``, copied into ``signoff/autoharp_sbc.power.toml``).
 The LEF gives the straps as the supply pins, on met5 only.
 
-.. list-table:: Static IR drop from the strap ends, run r26 (estimates)
+.. list-table:: Static IR drop from the strap ends, run r32 (estimates)
    :header-rows: 1
 
    * - Rail
      - Drop
      - Limit
    * - ``VDD``
-     - 0.55 % (9.93 mV)
+     - 0.56 % (10.0 mV)
      - 3 %
    * - ``VSS``
-     - 0.54 % (9.65 mV)
+     - 0.53 % (9.61 mV)
      - 3 %
 
 The drop was computed by the sign-off command at tt_025C_1v80 with the
 activity of the sustained workload and 6 mW per 256x32 macro and 9 mW per
-512x32 macro. The block draws 242.3 mW on that workload (137.1 mW of it
-in the macros, 75.4 mW in the clock network), an estimate because the
-macros' power is assumed. The worst points were not read out for run r26
-(run r14 had them beside the macros, at 0.52 %).
+512x32 macro. The block draws 243.4 mW on that workload (137.1 mW of it
+in the macros, 76.3 mW in the clock network), an estimate because the
+macros' power is assumed. The worst points lie at macros: ``VDD`` at tag
+bank 3's macro (1,236.6, 1,030.3 um), ``VSS`` at the low writeback
+line-buffer macro (1,878.1, 261.7 um).
 
 Drops of the levels add. The block is signed off against 3 % per rail of
-its own, measured from the strap ends, and uses 0.55 % of it in run r26.
+its own, measured from the strap ends, and uses 0.56 % of it in run r32.
 Your grid's drop up to the strap ends comes on top. If your chip holds 3 %
-per rail from its supply to the cells, your grid may drop at most 2.45 %
-(44.1 mV at 1.80 V) up to the strap ends with the run r26 figure. Keep a
+per rail from its supply to the cells, your grid may drop at most 2.44 %
+(43.9 mV at 1.80 V) up to the strap ends with the run r32 figure. Keep a
 reserve for the block until its macro power is measured.
 
 Scan
@@ -374,7 +379,7 @@ the test enable of every clock gate, so the gated registers shift.
 ``test_mode`` passes both reset pins straight to the logic, so the tester
 controls the resets and shifting cannot reset a flip-flop.
 
-.. list-table:: Scan chains, run r26
+.. list-table:: Scan chains, run r32
    :header-rows: 1
 
    * - Chains
@@ -393,8 +398,8 @@ controls the resets and shifting cannot reset a flip-flop.
 Each ``scan_out`` is connected to the last flop of its chain. The
 placement stage writes each chain's clock, length, first flop and last flop
 to ``scan_chains.txt`` beside the layout. The shift check simulates all 16
-chains on the routed netlist, and all shift in run r26. At sign-off, mode
-``shift`` has +6.147 ns setup slack at ss_100C_1v60 and +0.042 ns hold slack
+chains on the routed netlist, and all shift in run r32. At sign-off, mode
+``shift`` has +6.095 ns setup slack at ss_100C_1v60 and +0.041 ns hold slack
 at ff_n40C_1v95.
 
 SRAM macros
@@ -455,8 +460,8 @@ Note what the views leave out.
   paths inside the block are not in it, the crossings between ``clk_mem``
   and ``clk_bus`` and their 10 ns bounds included, so a chip-level check of
   those crossings needs the netlist, its SPEF and the block's SDC.
-- The timing abstract holds no power. Use the block's 242.3 mW on the
-  workload (run r26, estimate) for the chip's power budget.
+- The timing abstract holds no power. Use the block's power on the
+  workload (243.4 mW, run r32, estimate) for the chip's power budget.
 - Each timing abstract carries its mode's case analysis (``scan_en`` and
   ``test_mode`` at 0 in ``func``, at 1 in ``shift``), so neither times a
   change of mode.
@@ -465,6 +470,6 @@ Note what the views leave out.
   check.
 - The chain list is not among the views. It stands in ``scan_chains.txt``
   beside the layout, and the netlist gives each chain's order.
-- The views carry no statement of the insertion cap; run r26 meets it
-  (3.709 ns at ss_100C_1v60), and the abstract gives each corner's clock
+- The views carry no statement of the insertion cap; run r32 meets it
+  (3.880 ns at ss_100C_1v60), and the abstract gives each corner's clock
   insertion for matching the cores' trees.

@@ -13,9 +13,11 @@ slew margin below the 0.75 ns limit. On run r14 the sign-off command read 20
 pins at up to 0.885 ns that the flow had read just under the limit, 18 %
 apart, and on run r23 one pin at 0.785 ns that the flow read at 0.630 ns,
 25 % apart, at the end of a 2.2 mm net. The routed repair calls its limit
-repair only where the flow reads a limit broken, so the routed stage adds a
-buffer halfway to each load within the margin on nets of 1 mm and more
-(247 loads on run r26), before its last setup repair.
+repair only where the flow reads a limit broken, so the routed stage adds
+halfway buffers for the loads within the margin on nets of 1 mm and more,
+one for the loads of each 200 um tile of a net, at most 8 to a buffer
+(2,836 loads behind 894 buffers on run r32), before its last setup
+repair.
 
 Every setup repair prices 1 % of the period at 10 % of cell area (the
 tool's default is 1.2 %): the core has room and cell area is no target,
@@ -61,50 +63,62 @@ price ended it.
      - 0.05 ns
      - 0.05 ns
      - First the ``clk_bus`` taps are balanced on extracted wires (the
-       spread at the registers falls from 3.61-4.19 to 3.65-3.89 ns, late
-       and derated, on run r26), the limits are repaired with the test
-       controls free, and long nets within the slew margin are buffered.
-       Then limits, setup and hold on extracted wires of the slow rules,
-       each round routed and extracted again and taken back if it loses,
-       with extra rounds where a miss is closing. The margins cover the
-       fast corner's smaller capacitance, which this repair does not
-       extract, and the fill that follows (0.03 ns of setup on run r26).
+       spread at the registers falls from 3.75-4.36 to 3.76-4.05 ns, late
+       and derated, on run r32), the release flop of the ``clk_bus`` reset
+       tree is clocked from the earliest leaf net near it, long nets within
+       the slew margin are buffered, and the limits are repaired with the
+       test controls free. Then limits, setup and hold on extracted wires
+       of the slow rules, each round routed and extracted again and taken
+       back if it loses, with extra rounds where a miss is closing. This
+       repair mends setup at data pins only, not the recovery checks of
+       the reset trees, which the early launch covers (+0.90 ns in the
+       flow on run r32, -0.109 ns on run r29 without it). Last, SRAM inputs
+       with much met3 get a buffer of their own against the antenna rule
+       (29 on run r32). The margins cover the fast corner's smaller
+       capacitance, which this repair does not extract, and the fill that
+       follows (0.012 ns of setup on run r32).
    * - Final
      - 0
      - 0
      - Extracted parasitics at both corners. Flow timing reads late data
        2 % slow, which on run r7 read 0.06 ns below the sign-off command.
 
-Stage slack and the margin rule on run r26
+Stage slack and the margin rule on run r32
 ------------------------------------------
 
-.. list-table:: Worst setup slack of ``func`` at ss_100C_1v60 (ns), run r26
+.. list-table:: Worst setup slack of ``func`` at ss_100C_1v60 (ns), run r32
    :header-rows: 1
 
    * - Stage
      - Slack
    * - Placement (ideal clocks)
-     - -0.306
+     - -0.043
    * - Clock-tree stage
-     - +0.311
+     - +0.521
    * - Global routes, before repair
-     - -1.074
+     - -1.474
    * - Global routes, after repair and the incremental route
-     - -1.491
+     - -1.992
    * - Routed repair
-     - +0.064
+     - +0.001
    * - Final (flow)
-     - +0.036
+     - -0.011
    * - Sign-off
-     - +0.217
+     - +0.064
 
 The global routes read the ``clk_bus`` tree with 1.10 ns of skew, against
 0.77 ns routed (run r20), and some nets with long detours round closed
-regions; their repair loses there on run r26 and is recovered on the routed
-wires. ``scripts/check_margins.py`` on run r26: every endpoint that met the
-placement target of 0.40 ns (47,660 of 47,670 in ``func``, 43,905 of 43,905
-in ``shift``) or the clock-tree target of 0.50 ns (52,409 of 52,409 and
-48,644 of 48,644) meets its late checks at sign-off, so the rule holds.
+regions; their repair loses there on run r32, as on run r26, and is
+recovered on the routed wires. The flow's final -0.011 ns (two ends) lies
+within its 2 % late-data pessimism; sign-off reads +0.064 ns.
+``scripts/check_margins.py`` on run r32: every endpoint that met the
+placement target of 0.40 ns (47,661 of 47,670 in ``func``, 43,905 of 43,905
+in ``shift``) or the clock-tree target of 0.50 ns (52,279 of 52,279 and
+48,514 of 48,514) meets its late checks at sign-off, so the rule holds.
+
+On run r26 (release 1.0), with met1 at 198.9 aF/um: placement -0.306,
+clock-tree stage +0.311, global routes -1.074 and -1.491, routed repair
++0.064, final +0.036, sign-off +0.217 ns, and the rule held.
 
 Clock latency at the clock-tree stage (run cts-gate-copies)
 -----------------------------------------------------------

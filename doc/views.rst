@@ -101,10 +101,10 @@ core ports and the north edge, 5.0 ns on the memory port, 10 ns clocks), and
 times the routed block flat with its SPEF and the same constraints. The
 wrapper counts each budget from the early and late arrival of the flat
 block's reference register at that corner. The table gives the worst slack
-of each port group in ns as abstract / flat, on run r26. All figures are
+of each port group in ns as abstract / flat, on run r32. All figures are
 estimates, because they rest on typical-only SRAM timing.
 
-.. list-table:: Worst port slack in ns, abstract / flat, ``func`` mode, run r26 (estimates)
+.. list-table:: Worst port slack in ns, abstract / flat, ``func`` mode, run r32 (estimates)
    :header-rows: 1
 
    * - Ports
@@ -115,99 +115,99 @@ estimates, because they rest on typical-only SRAM timing.
      - Setup ff_n40C_1v95
      - Hold ff_n40C_1v95
    * - Core 0 inputs
-     - -0.232 / 0.096
-     - 0.608 / 0.603
-     - 2.657 / 2.812
-     - 0.286 / 0.283
-     - 3.834 / 3.874
-     - 0.158 / 0.156
+     - -0.270 / 0.065
+     - 0.441 / 0.432
+     - 2.737 / 2.873
+     - 0.195 / 0.190
+     - 3.823 / 3.903
+     - 0.106 / 0.103
    * - Core 0 outputs
-     - 1.037 / 0.638
-     - 1.130 / 0.937
-     - 3.189 / 2.947
-     - 0.548 / 0.437
-     - 4.066 / 3.898
-     - 0.334 / 0.255
+     - 1.145 / 0.694
+     - 0.926 / 0.703
+     - 3.288 / 3.044
+     - 0.435 / 0.379
+     - 4.148 / 3.982
+     - 0.256 / 0.177
    * - Core 1 inputs
-     - -0.230 / 0.144
-     - 0.594 / 0.590
-     - 2.788 / 2.935
-     - 0.258 / 0.256
-     - 3.847 / 3.930
-     - 0.130 / 0.128
+     - -0.345 / 0.093
+     - 0.532 / 0.529
+     - 2.817 / 2.992
+     - 0.239 / 0.235
+     - 3.962 / 4.035
+     - 0.118 / 0.117
    * - Core 1 outputs
-     - 0.850 / 0.385
-     - 0.937 / 0.862
-     - 3.138 / 2.888
-     - 0.433 / 0.328
-     - 4.086 / 3.918
-     - 0.216 / 0.142
+     - 0.734 / 0.242
+     - 0.984 / 0.758
+     - 3.079 / 2.823
+     - 0.460 / 0.347
+     - 4.039 / 3.866
+     - 0.238 / 0.160
    * - Core 2 inputs
-     - 0.031 / 0.102
-     - 0.449 / 0.445
-     - 2.769 / 2.759
-     - 0.190 / 0.188
-     - 3.884 / 3.876
-     - 0.081 / 0.079
+     - -0.026 / 0.109
+     - 0.383 / 0.372
+     - 2.777 / 2.828
+     - 0.159 / 0.153
+     - 3.848 / 3.869
+     - 0.071 / 0.066
    * - Core 2 outputs
-     - 1.117 / 0.720
-     - 0.837 / 0.627
-     - 3.242 / 3.002
-     - 0.385 / 0.271
-     - 4.095 / 3.928
-     - 0.225 / 0.193
+     - 0.935 / 0.469
+     - 0.911 / 0.706
+     - 3.153 / 2.899
+     - 0.413 / 0.294
+     - 4.057 / 3.884
+     - 0.226 / 0.155
    * - Core 3 inputs
-     - -0.084 / 0.074
-     - 0.486 / 0.474
-     - 2.804 / 2.871
-     - 0.212 / 0.205
-     - 3.923 / 3.960
-     - 0.109 / 0.107
+     - -0.255 / 0.121
+     - 0.519 / 0.515
+     - 2.807 / 2.878
+     - 0.241 / 0.238
+     - 3.918 / 3.951
+     - 0.125 / 0.124
    * - Core 3 outputs
-     - 0.761 / 0.291
-     - 1.130 / 0.905
-     - 3.129 / 2.879
-     - 0.500 / 0.380
-     - 4.067 / 3.898
-     - 0.276 / 0.206
+     - 0.693 / 0.195
+     - 1.173 / 0.955
+     - 3.081 / 2.823
+     - 0.529 / 0.403
+     - 4.043 / 3.869
+     - 0.277 / 0.204
    * - Memory port inputs
-     - 0.521 / 0.587
-     - 0.578 / 0.574
-     - 2.535 / 2.566
-     - 0.291 / 0.289
-     - 3.305 / 3.336
-     - 0.165 / 0.163
+     - 0.809 / 0.882
+     - 0.647 / 0.642
+     - 2.639 / 2.679
+     - 0.304 / 0.301
+     - 3.365 / 3.389
+     - 0.158 / 0.155
    * - Memory port outputs
-     - 0.576 / 0.279
-     - 0.664 / 0.567
-     - 2.587 / 2.520
-     - 0.309 / 0.259
-     - 3.379 / 3.283
-     - 0.177 / 0.147
+     - 0.878 / 0.742
+     - 0.739 / 0.630
+     - 2.689 / 2.560
+     - 0.330 / 0.273
+     - 3.414 / 3.333
+     - 0.186 / 0.150
    * - Resets, scan and test inputs
-     - 1.642 / 1.635
-     - 0.544 / 0.540
-     - 3.559 / 3.555
-     - 0.243 / 0.240
-     - 4.332 / 4.330
-     - 0.126 / 0.124
+     - 1.730 / 1.724
+     - 0.524 / 0.521
+     - 3.606 / 3.602
+     - 0.232 / 0.231
+     - 4.365 / 4.363
+     - 0.116 / 0.114
    * - Status and scan outputs
-     - 2.097 / 1.851
-     - 1.157 / 0.946
-     - 3.808 / 3.608
-     - 0.582 / 0.523
-     - 4.494 / 4.357
-     - 0.359 / 0.278
+     - 1.952 / 1.545
+     - 1.257 / 1.019
+     - 3.768 / 3.561
+     - 0.623 / 0.492
+     - 4.483 / 4.342
+     - 0.379 / 0.301
 
-Input hold agrees within 12 ps. The worst difference is on output setup, where
-the abstract reads 0.470 ns more slack than flat timing (core 3 outputs at
-ss_100C_1v60), and up to 0.25 ns at tt_025C_1v80 and 0.17 ns at
-ff_n40C_1v95. The abstract's clock-to-output arcs carry the launching
+Input hold agrees within 11 ps. The worst difference is on output setup, where
+the abstract reads 0.498 ns more slack than flat timing (core 3 outputs at
+ss_100C_1v60; 0.470 ns on run r26), and up to 0.26 ns at tt_025C_1v80 and
+0.17 ns at ff_n40C_1v95. The abstract's clock-to-output arcs carry the launching
 register's early clock arrival, where flat timing takes the late one, and
 flat timing credits the clock path that the launching and the reference
-register share, which the abstract cannot see. Output hold is up to 0.23 ns
-optimistic for the same reason. Input setup is up to 0.37 ns pessimistic on
-the core ports at ss_100C_1v60 and within 0.07 ns on the other inputs. Keep
+register share, which the abstract cannot see. Output hold is up to 0.24 ns
+optimistic for the same reason. Input setup is up to 0.44 ns pessimistic on
+the core ports at ss_100C_1v60 and within 0.08 ns on the other inputs. Keep
 0.5 ns of output setup margin at ss_100C_1v60 when you budget with the
 abstract, and time the block flat from the netlist, SPEF and SDC for chip
 sign-off.
@@ -221,6 +221,6 @@ The abstract also leaves out the following:
   a ``-to`` or ``-through`` point, and your top needs no relation between the
   two clocks.
 - Paths between registers inside the block. Their worst setup slack at
-  ss_100C_1v60 is +0.217 ns at sign-off on run r26.
+  ss_100C_1v60 is +0.064 ns at sign-off on run r32 (+0.217 ns on run r26).
 - Real SRAM timing at ss_100C_1v60 and ff_n40C_1v95, since the macros have a
   typical view only.

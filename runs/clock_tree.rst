@@ -271,7 +271,7 @@ of the mean arrival).
 Attempt 10: ways of their own round the macros
 ----------------------------------------------
 
-The met1 capacitance refitted after run r26 (:doc:`route_r27_r31`) changed
+The met1 capacitance refitted after run r26 (:doc:`route_r27_r32`) changed
 the placement, and on run r27's placement the tree stage reached the
 registers at 4.11 to 4.62 ns after pads on estimates (3.57 to 4.15 ns on
 run r26), with ways of up to 4,360 um from the pin to a tap (3,590 um on
@@ -311,4 +311,9 @@ The latest taps are now those of the strip south of the macro itself
 inverters), which the tree can reach only round the macro. Routed and balanced, ``scripts/check_clock.tcl`` reads
 ``clk_bus`` at 3.385 to 3.868 ns at ss_100C_1v60 on run r28 (1.842 to
 2.144 ns at tt_025C_1v80, 1.223 to 1.434 ns at ff_n40C_1v95): the cap of
-4.0 ns is met with 0.13 ns to spare, against 0.29 ns on run r26.
+4.0 ns is met with 0.13 ns to spare, against 0.29 ns on run r26. On run
+r32, the sign-off run of this tree, it reads 3.258 to 3.880 ns at
+ss_100C_1v60 (the release flop of the reset synchronizer now hangs on a
+leaf net, :doc:`route_r27_r32`), and sign-off's clocks check passes 16 of
+16 (clock-pin slew 121 ps at tt against 150 ps; port registers within
+0.302 ns of the mean arrival).

@@ -7,7 +7,7 @@ is at ss_100C_1v60 in ``func`` unless noted, hold at ff_n40C_1v95. Figures
 on paths into the SRAM macros rest on their typical-only timing views, so
 they are estimates. Other records: :doc:`placement_closure`,
 :doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`, :doc:`route_r15_r16`, :doc:`route_r17_r19`,
-:doc:`route_r20_r25`, :doc:`release_r26`, :doc:`route_r27_r31`.
+:doc:`route_r20_r25`, :doc:`release_r26`, :doc:`route_r27_r32`.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +263,7 @@ they are estimates. Other records: :doc:`placement_closure`,
      - not reached
      - not reached
      - not reached
-     - :doc:`route_r27_r31`
+     - :doc:`route_r27_r32`
    * - r28
      - taps given ways of their own round the macros; GDS
      - -0.039 (sign-off, recovery)
@@ -272,7 +272,7 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0 edges over free tracks
      - 0
      - 1.418
-     - :doc:`route_r27_r31`
+     - :doc:`route_r27_r32`
    * - r29
      - routed repair stage of r28 with shared halfway buffers
      - -0.032 (sign-off, recovery)
@@ -281,7 +281,7 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0 edges over free tracks
      - 0
      - 1.418
-     - :doc:`route_r27_r31`
+     - :doc:`route_r27_r32`
    * - r30
      - routed repair stage with the reset tree launched early
      - -0.039 (sign-off)
@@ -290,18 +290,28 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0 edges over free tracks
      - 0
      - 1.420
-     - :doc:`route_r27_r31`
+     - :doc:`route_r27_r32`
    * - r31
-     - routed repair stage with the limits repaired after the halfway buffers; whole sign-off
-     - @R31_SETUP@
+     - routed repair stage with the limits repaired after the halfway buffers; whole sign-off stopped on one antenna net
+     - +0.064 (sign-off)
      - -0.021 (flow)
-     - @R31_HOLD@
+     - +0.041 (sign-off)
      - 0 edges over free tracks
      - 0
      - 1.423
-     - :doc:`route_r27_r31`
+     - :doc:`route_r27_r32`
+   * - r32
+     - routed repair stage with SRAM input buffers; clean clone, views, whole sign-off with ``--record``: SIGNOFF PASS
+     - +0.064 (sign-off)
+     - -0.021 (flow)
+     - +0.041 (sign-off)
+     - 0 edges over free tracks
+     - 0
+     - 1.424
+     - :doc:`route_r27_r32`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run r26, written by a whole sign-off run of its own with ``--record`` on
-the release build, since a release run compares with it); ``signoff run --record`` writes it, and the record check compares
+(run r32, written by ``make signoff SIGNOFF_ARGS=--record``; run r26's
+record, which release 1.0's release run compared with, stands at commit
+eb93557); ``signoff run --record`` writes it, and the record check compares
 later runs with it.
