@@ -27,17 +27,10 @@ proc hook_repair_settings {} {
 # after each round, and taking back a round that loses
 # With -more_rounds and -all_gains a narrow miss gets further rounds, and late nets that go round and the
 # clocks of late registers are mended at the end (after the clock balance of run r22: -1.0 to -0.26 ns).
-# On run r32 it stopped at +0.010 ns against its 0.05 ns margin with RSZ-9933 (further steps gained less
-# than they cost at 10 % of area for 1 % of the period), and the fill after it left two ends at -0.011 ns
-# in the flow's final timing, which the route gate of CI fails; the routed repair prices the period at
-# 30 % of area, the top of the range that the tool gives where the core has room, and the price of
-# the earlier stages is set back after it.
 proc hook_routed_repair {rules setup_margin hold_margin drc_report seconds} {
-  set_opt_config -area_per_period 30
   repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -design_args [list -case_ports -slew_margin $::slew_margin] \
     -route_args [list -output_drc $drc_report -droute_time_limit $seconds]
-  set_opt_config -area_per_period 10
 }
 
 # Repair the limits once more, without hold repair, after the test controls' case analysis is lifted
