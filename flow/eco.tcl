@@ -202,8 +202,10 @@ read_modes
 report_stage 6_3_limits
 
 # Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
-# The margins cover the fast corner's smaller capacitance, which this repair does not extract.
-hook_routed_repair $rules_dir/rules.openrcx.sky130A.max.calibre 0.05 0.05 $out_dir/6_3_eco_drc.rpt $route_seconds
+# The margins cover the fast corner's smaller capacitance, which this repair does not extract. The setup
+# margin is 0.10 ns: with 0.05 ns, run r32's repair stopped at +0.010 ns, pricing the rest above its gain,
+# and the fill and final extraction left two ends at -0.011 ns in the flow, which the route gate fails.
+hook_routed_repair $rules_dir/rules.openrcx.sky130A.max.calibre 0.10 0.05 $out_dir/6_3_eco_drc.rpt $route_seconds
 
 # A buffer of its own for each SRAM input whose met3 side-area ratio the flow reads over the rule's 400
 # without a diode's credit (flow/macro_inputs.tcl), and route what changed
