@@ -60,7 +60,7 @@ price ended it.
        slack from -1.56 to -2.41 ns (run r11), so limits wait for the
        routed repair.
    * - Routed repair
-     - 0.05 ns
+     - 0.10 ns
      - 0.05 ns
      - First the ``clk_bus`` taps are balanced on extracted wires (the
        spread at the registers falls from 3.75-4.36 to 3.76-4.05 ns, late
@@ -76,7 +76,10 @@ price ended it.
        with much met3 get a buffer of their own against the antenna rule
        (29 on run r32). The margins cover the fast corner's smaller
        capacitance, which this repair does not extract, and the fill that
-       follows (0.012 ns of setup on run r32).
+       follows (0.012 ns of setup on run r32). The setup aim was 0.05 ns up
+       to run r32, whose repair stopped at +0.010 ns and left two ends at
+       -0.011 ns in the flow's final timing; aiming at 0.10 ns, run r34
+       ended at +0.017 ns in the flow and +0.069 ns at sign-off.
    * - Final
      - 0
      - 0
@@ -104,7 +107,8 @@ Stage slack and the margin rule on run r32
    * - Final (flow)
      - -0.011
    * - Sign-off
-     - +0.064
+     - +0.064 (run r34, with the routed repair aiming at 0.10 ns: routed
+       repair +0.029, final +0.017, sign-off +0.069)
 
 The global routes read the ``clk_bus`` tree with 1.10 ns of skew, against
 0.77 ns routed (run r20), and some nets with long detours round closed

@@ -1,9 +1,9 @@
-Runs r27 to r32: the met1 capacitance refitted
+Runs r27 to r34: the met1 capacitance refitted
 ==============================================
 
 On the release build (run r26) the RC correlation read met1 capacitance at
 1.054 extracted over estimated, against the 5 % bar, with every other
-layer within 1.7 % (:doc:`release_r26`). Runs r27 to r32 carry the refit
+layer within 1.7 % (:doc:`release_r26`). Runs r27 to r34 carry the refit
 of that one value from 198.9 to 205.0 aF/um (the fit of
 ``scripts/check_rc.py`` on run r26) through the flow, and the fixes that
 the changed layout asked for. All were made from the same synthesized
@@ -289,3 +289,40 @@ Weaknesses left by these runs
   covers their recovery checks, it does not shorten them.
 
 
+
+Runs r33 and r34: the route gate of CI
+--------------------------------------
+
+CI's route gate judges the flow's own final timing, which reads late data
+2 % slow, and on run r32 two ends read -0.011 ns there
+(``u_request_phase.s1_line_q[12]`` to ``u_writeback_queue.room_q`` and
+``write_room_q``; sign-off +0.064 ns), so CI failed on the flow that was
+signed off. The routed repair had stopped at +0.010 ns against its 0.05 ns
+margin, pricing further steps above their gain, and the fill and the final
+extraction took 0.012 ns more. Two changes of the routed repair stage were
+tried, each from run r32's routed database:
+
+.. code-block:: text
+
+   r33  period priced at 30 % of area in the routed repair (was 10 %)
+   r33  timing: 6_3_eco func_slow setup worst slack -0.107 ns TNS -1.248 ns
+   r33  timing: 6_final func_slow setup worst slack -0.125 ns TNS -2.344 ns          (taken back)
+   r34  routed repair aiming setup at 0.10 ns (was 0.05 ns)
+   r34  eco: 24 SRAM inputs given a buffer of their own against the met3 antenna ratio
+   r34  timing: 6_3_eco func_slow setup worst slack 0.029 ns TNS 0.000 ns
+   r34  route: 0 router markers, 0 antenna violations
+   r34  timing: 6_final func_slow setup worst slack 0.017 ns TNS 0.000 ns, hold worst slack 0.321 ns
+   r34  timing: 6_final func_fast setup worst slack 3.341 ns TNS 0.000 ns, hold worst slack 0.039 ns
+   r34  size: 6_final 130303 cells, 1425129 um2 of cells, utilization 62.05%
+   r34  check_route: PASS
+   r34  check_clock: clk_bus insertion delay 3.259 to 3.882 ns (ss_100C_1v60): PASS
+   r34  check_rc: met1 C 1.048, met2 1.033, met3 1.038, met4 1.009: PASS
+   r34  equivalence: both steps PASS
+
+``signoff run --only antenna,slack,electrical`` on run r34: all three
+passed (setup +0.069 ns, hold +0.041 ns, 19 of 19 electrical, antenna 1 of
+1).
+
+Run r34's layout is what the flow of the final commit builds. The whole
+sign-off was not run on it: its figures in the README and the documents
+are run r32's, which differs from it only in the routed repair stage.

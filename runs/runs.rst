@@ -309,6 +309,24 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0
      - 1.424
      - :doc:`route_r27_r32`
+   * - r33
+     - routed repair stage with the period priced at 30 % of area (taken back)
+     - -0.125 (flow)
+     - -2.344 (flow)
+     - +0.039 (flow)
+     - 0 edges over free tracks
+     - 0
+     - 1.422
+     - :doc:`route_r27_r32`
+   * - r34
+     - routed repair stage aiming setup at 0.10 ns; the flow of the final commit
+     - +0.069 (sign-off, three groups)
+     - 0.000 (flow)
+     - +0.041 (sign-off, three groups)
+     - 0 edges over free tracks
+     - 0
+     - 1.425
+     - :doc:`route_r27_r32`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (run r32, written by ``make signoff SIGNOFF_ARGS=--record``; run r26's

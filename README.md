@@ -17,7 +17,14 @@ line-buffer macros).
 **SIGNOFF PASS** (29 groups passed; frozen, rebuilt, levels and faults not
 applicable, record written rather than compared), and every one of the
 project's own checks passed, the RC correlation included. It is not a
-release: the release bars were not run on it.
+release: the release bars were not run on it. The flow from commit
+2342285 on differs from f10fa67 in one setting of its routed repair stage, whose
+setup aim rose from 0.05 to 0.10 ns so that the flow's own final timing,
+which CI's route gate judges, meets on every end (run r34: +0.017 ns in the
+flow, two ends at -0.011 ns on run r32). On run r34 the sign-off groups
+antenna, slack (+0.069 ns) and electrical passed, with the route gate, the
+clock-tree, RC correlation and equivalence checks; the whole sign-off was
+not run on it, and the figures below stay run r32's.
 
 **Release 1.0** is commit eb93557, and its release run is run r26
 (record: `runs/release_r26.rst`). `make signoff SIGNOFF_ARGS=--release` at
