@@ -123,7 +123,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/autoharp_sbc
 SCAN_DIR := $(CHECK_DIR)/scan
 X_DIR := $(CHECK_DIR)/x
 .PHONY: checks check-scan check-x check-clock check-cells check-rc check-margins stage-slack cell-accounting
-checks: check-scan check-x check-clock check-cells check-rc check-margins check-views cell-accounting
+checks: check-scan check-x check-clock check-cells check-rc check-margins check-views compare-abstract cell-accounting
 
 $(CHECK_NETLIST): $(CHECK_DEF) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -168,6 +168,13 @@ cell-accounting:
 	  $(PYTHON) scripts/cell_accounting.py --def $$layout --netlist $(NETLIST) \
 	    --report $(CHECK_DIR)/accounting/$$(basename $$layout .def).txt || fails=$$((fails + 1)); \
 	done; test $$fails -eq 0
+
+# Sign-off power of the workload by group of cells, from the power group's report of each instance (a report only)
+.PHONY: power-groups
+power-groups:
+	$(PYTHON) scripts/power_by_group.py --def $(FLOW_DIR)/6_final.def --netlist $(NETLIST) \
+	  --power $(BUILD)/signoff/autoharp_sbc/power/instances.tsv --limits signoff/autoharp_sbc.limits.toml \
+	  --report $(CHECK_DIR)/power_groups.txt
 
 stage-slack:
 	$(call slack_sessions,$(SLACK_STAGES),$(CHECK_DIR)/margins)
@@ -236,11 +243,13 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
 
 # Hand-off views from the final layout: abstract and netlists, parasitics, each mode's constraints, and one
 # timing model a mode and corner, each in a session of its own; then the GDS that DRC and LVS judge
+# Each model is written raw, then set to the flat timing of its mode and corner, taken in a session of its own.
 VIEW_DIR := $(FLOW_DIR)/views
+VIEW_WORK := $(FLOW_DIR)/views_work
 VIEW_MODES := func shift
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_SESSIONS := layout spef $(foreach mode,$(VIEW_MODES),sdc:$(mode)) \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),model:$(mode):$(corner)))
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),model:$(mode):$(corner) calibrate:$(mode):$(corner)))
 views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
 	@for session in $(VIEW_SESSIONS); do \
@@ -249,6 +258,11 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	  VIEW=$$1 MODE=$$2 CORNER=$$3 $(LAYOUT) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -h "views:" $$log; \
 	done
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) scripts/calibrate_model.py --label "$$mode $$corner" $(VIEW_WORK)/autoharp_sbc_$${mode}_$${corner}_raw.lib \
+	    $(VIEW_WORK)/calibration_$${mode}_$${corner}.txt $(VIEW_DIR)/autoharp_sbc_$$mode.sdc $(VIEW_DIR)/autoharp_sbc_$${mode}_$${corner}.lib \
+	    || exit 1; \
+	done; done
 	@cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/autoharp_sbc.gds
 	@echo "views: copied the GDS to $(VIEW_DIR)"
 
@@ -265,15 +279,19 @@ check-views:
 	$(PYTHON) scripts/check_views.py --views $(CHECK_VIEWS) --def $(FLOW_DIR)/6_final.def --spec doc/spec.rst \
 	  --reference $(CHECK_DIR)/views --modes $(VIEW_MODES) --corners $(VIEW_CORNERS)
 
-# Port slack of the timing abstract in a wrapper with the port budgets, beside the flat routed block's, at each corner
-COMPARE_DIR := $(CHECK_DIR)/abstract
+# Port slack of the timing abstract in a wrapper with the port budgets, beside the flat routed block's, in each mode
+# at each corner; fails where the abstract reads more slack than flat timing by over 10 ps
+# The models come from COMPARE_VIEWS, which a test case points at a copy with one fault.
+COMPARE_DIR ?= $(CHECK_DIR)/abstract
+COMPARE_VIEWS ?= $(VIEW_DIR)
 .PHONY: compare-abstract
 compare-abstract:
 	@mkdir -p $(COMPARE_DIR)
-	@for session in $(foreach corner,$(VIEW_CORNERS),flat:$(corner) abstract:$(corner)) table; do \
+	@for session in $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),flat:$(mode):$(corner) abstract:$(mode):$(corner))) table; do \
 	  set -- $$(echo $$session | tr : ' '); \
 	  log=$(COMPARE_DIR)/$$(echo $$session | tr : _).log; \
-	  COMPARE_STEP=$$1 CORNER=$$2 VIEW_DIR=$(VIEW_DIR) CHECK_LAYOUT=$(FLOW_DIR)/6_final.odb CHECK_OUT=$(COMPARE_DIR) \
+	  COMPARE_STEP=$$1 COMPARE_MODE=$$2 CORNER=$$3 COMPARE_MODES="$(VIEW_MODES)" VIEW_DIR=$(COMPARE_VIEWS) \
+	    CHECK_LAYOUT=$(FLOW_DIR)/6_final.odb CHECK_OUT=$(COMPARE_DIR) \
 	    $(CHECK_SESSION) scripts/compare_abstract.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -h "compare_abstract:" $$log | grep -v "compare_abstract: group"; \
 	done
@@ -315,4 +333,4 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) final views
 	signoff run signoff/autoharp_sbc.toml $(SIGNOFF_ARGS)
-	$(MAKE) -k stage-slack checks
+	$(MAKE) -k stage-slack checks power-groups
