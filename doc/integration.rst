@@ -9,10 +9,10 @@ level. These notes give what you need to place it, connect it and time it
 at the chip level. The port behaviour is in the interface specification, and
 the floorplan and clocking are in the specification.
 
-The figures here come from run r32, the sign-off run of main after release
-1.0 (see the README), unless a figure names another run. Release 1.0 (run
-r26) was built before the met1 wire capacitance was refitted; its figures
-are in git history at commit ba18892.
+The figures here come from run r35, the release run of release 1.1 (the
+commit whose message begins "Release 1.1"), unless a figure names another run. Release 1.0 (run r26)
+was built before the met1 wire capacitance was refitted; its figures are in
+git history at commit ba18892.
 Figures that rest on the SRAM macros' timing or power are estimates (see
 `SRAM macros`_).
 
@@ -28,11 +28,11 @@ asserted.
 
 The specification caps the ``clk_bus`` insertion delay at 4.0 ns at
 ss_100C_1v60 to match the cores' trees (Specification, section Clock plan).
-Run r32 meets it with 0.12 ns to spare (run r26: 0.29 ns). ``clk_mem`` has no cap; its
+Run r35 meets it with 0.12 ns to spare (run r26: 0.29 ns). ``clk_mem`` has no cap; its
 insertion delay is longer than ``clk_bus``'s, and the memory port's budgets
 count from its own mean arrival.
 
-.. list-table:: Insertion delay from the clock pin to the register and macro clock pins, run r32 (ns)
+.. list-table:: Insertion delay from the clock pin to the register and macro clock pins, run r35 (ns)
    :header-rows: 1
 
    * - Clock
@@ -44,31 +44,31 @@ count from its own mean arrival.
      - Worst tree slew
    * - ``clk_bus``
      - ss_100C_1v60
-     - 3.258
-     - 3.880
-     - 4.074
+     - 3.259
+     - 3.882
+     - 4.076
      - 3.788
      - 0.636
    * - ``clk_bus``
      - tt_025C_1v80
-     - 1.808
-     - 2.144
-     - 2.251
-     - 2.097
+     - 1.809
+     - 2.145
+     - 2.252
+     - 2.098
      - 0.389
    * - ``clk_bus``
      - ff_n40C_1v95
-     - 1.220
+     - 1.221
      - 1.432
      - 1.503
-     - 1.404
+     - 1.405
      - 0.281
    * - ``clk_mem``
      - ss_100C_1v60
      - 4.125
-     - 4.486
+     - 4.487
      - 4.711
-     - 4.515
+     - 4.514
      - 0.274
    * - ``clk_mem``
      - tt_025C_1v80
@@ -105,7 +105,7 @@ registers on port paths are held close to the mean arrival, so that one
 reference serves every port. The sign-off limit is 0.5 ns in ``func`` and
 1.2 ns in ``shift``.
 
-.. list-table:: Port registers, largest distance from the mean arrival, run r32 (ns)
+.. list-table:: Port registers, largest distance from the mean arrival, run r35 (ns)
    :header-rows: 1
 
    * - Clock
@@ -129,9 +129,9 @@ Pins
 
 All signal pins lie on the die edge. The specification gives each group's
 region (Specification, section Floorplan, table Pin regions). The table
-lists what run r32 placed.
+lists what run r35 placed.
 
-.. list-table:: Signal pins by edge, run r32
+.. list-table:: Signal pins by edge, run r35
    :header-rows: 1
 
    * - Pins
@@ -228,8 +228,8 @@ time the core ports from the budgets in that case. Time them with the timing
 abstract or with the netlist and SPEF, whose arcs carry the block's real
 insertion delay.
 
-At sign-off, run r32 meets setup and hold on every path, port paths
-included, in both modes at every corner: setup +0.064 ns at ss_100C_1v60,
+At sign-off, run r35 meets setup and hold on every path, port paths
+included, in both modes at every corner: setup +0.069 ns at ss_100C_1v60,
 +2.672 ns at tt_025C_1v80 and +3.383 ns at ff_n40C_1v95 in ``func``, hold
 +0.041 ns at ff_n40C_1v95 (worst). Run r14 missed setup on three input-port
 paths by up to 0.092 ns.
@@ -313,7 +313,7 @@ Power
 vertical straps and met5 horizontal straps, all 1.6 um wide on met4 and
 met5.
 
-.. list-table:: Supply grid, run r32
+.. list-table:: Supply grid, run r35
    :header-rows: 1
 
    * - Layer
@@ -341,7 +341,7 @@ the list of points is written by the power-grid stage
 (``3_power_sources.toml``, copied into ``signoff/autoharp_sbc.power.toml``).
 The LEF gives the straps as the supply pins, on met5 only.
 
-.. list-table:: Static IR drop from the strap ends, run r32 (estimates)
+.. list-table:: Static IR drop from the strap ends, run r35 (estimates)
    :header-rows: 1
 
    * - Rail
@@ -356,17 +356,194 @@ The LEF gives the straps as the supply pins, on met5 only.
 
 The drop was computed by the sign-off command at tt_025C_1v80 with the
 activity of the sustained workload and 6 mW per 256x32 macro and 9 mW per
-512x32 macro. The block draws 243.4 mW on that workload (137.1 mW of it
+512x32 macro. The block draws 243.5 mW on that workload (137.1 mW of it
 in the macros, 76.3 mW in the clock network), an estimate because the
 macros' power is assumed. The worst points lie at macros: ``VDD`` at tag
 bank 3's macro (1,236.6, 1,030.3 um), ``VSS`` at the low writeback
 line-buffer macro (1,878.1, 261.7 um).
 
+.. list-table:: Workload power by group, run r35 (estimates)
+   :header-rows: 1
+
+   * - Group
+     - Part
+     - Cells
+     - Area (um2)
+     - Power (mW)
+     - Share
+   * - Clock network
+     -
+     - 8,976
+     - 166,611.0
+     - 76.320
+     - 31.3 %
+   * -
+     - Clock tree stages and leaf drivers
+     - 1,513
+     - 21,830.9
+     - 28.449
+     - 11.7 %
+   * -
+     - Clock gates from synthesis
+     - 706
+     - 15,879.0
+     - 2.211
+     - 0.9 %
+   * -
+     - Clock-gate copies
+     - 4,609
+     - 103,742.0
+     - 15.640
+     - 6.4 %
+   * -
+     - Clock pad buffers
+     - 1,444
+     - 19,874.1
+     - 22.469
+     - 9.2 %
+   * -
+     - Clock stand-in buffers
+     - 704
+     - 5,285.1
+     - 7.552
+     - 3.1 %
+   * - Registers
+     -
+     - 20,922
+     - 577,081.0
+     - 18.097
+     - 7.4 %
+   * - Combinational logic
+     -
+     - 60,299
+     - 399,516.9
+     - 2.398
+     - 1.0 %
+   * -
+     - Logic from synthesis
+     - 46,736
+     - 315,188.5
+     - 1.546
+     - 0.6 %
+   * -
+     - Logic rebuilt by repair
+     - 13,359
+     - 83,562.6
+     - 0.851
+     - 0.3 %
+   * -
+     - Tie cells added
+     - 204
+     - 765.7
+     - 0.000
+     - 0.0 %
+   * - Repair and long-net buffers
+     -
+     - 36,010
+     - 257,385.6
+     - 9.437
+     - 3.9 %
+   * -
+     - Repair buffers
+     - 31,979
+     - 227,932.4
+     - 9.138
+     - 3.8 %
+   * -
+     - Long-net slew buffers
+     - 894
+     - 13,304.0
+     - 0.240
+     - 0.1 %
+   * -
+     - Hold cells
+     - 2,815
+     - 14,167.3
+     - 0.048
+     - 0.0 %
+   * -
+     - SRAM input buffers
+     - 24
+     - 180.2
+     - 0.003
+     - 0.0 %
+   * -
+     - Antenna repeaters and loads
+     - 298
+     - 1,801.7
+     - 0.008
+     - 0.0 %
+   * - Port buffers and fan-out trees
+     -
+     - 2,944
+     - 21,652.0
+     - 0.136
+     - 0.1 %
+   * -
+     - Port buffers
+     - 1,568
+     - 7,589.8
+     - 0.134
+     - 0.1 %
+   * -
+     - Reset and scan-enable trees
+     - 1,376
+     - 14,062.2
+     - 0.002
+     - 0.0 %
+   * - SRAM
+     -
+     - 12
+     - 2,663,854.3
+     - 137.071
+     - 56.3 %
+   * - Physical cells
+     -
+     - 305,061
+     - 2,352,643.9
+     - 0.001
+     - 0.0 %
+   * -
+     - Antenna diodes
+     - 1,152
+     - 2,882.8
+     - 0.000
+     - 0.0 %
+   * -
+     - Tap cells
+     - 50,162
+     - 62,762.7
+     - 0.000
+     - 0.0 %
+   * -
+     - Decap cells
+     - 198,487
+     - 2,195,354.3
+     - 0.001
+     - 0.0 %
+   * -
+     - Fill cells
+     - 55,260
+     - 91,644.1
+     - 0.000
+     - 0.0 %
+   * - All instances
+     -
+     - 434,224
+     - 6,438,744.7
+     - 243.460
+     - 100 %
+
+The SRAM row includes the 6 mW per 256x32 macro and 9 mW per 512x32 macro
+that the sign-off adds as the macros' stated power, and the table is the
+report of ``make power-groups`` (``scripts/power_by_group.py``), which runs
+after the sign-off.
+
 Drops of the levels add. The block is signed off against 3 % per rail of
-its own, measured from the strap ends, and uses 0.56 % of it in run r32.
+its own, measured from the strap ends, and uses 0.56 % of it in run r35.
 Your grid's drop up to the strap ends comes on top. If your chip holds 3 %
 per rail from its supply to the cells, your grid may drop at most 2.44 %
-(43.9 mV at 1.80 V) up to the strap ends with the run r32 figure. Keep a
+(43.9 mV at 1.80 V) up to the strap ends with the run r35 figure. Keep a
 reserve for the block until its macro power is measured.
 
 Scan
@@ -379,7 +556,7 @@ the test enable of every clock gate, so the gated registers shift.
 ``test_mode`` passes both reset pins straight to the logic, so the tester
 controls the resets and shifting cannot reset a flip-flop.
 
-.. list-table:: Scan chains, run r32
+.. list-table:: Scan chains, run r35
    :header-rows: 1
 
    * - Chains
@@ -398,7 +575,7 @@ controls the resets and shifting cannot reset a flip-flop.
 Each ``scan_out`` is connected to the last flop of its chain. The
 placement stage writes each chain's clock, length, first flop and last flop
 to ``scan_chains.txt`` beside the layout. The shift check simulates all 16
-chains on the routed netlist, and all shift in run r32. At sign-off, mode
+chains on the routed netlist, and all shift in run r35. At sign-off, mode
 ``shift`` has +6.095 ns setup slack at ss_100C_1v60 and +0.041 ns hold slack
 at ff_n40C_1v95.
 
@@ -461,15 +638,30 @@ Note what the views leave out.
   and ``clk_bus`` and their 10 ns bounds included, so a chip-level check of
   those crossings needs the netlist, its SPEF and the block's SDC.
 - The timing abstract holds no power. Use the block's power on the
-  workload (243.4 mW, run r32, estimate) for the chip's power budget.
+  workload (243.5 mW, run r35, estimate) for the chip's power budget.
 - Each timing abstract carries its mode's case analysis (``scan_en`` and
   ``test_mode`` at 0 in ``func``, at 1 in ``shift``), so neither times a
   change of mode.
-- The reset pins appear in the timing abstract with setup arcs only, as the
-  10 ns bound to the synchronizers gives them, and with no hold or removal
-  check.
+- The reset pins appear in the timing abstract with setup arcs only, and
+  with no hold or removal check. The delivered SDC bounds them at 10 ns
+  with clock latency ignored, and their arcs are set for that bound: each
+  holds the delay from the pin to the synchronizers with the recovery time,
+  without the clock's insertion. Time them with the same bound
+  (``set_max_delay -ignore_clock_latency``), not against the clock edge.
+- The abstract's arcs already carry the block's derates and insertion delay
+  (``doc/views.rst``): do not derate it again. It never reads more slack than
+  flat timing of the block with the same budgets (bound 10 ps, checked by
+  ``make compare-abstract`` in both modes at every corner).
+- On the memory port outputs the abstract reads up to 0.334 ns less setup
+  slack and 0.165 ns less hold slack than flat timing at ss_100C_1v60 (run
+  r35). Flat timing against the budgets credits the clock path that the
+  launching register shares with the block's ``clk_mem`` reference register;
+  a register of your chip shares no such path, so close the memory port on
+  the abstract's figures. Where that margin is short, time the block flat
+  from the netlist, SPEF and SDC with your own capture registers, which gives
+  the credit that the clock paths really share and no more.
 - The chain list is not among the views. It stands in ``scan_chains.txt``
   beside the layout, and the netlist gives each chain's order.
-- The views carry no statement of the insertion cap; run r32 meets it
-  (3.880 ns at ss_100C_1v60), and the abstract gives each corner's clock
+- The views carry no statement of the insertion cap; run r35 meets it
+  (3.882 ns at ss_100C_1v60), and the abstract gives each corner's clock
   insertion for matching the cores' trees.

@@ -16,7 +16,7 @@ apart, and on run r23 one pin at 0.785 ns that the flow read at 0.630 ns,
 repair only where the flow reads a limit broken, so the routed stage adds
 halfway buffers for the loads within the margin on nets of 1 mm and more,
 one for the loads of each 200 um tile of a net, at most 8 to a buffer
-(2,836 loads behind 894 buffers on run r32), before its last setup
+(2,836 loads behind 894 buffers on run r35), before its last setup
 repair.
 
 Every setup repair prices 1 % of the period at 10 % of cell area (the
@@ -64,32 +64,34 @@ price ended it.
      - 0.05 ns
      - First the ``clk_bus`` taps are balanced on extracted wires (the
        spread at the registers falls from 3.75-4.36 to 3.76-4.05 ns, late
-       and derated, on run r32), the release flop of the ``clk_bus`` reset
+       and derated, on run r35), the release flop of the ``clk_bus`` reset
        tree is clocked from the earliest leaf net near it, long nets within
        the slew margin are buffered, and the limits are repaired with the
        test controls free. Then limits, setup and hold on extracted wires
        of the slow rules, each round routed and extracted again and taken
        back if it loses, with extra rounds where a miss is closing. This
        repair mends setup at data pins only, not the recovery checks of
-       the reset trees, which the early launch covers (+0.90 ns in the
-       flow on run r32, -0.109 ns on run r29 without it). Last, SRAM inputs
+       the reset trees, which the early launch covers (the release flop's
+       clock arrives at 3.403 ns instead of 3.840 ns on run r35; the
+       recovery checks read -0.109 ns on run r29 without it). Last, SRAM inputs
        with much met3 get a buffer of their own against the antenna rule
-       (29 on run r32). The margins cover the fast corner's smaller
+       (24 on run r35). The margins cover the fast corner's smaller
        capacitance, which this repair does not extract, and the fill that
-       follows (0.012 ns of setup on run r32). The setup aim was 0.05 ns up
-       to run r32, whose repair stopped at +0.010 ns and left two ends at
-       -0.011 ns in the flow's final timing; aiming at 0.10 ns, run r34
-       ended at +0.017 ns in the flow and +0.069 ns at sign-off.
+       follows (0.012 ns of setup on run r35). The repair aims setup at
+       0.10 ns. On run r35 it ends at +0.029 ns, and the flow's final
+       timing reads +0.017 ns and sign-off +0.069 ns. With an aim of
+       0.05 ns, up to run r32, the repair stopped at +0.010 ns and left
+       two ends at -0.011 ns in the flow's final timing.
    * - Final
      - 0
      - 0
      - Extracted parasitics at both corners. Flow timing reads late data
        2 % slow, which on run r7 read 0.06 ns below the sign-off command.
 
-Stage slack and the margin rule on run r32
+Stage slack and the margin rule on run r35
 ------------------------------------------
 
-.. list-table:: Worst setup slack of ``func`` at ss_100C_1v60 (ns), run r32
+.. list-table:: Worst setup slack of ``func`` at ss_100C_1v60 (ns), run r35
    :header-rows: 1
 
    * - Stage
@@ -103,19 +105,17 @@ Stage slack and the margin rule on run r32
    * - Global routes, after repair and the incremental route
      - -1.992
    * - Routed repair
-     - +0.001
+     - +0.029
    * - Final (flow)
-     - -0.011
+     - +0.017
    * - Sign-off
-     - +0.064 (run r34, with the routed repair aiming at 0.10 ns: routed
-       repair +0.029, final +0.017, sign-off +0.069)
+     - +0.069
 
 The global routes read the ``clk_bus`` tree with 1.10 ns of skew, against
 0.77 ns routed (run r20), and some nets with long detours round closed
-regions; their repair loses there on run r32, as on run r26, and is
-recovered on the routed wires. The flow's final -0.011 ns (two ends) lies
-within its 2 % late-data pessimism; sign-off reads +0.064 ns.
-``scripts/check_margins.py`` on run r32: every endpoint that met the
+regions; their repair loses there on run r35, as on run r26, and is
+recovered on the routed wires.
+``scripts/check_margins.py`` on run r35: every endpoint that met the
 placement target of 0.40 ns (47,661 of 47,670 in ``func``, 43,905 of 43,905
 in ``shift``) or the clock-tree target of 0.50 ns (52,279 of 52,279 and
 48,514 of 48,514) meets its late checks at sign-off, so the rule holds.

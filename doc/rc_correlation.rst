@@ -7,7 +7,7 @@ resistance and capacitance instead of extracted parasitics. These wire
 values stand in ``flow/layer_rc.tcl``. The flow is accepted when the median
 ratio of extracted to estimated R and C, over the block's routed nets longer
 than 100 um, is within 5 % of 1 on every layer. On the routed layout of run
-r31, every layer meets it, met1 capacitance with the least to spare (1.048).
+r35, every layer meets it, met1 capacitance with the least to spare (1.048).
 On run r26, the release run of release 1.0, met1 capacitance missed it at
 1.054, and the met1 value was refitted for run r27 on.
 
@@ -120,14 +120,14 @@ capacitance of the max rules at the slow corner, are covered by the stage
 margins (see Timing margins). The R ratio compares total resistance, not
 the resistance from the driver to each sink.
 
-Results of run r31
+Results of run r35
 ------------------
 
-Run r31's final layout was extracted with the nominal rules by ``make
-check-rc``. 26,260 routed nets are longer than 100 um, and none is missing
+Run r35's final layout was extracted with the nominal rules by ``make
+check-rc``. 26,269 routed nets are longer than 100 um, and none is missing
 from the extraction.
 
-.. list-table:: Extracted over estimated, median per layer (run r31)
+.. list-table:: Extracted over estimated, median per layer (run r35)
    :header-rows: 1
 
    * - Layer
@@ -137,33 +137,33 @@ from the extraction.
      - R ratio
      - Result
    * - met1
-     - 30.7 %
-     - 5,597
+     - 30.6 %
+     - 5,592
      - 1.048
      - 1.002
      - within 5 %
    * - met2
      - 24.7 %
-     - 4,701
+     - 4,697
      - 1.033
      - 1.002
      - within 5 %
    * - met3
      - 26.2 %
-     - 4,350
+     - 4,349
      - 1.038
      - 1.000
      - within 5 %
    * - met4
      - 18.4 %
-     - 3,141
-     - 1.008
+     - 3,146
+     - 1.009
      - 1.001
      - within 5 %
    * - All long nets
      - 100 %
-     - 26,260
-     - 1.046
+     - 26,269
+     - 1.047
      - 1.000
      - within 5 %
 
@@ -172,8 +172,8 @@ The refit took met1's value up by 3.1 %, and its median came down by
 tree (run record of runs r27 to r31), and on the new layout every layer's
 capacitance reads 1.5 to 2.3 % higher than on run r26 (met2 1.033 against
 1.017, met3 1.038 against 1.015). met1 now meets the bar with 0.2 % to
-spare. The fit on run r31 alone gives 208.2 aF/um for met1 (met2 172.9,
-met3 205.3, met4 190.8 aF/um; R within 0.4 %). All layers reading high
+spare. The fit on run r35 alone gives 208.2 aF/um for met1 (met2 172.9,
+met3 205.4, met4 190.9 aF/um; R within 0.4 %). All layers reading high
 together points at the layout rather than at one layer's value; the cause
 was not analysed further. The flow's final timing and its routed repair
 work on extracted wires, so the ratios bear on the stages before routing.
@@ -195,12 +195,12 @@ On run r14, 25,407 long nets: C ratios 1.046 (met1), 1.008 (met2), 1.001
 Layers with too few nets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-li1 and met5 carry no wire of any long net in run r31 (nor in runs r26 and r14), so their
+li1 and met5 carry no wire of any long net in run r35 (nor in runs r26 and r14), so their
 values are not judged. met5 holds only the power grid. The via resistances are not judged
 alone. They enter each net's estimated R, which agrees on every layer.
 Long nets with no layer that holds half their length are judged only in the
-median over all long nets (7,122 of 25,407 on run r14; run r31 judges 17,789
-of 26,260 by layer).
+median over all long nets (7,122 of 25,407 on run r14; run r35 judges 17,784
+of 26,269 by layer).
 
 Refitting
 ---------

@@ -34,19 +34,84 @@ at ss_100C_1v60 as its reference pin, so the files read on any machine and
 your timer takes that register's arrival at the corner you time. Use them
 with the netlist and the SPEF of the same corner.
 
-Each timing abstract was written with only its own corner loaded, from the
-delivered SDC without its driving cells, so your own drivers set the input
-transitions. Its arcs include the block's clock insertion delay and the
-block's 5 % derates (10 % on the SRAMs), so do not derate the abstract again.
-The SRAMs have typical timing only, and every figure that rests on the
-abstract is an estimate.
+Each timing abstract is made in two steps, each with only its own corner
+loaded. The layout tool's model writer first writes a raw model from the
+delivered SDC without its driving cells, so that your own drivers set the
+input transitions. A second session then times every port flat, with the
+delivered SDC, its derates and drivers, and ``scripts/calibrate_model.py``
+moves each clock-to-output, setup and hold table of the raw model so that it
+gives the flat figure at the block's operating point (the clock port's slew,
+the input port's slew, the output pin's own capacitance and the SDC's load).
+The slopes over slew and load stay the writer's. The arcs therefore include
+the block's clock insertion delay and its 5 % derates (10 % on the SRAMs),
+so do not derate the abstract again. The SRAMs have typical timing only, and
+every figure that rests on the abstract is an estimate.
+
+The raw models are not fit to hand over. On run r34 (read at ss_100C_1v60):
+
+- Their port arcs carry no derate: a model written with the SDC's derates
+  and one written with them removed have equal port arcs, and differ only
+  in the clock pins' pulse-width and period checks.
+- Their late clock-to-output arcs read below even the underated flat
+  arrival: 8.306 ns for ``core3_rdata[44]`` at zero clock slew and the
+  pin's own load, where flat timing without derates gives 8.391 ns. The
+  early arcs agree with the underated arrival within 2 ps.
+- Their setup checks on the core inputs read up to 0.51 ns more margin than
+  flat timing (``core1_araddr[5]``), which makes the abstract pessimistic
+  there.
+- The reset pins' setup arcs subtract the clock's insertion delay, while
+  the SDC bounds the resets at 10 ns with clock latency ignored: they read
+  up to 4.04 ns more slack than flat timing.
+
+The calibration moved the tables by the following amounts on run r35, in ns
+(late clock-to-output, early clock-to-output, setup and hold); the
+``views:`` and ``calibrate_model:`` lines of ``make views`` give them for
+each run.
+
+.. list-table:: Table moves by the calibration, run r35, ``func`` mode (``shift`` moves the same tables by the same amounts, but has no reset arcs, which case analysis holds)
+   :header-rows: 1
+
+   * - Corner
+     - Late arcs
+     - Early arcs
+     - Setup
+     - Hold
+   * - ss_100C_1v60
+     - +0.267 to +0.522
+     - -0.386 to -0.243
+     - -0.509 to +4.038 (resets)
+     - +0.008 to +0.078
+   * - tt_025C_1v80
+     - +0.143 to +0.281
+     - -0.210 to -0.131
+     - -0.232 to +2.179 (resets)
+     - +0.004 to +0.044
+   * - ff_n40C_1v95
+     - +0.094 to +0.182
+     - -0.136 to -0.087
+     - -0.138 to +1.434 (resets)
+     - +0.003 to +0.029
+
+Each flat figure is taken on the side that can only lose slack, since the
+abstract cannot see the clock path that a top shares with the block: a late
+clock-to-output arc counts from the clock driver's early arrival, an early
+arc from its late arrival, and a check from whichever arrivals of clock and
+data make it tighter. This costs at most the spread of the clock and input
+drivers' own delays, about 6 ps each. The four reset setup arcs of a falling
+reset pin have no flat path (the resets assert asynchronously) and stay as
+written. ``scripts/calibrate_model.py`` fails, and ``make views`` with it,
+on a figure that it cannot match: a flat check or arrival with no arc in the
+model, an output arc without its early and late twin, an arc with no flat
+figure, or a flat report that did not run to its end.
 
 Building and checking
 ---------------------
 
-On run r14 with 4 threads, ``make views`` took 104 s in ten sessions (one
-for the abstract and netlists, one for the three extractions, one for each
-mode's constraints and one for each timing model).
+``make views`` runs sixteen sessions: one for the abstract and netlists, one
+for the three extractions, one for each mode's constraints, and for each mode
+and corner one that writes the raw model and one that times the ports flat.
+On run r14 with 4 threads the first ten took 104 s; each flat port session
+took about 5 s on run r34.
 
 ``make check-views`` compares every view with the layout that it came from
 and fails on any difference. It took 29 s on run r14. Set ``CHECK_VIEWS`` to
@@ -95,16 +160,31 @@ To see the check fail, break a copy of the views with
 Timing abstract against flat timing
 -----------------------------------
 
-``make compare-abstract`` times the ``func`` abstract of each corner in a
+``make compare-abstract`` times the abstract of each mode and corner in a
 small wrapper that gives it the specification's port budgets (4.0 ns on the
-core ports and the north edge, 5.0 ns on the memory port, 10 ns clocks), and
-times the routed block flat with its SPEF and the same constraints. The
-wrapper counts each budget from the early and late arrival of the flat
-block's reference register at that corner. The table gives the worst slack
-of each port group in ns as abstract / flat, on run r32. All figures are
-estimates, because they rest on typical-only SRAM timing.
+core ports and the north edge, 5.0 ns on the memory port, 10 ns clocks in
+``func`` and 40 ns in ``shift``), and times the routed block flat with its
+SPEF and the same constraints. The wrapper counts each budget from the early
+and late arrival of the flat block's reference register at that corner. A
+path from an input counts where it ends at a check of a clock; a path that
+case analysis cuts off under the resets' bound has no arc in any abstract.
+The check fails where, on any port group, check, mode or corner, the
+abstract reads more than 10 ps more slack than flat timing, or where flat
+timing times a group that the abstract does not; it lists every figure on
+which the abstract is more than 0.10 ns pessimistic. It runs among the own
+checks of ``make signoff``. ``tests/cases/optimistic_abstract.py`` lowers
+the core 0 outputs' clock-to-output tables by 0.10 ns in a linked copy of
+the views: on run r34's views the check then failed, with the abstract
+reading 0.061 ns more setup slack than flat timing on the core 0 outputs at
+ss_100C_1v60.
 
-.. list-table:: Worst port slack in ns, abstract / flat, ``func`` mode, run r32 (estimates)
+The table gives the worst slack of each port group in ns as abstract / flat,
+on run r35. In ``shift`` every setup figure is the ``func`` one plus the
+30 ns of the longer period (within 3 ps), and every hold figure equals it
+(the reset inputs are held by case analysis in ``shift``). All figures are estimates,
+because they rest on typical-only SRAM timing.
+
+.. list-table:: Worst port slack in ns, abstract / flat, ``func`` mode, run r35 (estimates)
    :header-rows: 1
 
    * - Ports
@@ -115,102 +195,119 @@ estimates, because they rest on typical-only SRAM timing.
      - Setup ff_n40C_1v95
      - Hold ff_n40C_1v95
    * - Core 0 inputs
-     - -0.270 / 0.065
-     - 0.441 / 0.432
-     - 2.737 / 2.873
-     - 0.195 / 0.190
-     - 3.823 / 3.903
-     - 0.106 / 0.103
+     - 0.083 / 0.091
+     - 0.420 / 0.432
+     - 2.878 / 2.883
+     - 0.184 / 0.191
+     - 3.904 / 3.908
+     - 0.099 / 0.103
    * - Core 0 outputs
-     - 1.145 / 0.694
-     - 0.926 / 0.703
-     - 3.288 / 3.044
-     - 0.435 / 0.379
-     - 4.148 / 3.982
-     - 0.256 / 0.177
+     - 0.656 / 0.695
+     - 0.682 / 0.703
+     - 3.021 / 3.034
+     - 0.302 / 0.314
+     - 3.974 / 3.982
+     - 0.168 / 0.177
    * - Core 1 inputs
-     - -0.345 / 0.093
-     - 0.532 / 0.529
-     - 2.817 / 2.992
-     - 0.239 / 0.235
-     - 3.962 / 4.035
-     - 0.118 / 0.117
+     - 0.163 / 0.169
+     - 0.519 / 0.529
+     - 2.933 / 2.989
+     - 0.229 / 0.235
+     - 4.005 / 4.008
+     - 0.115 / 0.117
    * - Core 1 outputs
-     - 0.734 / 0.242
-     - 0.984 / 0.758
-     - 3.079 / 2.823
-     - 0.460 / 0.347
-     - 4.039 / 3.866
-     - 0.238 / 0.160
+     - 0.218 / 0.240
+     - 0.737 / 0.758
+     - 2.799 / 2.811
+     - 0.325 / 0.337
+     - 3.857 / 3.865
+     - 0.151 / 0.160
    * - Core 2 inputs
-     - -0.026 / 0.109
-     - 0.383 / 0.372
-     - 2.777 / 2.828
-     - 0.159 / 0.153
-     - 3.848 / 3.869
-     - 0.071 / 0.066
+     - 0.146 / 0.151
+     - 0.355 / 0.373
+     - 2.817 / 2.821
+     - 0.145 / 0.154
+     - 3.863 / 3.866
+     - 0.058 / 0.066
    * - Core 2 outputs
-     - 0.935 / 0.469
-     - 0.911 / 0.706
-     - 3.153 / 2.899
-     - 0.413 / 0.294
-     - 4.057 / 3.884
-     - 0.226 / 0.155
+     - 0.431 / 0.470
+     - 0.670 / 0.708
+     - 2.876 / 2.889
+     - 0.283 / 0.305
+     - 3.876 / 3.884
+     - 0.140 / 0.156
    * - Core 3 inputs
-     - -0.255 / 0.121
-     - 0.519 / 0.515
-     - 2.807 / 2.878
-     - 0.241 / 0.238
-     - 3.918 / 3.951
-     - 0.125 / 0.124
+     - 0.123 / 0.128
+     - 0.508 / 0.515
+     - 2.878 / 2.881
+     - 0.226 / 0.238
+     - 3.946 / 3.949
+     - 0.117 / 0.124
    * - Core 3 outputs
-     - 0.693 / 0.195
-     - 1.173 / 0.955
-     - 3.081 / 2.823
-     - 0.529 / 0.403
-     - 4.043 / 3.869
-     - 0.277 / 0.204
+     - 0.158 / 0.181
+     - 0.919 / 0.957
+     - 2.792 / 2.805
+     - 0.392 / 0.414
+     - 3.861 / 3.869
+     - 0.189 / 0.205
    * - Memory port inputs
-     - 0.809 / 0.882
-     - 0.647 / 0.642
+     - 0.820 / 0.882
+     - 0.633 / 0.642
      - 2.639 / 2.679
-     - 0.304 / 0.301
-     - 3.365 / 3.389
-     - 0.158 / 0.155
+     - 0.296 / 0.301
+     - 3.362 / 3.389
+     - 0.152 / 0.155
    * - Memory port outputs
-     - 0.878 / 0.742
-     - 0.739 / 0.630
-     - 2.689 / 2.560
-     - 0.330 / 0.273
-     - 3.414 / 3.333
-     - 0.186 / 0.150
-   * - Resets, scan and test inputs
-     - 1.730 / 1.724
-     - 0.524 / 0.521
-     - 3.606 / 3.602
-     - 0.232 / 0.231
-     - 4.365 / 4.363
-     - 0.116 / 0.114
+     - 0.407 / 0.741
+     - 0.465 / 0.630
+     - 2.439 / 2.561
+     - 0.183 / 0.273
+     - 3.251 / 3.333
+     - 0.090 / 0.149
+   * - Reset inputs
+     - 5.732 / 5.796
+     - none / none
+     - 7.658 / 7.695
+     - none / none
+     - 8.443 / 8.469
+     - none / none
+   * - Scan and test inputs
+     - 1.719 / 1.724
+     - 0.516 / 0.521
+     - 3.599 / 3.602
+     - 0.228 / 0.231
+     - 4.361 / 4.363
+     - 0.112 / 0.115
    * - Status and scan outputs
-     - 1.952 / 1.545
-     - 1.257 / 1.019
-     - 3.768 / 3.561
-     - 0.623 / 0.492
-     - 4.483 / 4.342
-     - 0.379 / 0.301
+     - 1.523 / 1.546
+     - 0.998 / 1.018
+     - 3.538 / 3.551
+     - 0.479 / 0.499
+     - 4.333 / 4.342
+     - 0.285 / 0.301
 
-Input hold agrees within 11 ps. The worst difference is on output setup, where
-the abstract reads 0.498 ns more slack than flat timing (core 3 outputs at
-ss_100C_1v60; 0.470 ns on run r26), and up to 0.26 ns at tt_025C_1v80 and
-0.17 ns at ff_n40C_1v95. The abstract's clock-to-output arcs carry the launching
-register's early clock arrival, where flat timing takes the late one, and
-flat timing credits the clock path that the launching and the reference
-register share, which the abstract cannot see. Output hold is up to 0.24 ns
-optimistic for the same reason. Input setup is up to 0.44 ns pessimistic on
-the core ports at ss_100C_1v60 and within 0.08 ns on the other inputs. Keep
-0.5 ns of output setup margin at ss_100C_1v60 when you budget with the
-abstract, and time the block flat from the netlist, SPEF and SDC for chip
-sign-off.
+The abstract reads more slack than flat timing nowhere: the closest figure is
+-0.002 ns (core 1 inputs, hold at ff_n40C_1v95). On run r32, before the
+calibration, it read up to 0.498 ns more output setup slack and 0.24 ns more
+output hold slack than flat timing, and up to 0.44 ns less input setup slack.
+
+It is more than 0.10 ns pessimistic on the memory port outputs alone: by
+0.334 ns in setup and 0.165 ns in hold at ss_100C_1v60, and by 0.122 ns in
+setup at tt_025C_1v80, in both modes. The cause is the clock reconvergence
+credit of flat timing. The budgets count from a reference register inside
+the block, so flat timing credits the clock path that the launching register
+shares with that register: on ``mem_rready`` at ss_100C_1v60 the credit is
+0.383 ns (read on run r34's layout, which run r35 repeats), the 10 % spread
+of the derates over a shared path of about 3.8 ns, most of the ``clk_mem``
+tree's 4.5 ns, and the abstract reads 0.39 ns less slack there. The abstract has no such credit, and a register of
+your chip that captures the port shares no clock path with the block beyond
+the block's clock pin, so the abstract's figure is the one your chip gets.
+Elsewhere the abstract is within 0.064 ns of flat timing (reset inputs,
+setup at ss_100C_1v60; 0.062 ns on the memory port inputs at ss_100C_1v60,
+0.056 ns on the core 1 inputs at tt_025C_1v80), and within 0.040 ns on the core outputs.
+These smaller differences were not traced path by path; they are of the
+size of the reconvergence credit on shorter shared clock paths plus the
+drivers' spread above.
 
 The abstract also leaves out the following:
 
@@ -221,6 +318,6 @@ The abstract also leaves out the following:
   a ``-to`` or ``-through`` point, and your top needs no relation between the
   two clocks.
 - Paths between registers inside the block. Their worst setup slack at
-  ss_100C_1v60 is +0.064 ns at sign-off on run r32 (+0.217 ns on run r26).
+  ss_100C_1v60 is +0.069 ns at sign-off on run r35 (+0.217 ns on run r26).
 - Real SRAM timing at ss_100C_1v60 and ff_n40C_1v95, since the macros have a
   typical view only.

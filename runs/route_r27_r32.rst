@@ -323,6 +323,12 @@ tried, each from run r32's routed database:
 passed (setup +0.069 ns, hold +0.041 ns, 19 of 19 electrical, antenna 1 of
 1).
 
-Run r34's layout is what the flow of the final commit builds. The whole
-sign-off was not run on it: its figures in the README and the documents
-are run r32's, which differs from it only in the routed repair stage.
+Run r34's layout is what the flow of commit 633da0b builds. Later, the
+same layout built from an empty build folder by a rehearsal of CI at that
+commit went through ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone
+of it: SIGNOFF PASS (29 groups passed; frozen, rebuilt, levels and faults
+not applicable, record written), with every own check passing (insertion
+3.259 to 3.882 ns at ss_100C_1v60, 16 of 16 chains, no unknown control
+output, cell lists, RC correlation, stage margins, views, cell accounting).
+Release 1.1's run r35 rebuilt it from empty with equal flow figures
+(:doc:`release_r35`).

@@ -7,7 +7,7 @@ is at ss_100C_1v60 in ``func`` unless noted, hold at ff_n40C_1v95. Figures
 on paths into the SRAM macros rest on their typical-only timing views, so
 they are estimates. Other records: :doc:`placement_closure`,
 :doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`, :doc:`route_r15_r16`, :doc:`route_r17_r19`,
-:doc:`route_r20_r25`, :doc:`release_r26`, :doc:`route_r27_r32`.
+:doc:`route_r20_r25`, :doc:`release_r26`, :doc:`route_r27_r32`, :doc:`release_r35`.
 
 .. list-table::
    :header-rows: 1
@@ -319,17 +319,26 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 1.422
      - :doc:`route_r27_r32`
    * - r34
-     - routed repair stage aiming setup at 0.10 ns; the flow of the final commit
-     - +0.069 (sign-off, three groups)
+     - routed repair stage aiming setup at 0.10 ns; later, from an empty build folder (CI rehearsal at commit 633da0b) and a whole sign-off with ``--record`` in a fresh clone of that commit: SIGNOFF PASS, every own check passed
+     - +0.069 (sign-off)
      - 0.000 (flow)
-     - +0.041 (sign-off, three groups)
+     - +0.041 (sign-off)
      - 0 edges over free tracks
      - 0
      - 1.425
      - :doc:`route_r27_r32`
+   * - r35
+     - release 1.1: every stage from an empty build folder at commit 9bb88d4 (views with the calibrated abstract), whole sign-off with ``--record``, then ``--release`` at the release commit
+     - +0.069 (sign-off)
+     - 0.000 (flow)
+     - +0.041 (sign-off)
+     - 0 edges over free tracks
+     - 0
+     - 1.425
+     - :doc:`release_r35`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run r32, written by ``make signoff SIGNOFF_ARGS=--record``; run r26's
-record, which release 1.0's release run compared with, stands at commit
-eb93557); ``signoff run --record`` writes it, and the record check compares
+(run r35, written by ``make signoff SIGNOFF_ARGS=--record``, which release
+1.1's release run compares with; run r26's record, which release 1.0's
+release run compared with, stands at commit eb93557); ``signoff run --record`` writes it, and the record check compares
 later runs with it.

@@ -3,7 +3,7 @@ autoharp_sbc,bench_cycles,5574
 autoharp_sbc,bench_lines_per_kcycle,250
 autoharp_sbc,bench_window_end_ns,28790
 autoharp_sbc,bench_window_start_ns,8790
-autoharp_sbc,cell_area_um2,1.42352e+06
+autoharp_sbc,cell_area_um2,1.42513e+06
 autoharp_sbc,core_area_um2,6.69133e+06
 autoharp_sbc,die_area_um2,6.80215e+06
 autoharp_sbc,excepted_endpoints,1912
@@ -11,8 +11,8 @@ autoharp_sbc,exceptions,13
 autoharp_sbc,hold_slack_ns,0.04097
 autoharp_sbc,max_delays_ns,10
 autoharp_sbc,period_ns,10
-autoharp_sbc,power_mw,243.44
-autoharp_sbc,setup_slack_ns,0.06396
+autoharp_sbc,power_mw,243.46
+autoharp_sbc,setup_slack_ns,0.069037
 autoharp_sbc,synth_cells,78303
 autoharp_sbc,timed_endpoints,100793
-autoharp_sbc,wire_length_um,1.05996e+07
+autoharp_sbc,wire_length_um,1.06035e+07
