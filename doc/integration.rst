@@ -9,8 +9,8 @@ level. These notes give what you need to place it, connect it and time it
 at the chip level. The port behaviour is in the interface specification, and
 the floorplan and clocking are in the specification.
 
-The figures here come from run r35, the release run of release 1.1 (the
-commit whose message begins "Release 1.1"), unless a figure names another run. Release 1.0 (run r26)
+The figures here come from run r35, the release run of release 1.1 (commit
+45a88d3), unless a figure names another run. Release 1.0 (run r26)
 was built before the met1 wire capacitance was refitted; its figures are in
 git history at commit ba18892.
 Figures that rest on the SRAM macros' timing or power are estimates (see

@@ -54,8 +54,13 @@ The raw models are not fit to hand over. On run r34 (read at ss_100C_1v60):
   in the clock pins' pulse-width and period checks.
 - Their late clock-to-output arcs read below even the underated flat
   arrival: 8.306 ns for ``core3_rdata[44]`` at zero clock slew and the
-  pin's own load, where flat timing without derates gives 8.391 ns. The
-  early arcs agree with the underated arrival within 2 ps.
+  pin's own load, where flat timing without derates gives 8.391 ns at
+  ss_100C_1v60; 4.421 against 4.470 ns at tt_025C_1v80 and 2.850 against
+  2.880 ns at ff_n40C_1v95. The early arcs agree with the underated arrival
+  within 2 ps at each corner (6.390 against 6.393, 3.354 against 3.355 and
+  2.150 against 2.151 ns). The shortfall at ss_100C_1v60 is about the delay
+  of the first clock inverter (0.084 ns); its cause in the writer was not
+  traced further.
 - Their setup checks on the core inputs read up to 0.51 ns more margin than
   flat timing (``core1_araddr[5]``), which makes the abstract pessimistic
   there.

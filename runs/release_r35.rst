@@ -13,7 +13,7 @@ folder under /var/cache that was empty at the start:
    stage up to date, wrote the views again, ran the whole sign-off, which
    wrote ``runs/signoff.csv``, and then every own check.
 3. ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of the release
-   commit, which adds that ``runs/signoff.csv`` and the documents of this
+   commit 45a88d3, which adds that ``runs/signoff.csv`` and the documents of this
    run, with ``build/`` linked to the same folder. No input of a build stage
    differs between the two commits (the stages are judged by content
    stamps), so make found every stage up to date and ran the release
@@ -105,9 +105,10 @@ Every figure of the sign-off report equals run r34's whole sign-off at commit
 633da0b, and the DEF and synthesized netlist that it read have the same
 digests, but two: the RTL simulation's time, and the mutants of the control
 logic, 90.0 % killed against 85.0 % on run r34. Survivor 93 of run r34 (the
-enable of an age clock gate in the ordering queue held at 1) was killed on
-run r35; the same mutant on the same RTL and bench thus gave two results,
-which was not traced. Both runs pass the 70 % bar.
+enable of an age clock gate in the ordering queue held at 1) was killed in
+this step, and survived again in step 3; the same mutant on the same RTL and
+bench thus gave two results, which was not traced. Every one of these runs
+passes the 70 % bar.
 
 Own checks, step 2
 ------------------
@@ -221,12 +222,58 @@ Weaknesses
 - The timing abstract is up to 0.334 ns pessimistic on the memory port
   outputs (above). The smaller differences elsewhere, up to 0.064 ns, were
   not traced path by path.
-- One mutant of the control logic gave different results on two sign-offs
-  of the same RTL and bench (above).
+- One mutant of the control logic gave different results on sign-offs of
+  the same RTL and bench: survived on run r34 and on step 3, killed on step
+  2 (above); not traced.
 
 Release sign-off, step 3
 ------------------------
 
 ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of the release
-commit, on the same build folder. Its result is added here by the commit
-that follows the release commit.
+commit 45a88d3, on the same build folder. make found every stage up to date,
+wrote the views again, and ran the release sign-off and the own checks.
+Excerpt of the sign-off:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 92 s
+   PASS  antenna      1 of 1 items passed, 236 s
+   PASS  equiv        6 of 6 items passed, 236 s
+   PASS  coverage     3 of 3 items passed, 276 s
+   PASS  electrical   19 of 19 items passed, 494 s
+   PASS  slack        42 of 42 items passed, 502 s
+   PASS  gatesim      24 of 24 items passed, 568 s
+   PASS  mutants      2 of 2 items passed, 684 s
+   PASS  power        4 of 4 items passed, 739 s
+   PASS  ir           2 of 2 items passed, 945 s
+   PASS  rtl          7 of 7 items passed, 1002 s
+   PASS  routing      6 of 6 items passed, 1403 s
+   PASS  lvs          11 of 11 items passed, 1782 s
+   PASS  clocks       16 of 16 items passed, 1858 s
+   PASS  sdc          23 of 23 items passed, 1859 s
+   PASS  drc          3 of 3 items passed, 3174 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS autoharp_sbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The other groups that passed: size, structure, grid, crossings, placement,
+macros, parasitics, corners, exceptions, constrained. The record group
+compared the run with ``runs/signoff.csv`` of step 2 and passed 19 of 19.
+The sign-off took 53 minutes. The mutants group kept seven survivors this
+time, 85.0 % of the control mutants killed: survivor 93 (the age clock
+gate's enable held at 1) survived again, as on run r34.
+
+Every own check passed again, with the same PASS lines as in step 2, and
+``make signoff`` ended with exit status 0:
+
+.. code-block:: text
+
+   check_scan: 16 of 16 chains shift, 0 checks failed
+   check_cells: 12 passed, 0 failed
+   check_views: PASS (0 failed) on build/flow/views
+   compare_abstract: most optimistic abstract - flat -0.002 ns (Core 1 inputs, hold at func ff_n40C_1v95), bound +0.010 ns
+   compare_abstract: most pessimistic abstract - flat -0.334 ns (Memory port outputs, setup at func ss_100C_1v60)
+   compare_abstract: PASS
+   power_by_group: wrote build/checks/power_groups.txt

@@ -328,7 +328,7 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 1.425
      - :doc:`route_r27_r32`
    * - r35
-     - release 1.1: every stage from an empty build folder at commit 9bb88d4 (views with the calibrated abstract), whole sign-off with ``--record``, then ``--release`` at the release commit
+     - release 1.1: every stage from an empty build folder at commit 9bb88d4 (views with the calibrated abstract), whole sign-off with ``--record`` (SIGNOFF PASS, 29 groups), then ``--release`` at the release commit 45a88d3: SIGNOFF PASS, 30 groups, every own check passed
      - +0.069 (sign-off)
      - 0.000 (flow)
      - +0.041 (sign-off)

@@ -12,19 +12,17 @@ line-buffer macros).
 
 ![Routed layout of run r35](runs/route_r35.png)
 
-**Release 1.1.** This commit, whose message begins "Release 1.1", is
-release 1.1, and its release run is run r35 (record:
-`runs/release_r35.rst`). From a fresh clone of commit 9bb88d4 with `build/`
-linked to an empty folder, `make final views` and then `make signoff
-SIGNOFF_ARGS=--record` built every stage and gave **SIGNOFF PASS** (29 groups
-passed; frozen, rebuilt, levels and faults not applicable, record written
-rather than compared), every one of the project's own checks passed, the
-timing abstract's optimism bound included, and `make equivalence` passed on
-that build. This commit adds that run's `runs/signoff.csv`; the release
-sign-off, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of this
-commit on the same build folder, is the run's last step, and its verdict is
-recorded in `runs/release_r35.rst`. Release 1.0 is history, in the release
-notes below.
+**Release 1.1, signed off.** Release 1.1 is commit 45a88d3, and its release
+run is run r35 (record: `runs/release_r35.rst`). `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of that commit gave **SIGNOFF PASS**
+under the release bars (30 groups passed, the record compare included;
+frozen, rebuilt, levels and faults not applicable), and every one of the
+project's own checks passed, the timing abstract's optimism bound included.
+Its build folder was made by the run's first steps from empty, in a fresh
+clone of commit 9bb88d4: `make final views`, then `make signoff
+SIGNOFF_ARGS=--record`, which wrote `runs/signoff.csv` (SIGNOFF PASS, 29
+groups, every own check passed); `make equivalence` passed on that build.
+Release 1.0 is history, in the release notes below.
 
 **RTL freeze.** The RTL is frozen at commit 1dece23. An RTL change after it
 needs a reason from a report, a review or a failing test, named in its
@@ -62,7 +60,7 @@ timing, which reads late data 2 % slow.
 | Sustained data rate | >= 245 lines per 1000 cycles | 250 | met |
 | Bench, gate-level simulation | every run passes | bench 16 of 16; gatesim 24 of 24 | met |
 | Coverage | 90% of lines and branches | 99.89% lines, 99.56% branches | met |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% of all, 90.0% in control (85.0% on run r34's sign-off of the same layout: one control mutant killed in one run and not the other); 6 survivors listed in the sign-off notes | met |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% of all, 85.0% in control on the release sign-off; 7 survivors listed in the sign-off notes (one of them, an age clock gate's enable held at 1, was killed on the record sign-off of the same build, 90.0%) | met |
 | Scan | 16 chains, one clock each, within 10% per clock, every chain shifts | 15 x 1,319/1,320 on `clk_bus`, 1 x 1,132 on `clk_mem`; 16 of 16 shift (own check) | met |
 | Four-state reset | no control output unknown after reset | none (own check) | met |
 | Equivalence of the routed netlist with the RTL | proved | sign-off's rtl (7 of 7) and equiv (6 of 6, `scan_en` at 0); the project's own two-step proof (`make equivalence`, run in CI) passed on run r35's build | met |
@@ -79,16 +77,17 @@ repair recovers it; the timing abstract is 0.334 ns pessimistic on the
 memory port outputs at ss_100C_1v60, since flat timing against the budgets
 credits the clock path shared with the `clk_mem` reference register, which
 no register of a chip shares. One mutant of the control logic (an age clock
-gate's enable held at 1) survived run r34's sign-off and was killed on run
-r35's, on the same RTL and bench; why was not traced.
+gate's enable held at 1) survived run r34's sign-off and run r35's release
+sign-off, but was killed on run r35's record sign-off, on the same RTL and
+bench; why was not traced.
 
 ## Release notes
 
 ### Release 1.1
 
-- Version 1.1, this commit, release run r35 (`runs/release_r35.rst`):
-  SIGNOFF PASS with `--record` and every own check passed; the release
-  sign-off of this commit is the run's last step.
+- Version 1.1, commit 45a88d3, release run r35 (`runs/release_r35.rst`):
+  SIGNOFF PASS under the release bars (30 groups) and every own check
+  passed.
 - Changed since 1.0, each with the run that showed the reason:
   - met1 wire capacitance refitted to 205.0 aF/um: release 1.0's run r26
     read met1 C at 1.054 against the 5 % bar; run r35 reads 1.048.
