@@ -70,6 +70,8 @@ module line_buffer (
 
   sram_512x32 u_sram_lo (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .csb0(write_lo_n),
     .web0(1'b0),
     .wmask0(write_mask[3:0]),
@@ -82,6 +84,8 @@ module line_buffer (
 
   sram_512x32 u_sram_hi (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .csb0(write_hi_n),
     .web0(1'b0),
     .wmask0(write_mask[7:4]),

@@ -171,6 +171,8 @@ module tag_bank
   // tag memory
   sram_256x32 u_sram (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .csb0(~port_write),
     .web0(1'b0),
     .wmask0(4'hf),
