@@ -67,6 +67,23 @@ them:
   config run.
 
 In control logic 91 (entry 39's dataless flag), 93 (entry 51's attribute
-gate, an entry that no request can reach at this depth) and 94
-(``mem_replay`` during ``bus_clear``, where nothing can be taken or
-answered) survive.
+gate) and 94 (``mem_replay`` during ``bus_clear``) survive.
+
+Entry 51 can be reached. Each core has 7 reserved entries and the pool
+holds 24, and entries are allocated lowest first, so the 52nd outstanding
+read takes entry 51. In a simulation with a monitor on the queue, the retry
+run allocates it twice and holds it for 650 cycles. Mutant 93 drops the
+read term of that entry's attribute gate enable, so the entry's core, ID
+and flags are also loaded while it is free and the lowest free entry, or in
+handoff. Nothing reads them then, and the next allocation loads them in
+both designs, so no output changes. The sign-off replaces such a mutant
+when its proof finishes, and that proof needs about as much processor time
+as its limit, so 93 survives on some runs of the same RTL and not on others
+(:doc:`mutants_r35`).
+
+Mutant 94 replays for the whole memory-reset handshake instead of once
+after it. Nothing is taken or filled meanwhile, but S1 still accepts
+writes, and a write of a line whose entry started before the reset can then
+join that entry instead of queuing behind it. The interface specification
+(Where requests meet) has memory receive the two in order, and the bench
+judges a memory reset only by the memory contents.
