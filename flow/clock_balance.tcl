@@ -4,9 +4,9 @@
 # Routed and extracted, the way from the pin to a leaf driver came out up to 0.32 ns faster and up to
 # 0.13 ns slower than estimated (run r20; the tree's wire capacitance per net ranged from 0.82 to 1.36
 # times the estimate), which widened the registers' arrivals from 0.52 ns at the clock-tree stage to
-# 0.77 ns routed. Here each tap's chain of pad buffers is made shorter or longer on extracted wires of
-# the slow rules, so that every tap reaches its latest register within one pad's delay below the
-# earliest time at which the latest tap can be reached.
+# 0.77 ns routed. Here each tap's chain of pad buffers is made shorter or longer at its head by small
+# pads, on extracted wires of the slow rules, so that every tap reaches its latest register within one
+# small pad's delay below the earliest time at which the latest tap can be reached.
 
 set balance_clock clk_bus
 
@@ -96,13 +96,25 @@ proc balance_tap_latest {tap} {
   return $latest
 }
 
-# Each tap's latest register, its pads, and the pads' median delay
-proc balance_measure {} {
+# Each tap's latest register, its pads, the delay of its chain, and the median delay of a small pad
+proc balance_measure {small} {
   set taps {}
   set delays {}
   foreach tap [balance_tap_nets] {
     set pads [balance_pads $tap]
+    set chain 0.0
+    if {[llength $pads]} {
+      set in [balance_arrival "[[lindex $pads end] getName]/A"]
+      set out [balance_arrival "[[lindex $pads 0] getName]/X"]
+      if {$in eq "" || $out eq ""} {
+        error "clock_balance: no timed arrival through the pads of [$tap getName]"
+      }
+      set chain [expr {$out - $in}]
+    }
     foreach pad $pads {
+      if {[[$pad getMaster] getName] ne $small} {
+        continue
+      }
       set in [balance_arrival "[$pad getName]/A"]
       set out [balance_arrival "[$pad getName]/X"]
       if {$in ne "" && $out ne ""} {
@@ -113,10 +125,10 @@ proc balance_measure {} {
     if {$latest eq ""} {
       error "clock_balance: no register arrival behind tap [$tap getName]"
     }
-    lappend taps [list $tap $pads $latest]
+    lappend taps [list $tap $pads $latest $chain]
   }
   if {[llength $delays] == 0} {
-    error "clock_balance: no pad buffer with a timed arrival"
+    error "clock_balance: no small pad buffer with a timed arrival"
   }
   set delays [lsort -real $delays]
   return [list $taps [lindex $delays [expr {[llength $delays] / 2}]]]
@@ -132,37 +144,50 @@ proc balance_connect_supplies {inst} {
   }
 }
 
-# Make a tap's pad chain shorter by some pads, or longer by some; returns the nets to route again
-proc balance_edit {tap pads change buffer} {
+# Make a tap's pad chain shorter or longer at its head, the end away from the tap, so that the large
+# buffer that drives the tap stays; a tap without pads gets a chain that ends in a large buffer. Returns
+# the nets to route again.
+proc balance_edit {tap pads change small large} {
   set block [ord::get_db_block]
-  set touched [list $tap]
+
+  # Take out pads from the head: the head's driver then drives the head's output net
   if {$change < 0} {
-    # Take out the pads next to the tap: the pad's input net's driver drives the tap
-    foreach pad [lrange $pads 0 [expr {-$change - 1}]] {
-      set input [[$pad findITerm A] getNet]
+    set count [expr {-$change}]
+    for {set index 0} {$index < $count} {incr index} {
+      set head [lindex $pads end-$index]
+      set input [[$head findITerm A] getNet]
+      set output [[$head findITerm X] getNet]
       set driver [$input getFirstOutput]
       $driver disconnect
-      odb::dbInst_destroy $pad
+      odb::dbInst_destroy $head
       odb::dbNet_destroy $input
-      $driver connect $tap
+      $driver connect $output
     }
-    return $touched
+    return [list $output]
   }
-  # Put new pads between the tap's driver and the tap, beside the driver
-  set driver [$tap getFirstOutput]
+
+  # Put new pads ahead of the head, or between the tap's driver and the tap where it has none, beside
+  # that driver
+  if {[llength $pads]} {
+    set end_pin [[lindex $pads end] findITerm A]
+  } else {
+    set end_pin [$tap getFirstOutput]
+  }
+  set input [$end_pin getNet]
+  set driver [$input getFirstOutput]
   set box [[$driver getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set master [[ord::get_db] findMaster $buffer]
   $driver disconnect
   set chain [odb::dbNet_create $block "[$tap getName]_balance[incr ::balance_count]"]
   $driver connect $chain
-  lappend touched $chain
+  set touched [list $chain $input]
   for {set pad 1} {$pad <= $change} {incr pad} {
+    set master [[ord::get_db] findMaster [expr {$pad == $change && [llength $pads] == 0 ? $large : $small}]]
     set inst [odb::dbInst_create $block $master "clock_pad_[incr ::balance_pad_index]"]
     [$inst findITerm A] connect $chain
     if {$pad == $change} {
-      [$inst findITerm X] connect $tap
+      [$inst findITerm X] connect $input
     } else {
       set chain [odb::dbNet_create $block "[$tap getName]_balance[incr ::balance_count]"]
       [$inst findITerm X] connect $chain
@@ -197,19 +222,19 @@ proc balance_tree {} {
 # Balance the taps on extracted wires; returns the nets whose wiring must be made again
 # The tree is kept from repair (keep_top_tree), which also keeps it from these edits, so that is lifted
 # here and set again by balance_keep.
-proc balance_clock_taps {rules spef buffer} {
+proc balance_clock_taps {rules spef small large} {
   lassign [balance_tree] cells nets
   unset_dont_touch [get_cells $cells]
   unset_dont_touch [get_nets $nets]
   extract_parasitics -ext_model_file $rules
   write_spef $spef
   read_spef -corner func_slow $spef
-  lassign [balance_measure] taps step
+  lassign [balance_measure $small] taps step
   if {$step <= 0.05} {
     error "clock_balance: pad delay of $step ns"
   }
   # The earliest that every tap can be reached: each tap with all its pads taken out
-  set target [tcl::mathfunc::max {*}[lmap tap $taps {expr {[lindex $tap 2] - [llength [lindex $tap 1]] * $step}}]]
+  set target [tcl::mathfunc::max {*}[lmap tap $taps {expr {[lindex $tap 2] - [lindex $tap 3]}}]]
   set ::balance_pad_index 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clock_pad_(\d+)$} [$inst getName] -> index]} {
@@ -234,7 +259,7 @@ proc balance_clock_taps {rules spef buffer} {
     } else {
       incr removed [expr {-$change}]
     }
-    lappend touched {*}[balance_edit $net $pads $change $buffer]
+    lappend touched {*}[balance_edit $net $pads $change $small $large]
   }
   puts [format "clock_balance: taps reach their registers from %.3f to %.3f ns on extracted wires, pads of %.3f ns;\
     %d pads added and %d taken out toward %.3f ns" [tcl::mathfunc::min {*}$latest_before] \

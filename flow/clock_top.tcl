@@ -633,26 +633,58 @@ proc edge_arrival {pin_name} {
   return [expr {$rise_late ne "---" ? $rise_late : $fall_late}]
 }
 
-# Delay the early taps toward the latest register arrival with clock buffers between the tap's last
-# stage and its net
-proc pad_taps {buffer step {target {}}} {
+# Delay the early taps toward the latest register arrival with a chain of clock buffers between the
+# tap's last stage and its net: small buffers, which draw a third of a large one's power for a similar
+# delay, and one large buffer at the end, which drives the tap's leaf drivers. A later round lengthens
+# a chain at its head.
+proc pad_taps {small large small_step large_step {target {}}} {
   set arrivals [lmap leaves $::tap_leaves {tcl::mathfunc::max {*}[leaf_latencies $leaves]}]
   set latest [expr {$target eq "" ? [tcl::mathfunc::max {*}$arrivals] : $target}]
   set padded 0
   foreach tap $::top_taps arrival $arrivals {
-    set count [expr {int(floor(($latest - $arrival) / $step))}]
-    if {$count <= 0} {
+    set net [lindex $tap 0]
+    set early [expr {$latest - $arrival}]
+    set name [$net getName]
+
+    # Lengthen a padded tap's chain ahead of its first buffer
+    if {[info exists ::pad_head($name)]} {
+      set count [expr {int(floor($early / $small_step))}]
+      if {$count <= 0} {
+        continue
+      }
+      set head_pin [$::pad_head($name) findITerm A]
+      set chain [$head_pin getNet]
+      set location [instance_centre $::pad_head($name)]
+      $head_pin disconnect
+      for {set pad 1} {$pad <= $count} {incr pad} {
+        set chain [place_top_cell clock_pad_[incr ::top_pad_count] $small $chain $location]
+        if {$pad == 1} {
+          set first [lindex $::top_insts end]
+        }
+        incr padded
+      }
+      $head_pin connect $chain
+      set ::pad_head($name) $first
       continue
     }
-    set net [lindex $tap 0]
+
+    # Pad a tap with small buffers and one large one
+    if {$early < $large_step} {
+      continue
+    }
+    set count [expr {int(floor(($early - $large_step) / $small_step))}]
     set driver_pin [$net getFirstOutput]
     set location [instance_centre [$driver_pin getInst]]
     $driver_pin disconnect
-    set chain [odb::dbNet_create $::top_block "[$net getName]_pad[incr ::top_pad_count]"]
+    set chain [odb::dbNet_create $::top_block "${name}_pad[incr ::top_pad_count]"]
     $driver_pin connect $chain
-    for {set pad 1} {$pad <= $count} {incr pad} {
-      set output [place_top_cell clock_pad_[incr ::top_pad_count] $buffer $chain $location]
-      if {$pad == $count} {
+    for {set pad 1} {$pad <= $count + 1} {incr pad} {
+      set master [expr {$pad <= $count ? $small : $large}]
+      set output [place_top_cell clock_pad_[incr ::top_pad_count] $master $chain $location]
+      if {$pad == 1} {
+        set ::pad_head($name) [lindex $::top_insts end]
+      }
+      if {$pad == $count + 1} {
         odb::dbNet_destroy $output
         [[lindex $::top_insts end] findITerm X] connect $net
       } else {

@@ -77,7 +77,9 @@ detailed_placement
 # clkbuf_4 output then stays under the clock-pin slew limit of 0.15 ns, which run r16 missed at 4,799
 # of 20,922 register clock pins with groups of 16 (up to 0.283 ns at sign-off). With a bound of 0.040 pF,
 # run r17 still missed it at 10 pins (up to 0.162 ns), where a group's routed load came to 0.049 to
-# 0.052 pF against its estimate of 0.040 pF.
+# 0.052 pF against its estimate of 0.040 pF. The wire, not the tile, sets the group: cutting each
+# gate's registers into strips by load alone, without tiles, gave as many copies (4,723 against 4,609)
+# and twice the stand-in buffers (1,336 against 704).
 # A register clock pin takes up to 0.0025 pF, a um of unrouted clock wire 0.0002 pF (met1, layer_rc.tcl).
 set clock_group_load 0.032
 set clock_pin_load 0.0025
@@ -97,8 +99,16 @@ proc copy_clock_gates {port_net} {
       continue
     }
     set registers {}
+    # Place a macro's gate at its clock pin, not at the macro's centre
     foreach pin [$gated_net getITerms] {
-      if {[$pin isInputSignal]} {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      if {[[[$pin getInst] getMaster] isBlock]} {
+        set box [$pin getBBox]
+        lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $pin]
+      } else {
         lappend registers [concat [instance_centre [$pin getInst]] [list $pin]]
       }
     }
@@ -167,7 +177,7 @@ puts "tree: [trim_leaves 0.08] leaf drivers made smaller"
 estimate_parasitics -placement
 set target {}
 foreach round {1 2} {
-  lassign [pad_taps sky130_fd_sc_hd__clkbuf_8 0.22 $target] padded earliest latest target
+  lassign [pad_taps sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8 0.18 0.22 $target] padded earliest latest target
   puts [format "tree: taps reach their registers from %.3f to %.3f ns, %d pad buffers added toward %.3f ns" $earliest $latest $padded $target]
   detailed_placement
   estimate_parasitics -placement

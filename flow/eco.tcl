@@ -71,7 +71,7 @@ source flow/clock_balance.tcl
 set places [cell_places]
 global_route -start_incremental
 set balanced [balance_clock_taps $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_balance.spef \
-  sky130_fd_sc_hd__clkbuf_8]
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8]
 detailed_placement
 balance_keep
 lassign [unroute_moved $places $balanced] moved rerouted
@@ -127,12 +127,47 @@ proc long_slow_loads {limit margin min_length} {
   }
   return $loads
 }
+# A point on the way from a driver to its loads, near halfway but away from the macros' corners
+# Long nets pass the macro corners on their way round, so the halfway points gather there: on run r37,
+# 13 halfway buffers and 14 cells that they pushed aside landed within 70 um of tag bank 2's north-west
+# corner, where the router then left 3 markers after three calls of 10 to 12 minutes. With 70 um kept from
+# every side of the macros instead, the routed repair ended at -0.181 ns on mem_rready.
+proc halfway_point {driver_x driver_y x y clearance} {
+  foreach share {0.5 0.6 0.4 0.7 0.3 0.8 0.2} {
+    set px [expr {$driver_x + $share * ($x - $driver_x)}]
+    set py [expr {$driver_y + $share * ($y - $driver_y)}]
+    set free 1
+    foreach corner $::macro_corners {
+      lassign $corner cx cy
+      if {abs($px - $cx) < $clearance && abs($py - $cy) < $clearance} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return [list $px $py]
+    }
+  }
+  return [list [expr {($driver_x + $x) / 2.0}] [expr {($driver_y + $y) / 2.0}]]
+}
+
 # The slow loads of one net share a buffer where they lie in one tile, at most a group's count to a buffer:
 # in run r28 a leaf net of the scan-enable tree had 110 slow loads, and a buffer for each loaded its
 # driver so that the buffers' own inputs read 0.93 ns at sign-off
 proc buffer_halfway {loads buffer tile group_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set ::macro_corners {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      foreach x [list [$box xMin] [$box xMax]] {
+        foreach y [list [$box yMin] [$box yMax]] {
+          lappend ::macro_corners [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+      }
+    }
+  }
   set by_net [dict create]
   dict for {pin_name net} $loads {
     dict lappend by_net [$net getName] $pin_name
@@ -158,8 +193,7 @@ proc buffer_halfway {loads buffer tile group_limit} {
         set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
         insert_buffer -buffer_cell $buffer -load_pins [get_pins [lmap member $group {lindex $member 2}]] \
-          -location [list [expr {($driver_x + $x) / 2.0}] [expr {($driver_y + $y) / 2.0}]] \
-          -buffer_name long_slew -net_name long_slew
+          -location [halfway_point $driver_x $driver_y $x $y 70.0] -buffer_name long_slew -net_name long_slew
         incr count
       }
     }

@@ -27,7 +27,10 @@ set_dont_use $dont_use_repair
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Place for timing with room for buffers and routes around the macros
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The placer's own repair passes, taken while the cells still overlap, are not kept: up to run r35 they
+# added 233,480 um2 (+24.9 %) of buffers and sizes, 20,154 of which stayed to the end, on wires that the
+# spread placement no longer has. The repairs below work on the spread placement.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
 # Give every load of a constant its own tie cell beside it
 # Synthesis ties each constant with one cell: in run r17 one tie cell drove the bit 6 of every write-back
@@ -39,7 +42,7 @@ foreach port [list $tie_cell/LO $tie_cell/HI] {
 
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
-global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
 # Buffer the ports, and the test controls that case analysis leaves out where they drive logic
 buffer_ports
