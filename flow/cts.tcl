@@ -78,8 +78,8 @@ detailed_placement
 # of 20,922 register clock pins with groups of 16 (up to 0.283 ns at sign-off). With a bound of 0.040 pF,
 # run r17 still missed it at 10 pins (up to 0.162 ns), where a group's routed load came to 0.049 to
 # 0.052 pF against its estimate of 0.040 pF. The wire, not the tile, sets the group: cutting each
-# gate's registers into strips by load alone, without tiles, gave as many copies (4,723 against 4,609)
-# and twice the stand-in buffers (1,336 against 704).
+# gate's registers into strips by load alone, without tiles, gave more copies (4,723 against 4,448 on
+# the same netlist) and twice the stand-in buffers (1,336 against 708).
 # A register clock pin takes up to 0.0025 pF, a um of unrouted clock wire 0.0002 pF (met1, layer_rc.tcl).
 set clock_group_load 0.032
 set clock_pin_load 0.0025
