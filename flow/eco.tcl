@@ -235,6 +235,108 @@ hook_routed_limits $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_eco
 read_modes
 report_stage 6_3_limits
 
+# Size up the drivers of the test controls' trees whose slew reads over the margin with case analysis lifted,
+# and keep the trees from the repairs that follow
+# The routed repairs time these trees under case analysis, which holds their nets constant. On run r37 an
+# inv_1 that the clock-tree stage's repair had put into the scan-enable tree drove nine SCE pins over a
+# 0.4 mm route at 1.06 ns after every repair had run, and sign-off's electrical check read 103 such pins
+# over the 0.75 ns limit.
+proc test_tree_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port {scan_en test_mode} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  set nets [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {__(buf|inv|clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc size_up_test_trees {limit margin} {
+  set tight [expr {$limit * (1.0 - $margin / 100.0)}]
+  set tree [test_tree_nets]
+  set sized {}
+  foreach round {1 2 3 4} {
+    set drivers [dict create]
+    foreach mode {func shift} {
+      set_mode $mode
+      unset_case_analysis [get_ports {scan_en test_mode}]
+      set_max_transition $tight [current_design]
+      with_output_to_variable report {report_check_types -max_slew -violators}
+      foreach {match pin_name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $report] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+          continue
+        }
+        set net_name [get_full_name [get_nets -of_objects $pin]]
+        if {![dict exists $tree $net_name]} {
+          continue
+        }
+        set driver [[dict get $tree $net_name] getFirstOutput]
+        if {$driver ne "NULL"} {
+          dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+      }
+    }
+    if {$round == 4} {
+      break
+    }
+    set changed 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*__(?:buf|inv|clkbuf|clkinv))_(\d+)$} $master -> base drive] || $drive >= 8} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${base}_8]
+      lappend sized $inst
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  read_modes
+  return [list $sized [dict size $drivers]]
+}
+set places [cell_places]
+global_route -start_incremental
+lassign [size_up_test_trees 0.75 $slew_margin] sized left
+detailed_placement
+set sized_nets {}
+foreach inst $sized {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend sized_nets [$iterm getNet]
+    }
+  }
+}
+lassign [unroute_moved $places $sized_nets] moved rerouted
+global_route -end_incremental
+puts "eco: [llength $sized] drivers of the test controls' trees sized up, $left over the margin left, $moved cells moved, $rerouted nets to route again"
+if {$rerouted > 0} {
+  detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
+}
+set tree_nets [dict values [test_tree_nets]]
+set_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
+set_dont_touch [get_cells [lmap net $tree_nets {expr {[$net getFirstOutput] eq "NULL" ? [continue] : [[[$net getFirstOutput] getInst] getName]}}]]
+
 # Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
 # The margins cover the fast corner's smaller capacitance, which this repair does not extract. The setup
 # margin is 0.10 ns: with 0.05 ns, run r32's repair stopped at +0.010 ns, pricing the rest above its gain,
