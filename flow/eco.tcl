@@ -235,12 +235,19 @@ hook_routed_limits $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_eco
 read_modes
 report_stage 6_3_limits
 
-# Size up the drivers of the test controls' trees whose slew reads over the margin with case analysis lifted,
-# and keep the trees from the repairs that follow
+# Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
+# The margins cover the fast corner's smaller capacitance, which this repair does not extract. The setup
+# margin is 0.10 ns: with 0.05 ns, run r32's repair stopped at +0.010 ns, pricing the rest above its gain,
+# and the fill and final extraction left two ends at -0.011 ns in the flow, which the route gate fails.
+hook_routed_repair $rules_dir/rules.openrcx.sky130A.max.calibre 0.10 0.05 $out_dir/6_3_eco_drc.rpt $route_seconds
+
+# Size up the drivers of the test controls' trees whose slew reads over 85 % of the limit with case analysis
+# lifted, after the last setup repair
 # The routed repairs time these trees under case analysis, which holds their nets constant. On run r37 an
 # inv_1 that the clock-tree stage's repair had put into the scan-enable tree drove nine SCE pins over a
-# 0.4 mm route at 1.06 ns after every repair had run, and sign-off's electrical check read 103 such pins
-# over the 0.75 ns limit.
+# 0.4 mm route at 1.06 ns after every repair had run (1.08 ns at sign-off, whose electrical check read 103
+# such pins over the 0.75 ns limit). Sizing every driver over the 30 % margin and keeping the trees from the
+# last repair instead sized 171 drivers, moved 360 cells, and left 29 other pins over the limit at sign-off.
 proc test_tree_nets {} {
   set block [ord::get_db_block]
   set pending {}
@@ -304,7 +311,7 @@ proc size_up_test_trees {limit margin} {
       if {![regexp {^(.*__(?:buf|inv|clkbuf|clkinv))_(\d+)$} $master -> base drive] || $drive >= 8} {
         continue
       }
-      $inst swapMaster [[ord::get_db] findMaster ${base}_8]
+      $inst swapMaster [[ord::get_db] findMaster ${base}_[expr {$drive < 4 ? 4 : 8}]]
       lappend sized $inst
       incr changed
     }
@@ -317,7 +324,7 @@ proc size_up_test_trees {limit margin} {
 }
 set places [cell_places]
 global_route -start_incremental
-lassign [size_up_test_trees 0.75 $slew_margin] sized left
+lassign [size_up_test_trees 0.75 15] sized left
 detailed_placement
 set sized_nets {}
 foreach inst $sized {
@@ -329,19 +336,10 @@ foreach inst $sized {
 }
 lassign [unroute_moved $places $sized_nets] moved rerouted
 global_route -end_incremental
-puts "eco: [llength $sized] drivers of the test controls' trees sized up, $left over the margin left, $moved cells moved, $rerouted nets to route again"
+puts "eco: [llength $sized] drivers of the test controls' trees sized up, $left over 85 % of the limit left, $moved cells moved, $rerouted nets to route again"
 if {$rerouted > 0} {
   detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
 }
-set tree_nets [dict values [test_tree_nets]]
-set_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
-set_dont_touch [get_cells [lmap net $tree_nets {expr {[$net getFirstOutput] eq "NULL" ? [continue] : [[[$net getFirstOutput] getInst] getName]}}]]
-
-# Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
-# The margins cover the fast corner's smaller capacitance, which this repair does not extract. The setup
-# margin is 0.10 ns: with 0.05 ns, run r32's repair stopped at +0.010 ns, pricing the rest above its gain,
-# and the fill and final extraction left two ends at -0.011 ns in the flow, which the route gate fails.
-hook_routed_repair $rules_dir/rules.openrcx.sky130A.max.calibre 0.10 0.05 $out_dir/6_3_eco_drc.rpt $route_seconds
 
 # A buffer of its own for each SRAM input whose met3 side-area ratio the flow reads over the rule's 400
 # without a diode's credit (flow/macro_inputs.tcl), and route what changed
