@@ -12,3 +12,4 @@ AXI4 memory port, built as one hard block on sky130hd at 100 MHz.
 - `Stage margins <margins.html>`_ of the flow and their reasons
 - `Design review <design_review.html>`_ and the tests that cover it
 - `RC correlation <rc_correlation.html>`_ of the wire values before routing
+- `Release notes <release_notes.html>`_ of each release

@@ -4,15 +4,23 @@ Integration notes
 
 Autoharp-SBC sits between the four cores, which abut it on the west and east
 edges, and the memory subsystem across the die to the south. It is one flat
-hard block (``autoharp_sbc``, die 3013.00 x 2257.60 um) with one sign-off
+hard block (``autoharp_sbc``, die 3013.00 x 2254.88 um) with one sign-off
 level. These notes give what you need to place it, connect it and time it
 at the chip level. The port behaviour is in the interface specification, and
 the floorplan and clocking are in the specification.
 
-The figures here come from run r35, the release run of release 1.1 (commit
-45a88d3), unless a figure names another run. Release 1.0 (run r26)
-was built before the met1 wire capacitance was refitted; its figures are in
-git history at commit ba18892.
+The figures here come from run r39 (commit f5acadc), the record run of
+release 1.2, unless a figure names another run. Release 1.2 is not released.
+Its cell area misses the goal of 1,300,000 um2, and run r39 does not sign
+off, since five pins read over the slew limit at ss_100C_1v60, four of them
+on one net of the ``clk_bus`` tree (see Clocks). The sign-off of run r39
+also stopped before its clock checks ended and wrote no report. Its sign-off
+figures here are read from the timing, power and IR-drop results that it had
+written, and the figures of the clock checks (port registers and slew at
+register clock pins) are run r37's, whose layout differs from run r39's only
+after the routed limit repair. The notes of release 1.1 (run r35, signed
+off) are in git history at commit 45a88d3, and those of release 1.0 (run
+r26) at commit ba18892.
 Figures that rest on the SRAM macros' timing or power are estimates (see
 `SRAM macros`_).
 
@@ -28,11 +36,11 @@ asserted.
 
 The specification caps the ``clk_bus`` insertion delay at 4.0 ns at
 ss_100C_1v60 to match the cores' trees (Specification, section Clock plan).
-Run r35 meets it with 0.12 ns to spare (run r26: 0.29 ns). ``clk_mem`` has no cap; its
-insertion delay is longer than ``clk_bus``'s, and the memory port's budgets
-count from its own mean arrival.
+Run r39 meets it with 0.40 ns to spare (run r35: 0.12 ns). ``clk_mem`` has
+no cap; its insertion delay is longer than ``clk_bus``'s, and the memory
+port's budgets count from its own mean arrival.
 
-.. list-table:: Insertion delay from the clock pin to the register and macro clock pins, run r35 (ns)
+.. list-table:: Insertion delay from the clock pin to the register and macro clock pins, run r39 (ns)
    :header-rows: 1
 
    * - Clock
@@ -44,58 +52,66 @@ count from its own mean arrival.
      - Worst tree slew
    * - ``clk_bus``
      - ss_100C_1v60
-     - 3.259
-     - 3.882
-     - 4.076
-     - 3.788
-     - 0.636
+     - 3.064
+     - 3.602
+     - 3.782
+     - 3.498
+     - 0.737
    * - ``clk_bus``
      - tt_025C_1v80
-     - 1.809
-     - 2.145
-     - 2.252
-     - 2.098
-     - 0.389
+     - 1.701
+     - 1.973
+     - 2.072
+     - 1.929
+     - 0.447
    * - ``clk_bus``
      - ff_n40C_1v95
-     - 1.221
-     - 1.432
-     - 1.503
-     - 1.405
-     - 0.281
+     - 1.142
+     - 1.328
+     - 1.394
+     - 1.291
+     - 0.322
    * - ``clk_mem``
      - ss_100C_1v60
-     - 4.125
-     - 4.487
-     - 4.711
-     - 4.514
-     - 0.274
+     - 3.758
+     - 4.062
+     - 4.265
+     - 4.108
+     - 0.278
    * - ``clk_mem``
      - tt_025C_1v80
-     - 2.224
-     - 2.403
-     - 2.523
-     - 2.469
-     - 0.150
+     - 2.026
+     - 2.166
+     - 2.275
+     - 2.236
+     - 0.160
    * - ``clk_mem``
      - ff_n40C_1v95
-     - 1.457
-     - 1.580
-     - 1.659
-     - 1.630
-     - 0.110
+     - 1.331
+     - 1.422
+     - 1.493
+     - 1.467
+     - 0.111
 
 The first three columns and the slew come from the clock-tree check
 (``scripts/check_clock.tcl``) on extracted wires of the max, nominal and min
 rules. Both modes give the same figures. The mean arrival is the sign-off
 command's, over the block's registers, and it is the reference of the port
 budgets below. The worst tree slew lies at the input of a leaf driver, not
-at a register. The ``clk_bus`` tree has 19,814 clock pins and 8,420 cells
-(clock gates included), the ``clk_mem`` tree 1,132 pins and 556 cells. The
-worst slew at a register clock pin is 121 ps at tt_025C_1v80 (sign-off,
-limit 150 ps), at the release flop of the ``clk_bus`` reset synchronizer,
-which is clocked from a leaf net ahead of the gates so that the reset tree
-is launched about 0.44 ns earlier.
+at a register. On run r39 the sign-off reads it over the 0.75 ns limit at
+ss_100C_1v60, where the clock-tree check reads 0.737 ns. The pad buffer
+``clock_pad_283`` and the three leaf drivers that it drives
+(``clock_leaf_131`` to ``clock_leaf_133``) read up to 0.832 ns, and one
+long-net buffer (``long_slew546956``) reads 0.780 ns, so run r39 fails the
+sign-off's electrical check. The ``clk_bus`` tree has 19,838 clock pins and
+8,149 cells (clock gates included), the ``clk_mem`` tree 1,132 pins and 455
+cells. The worst slew at a register clock pin is 153 ps at tt_025C_1v80
+(sign-off of run r37, limit 150 ps), at
+``u_memory_port.capture_data[37]$_DFF_P_``, and 6 of the 20,946 register
+clock pins read over the limit, so run r37 fails the sign-off's clock check.
+The release flop of the ``clk_bus`` reset synchronizer is clocked from a
+leaf net ahead of the gates, so that the reset tree is launched 0.35 ns
+earlier.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -105,7 +121,7 @@ registers on port paths are held close to the mean arrival, so that one
 reference serves every port. The sign-off limit is 0.5 ns in ``func`` and
 1.2 ns in ``shift``.
 
-.. list-table:: Port registers, largest distance from the mean arrival, run r35 (ns)
+.. list-table:: Port registers, largest distance from the mean arrival, run r37 (ns)
    :header-rows: 1
 
    * - Clock
@@ -114,24 +130,24 @@ reference serves every port. The sign-off limit is 0.5 ns in ``func`` and
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_bus``
-     - 1,783
-     - 0.302
-     - 0.155
-     - 0.093
+     - 1,780
+     - 0.303
+     - 0.172
+     - 0.116
    * - ``clk_mem``
      - 799
-     - 0.163
-     - 0.088
-     - 0.058
+     - 0.172
+     - 0.093
+     - 0.059
 
 Pins
 ----
 
 All signal pins lie on the die edge. The specification gives each group's
 region (Specification, section Floorplan, table Pin regions). The table
-lists what run r35 placed.
+lists what run r39 placed.
 
-.. list-table:: Signal pins by edge, run r35
+.. list-table:: Signal pins by edge, run r39
    :header-rows: 1
 
    * - Pins
@@ -143,32 +159,32 @@ lists what run r35 placed.
      - West
      - met3
      - 410
-     - y = 1,364.4 to 2,060.7
+     - y = 1,363.1 to 1,919.3
    * - ``core1_*``
      - West
      - met3
      - 410
-     - y = 770.1 to 1,363.1
+     - y = 730.7 to 1,361.7
    * - ``core2_*``
      - East
      - met3
      - 410
-     - y = 1,364.4 to 2,056.7
+     - y = 1,363.1 to 1,919.3
    * - ``core3_*``
      - East
      - met3
      - 410
-     - y = 806.8 to 1,363.1
+     - y = 805.5 to 1,361.7
    * - ``mem_ar*``, ``mem_r*``
      - South
      - met2
      - 138
-     - x = 707.7 to 1,506.3
+     - x = 709.6 to 1,506.3
    * - ``mem_aw*``, ``mem_w*``, ``mem_b*``
      - South
      - met2
      - 148
-     - x = 1,507.2 to 2,902.8
+     - x = 1,507.2 to 2,887.2
    * - ``clk_bus``, ``clk_mem``
      - North
      - met2
@@ -178,7 +194,7 @@ lists what run r35 placed.
      - North
      - met2
      - 40
-     - x = 1,107.9 to 1,906.5
+     - x = 1,107.0 to 1,906.5
 
 The pin order within each region is the pin placer's. Take the exact
 positions from the LEF abstract. Route to the pins on met1 to met4 only,
@@ -222,17 +238,17 @@ early derates of 5 % (10 % on the SRAMs) are applied inside the block.
 
 Each budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. Your registers must therefore see the clock at that mean
-for the budgets to hold. While ``clk_bus`` is over its cap, its mean arrival
-at ss_100C_1v60 is 3.64 ns later than the end of a core tree of 4.0 ns. Do not
-time the core ports from the budgets in that case. Time them with the timing
-abstract or with the netlist and SPEF, whose arcs carry the block's real
-insertion delay.
+for the budgets to hold. On run r39 the mean arrival of ``clk_bus`` at
+ss_100C_1v60 is 3.498 ns, 0.50 ns before the end of a core tree of 4.0 ns.
+Where your registers see the clock elsewhere than at that mean, time the
+core ports with the timing abstract or with the netlist and SPEF, whose
+arcs carry the block's real insertion delay.
 
-At sign-off, run r35 meets setup and hold on every path, port paths
-included, in both modes at every corner: setup +0.069 ns at ss_100C_1v60,
-+2.672 ns at tt_025C_1v80 and +3.383 ns at ff_n40C_1v95 in ``func``, hold
-+0.041 ns at ff_n40C_1v95 (worst). Run r14 missed setup on three input-port
-paths by up to 0.092 ns.
+At sign-off, run r39 meets setup and hold on every path, port paths
+included, in both modes at every corner. In ``func`` setup reads +0.132 ns
+at ss_100C_1v60, +2.169 ns at tt_025C_1v80 and +3.038 ns at ff_n40C_1v95,
+and the worst hold +0.054 ns at ff_n40C_1v95. Run r14 missed setup on three
+input-port paths by up to 0.092 ns.
 
 The resets have no budget. Their wires to the synchronizers are bounded at
 10 ns and have no hold check, because both resets assert asynchronously.
@@ -313,7 +329,7 @@ Power
 vertical straps and met5 horizontal straps, all 1.6 um wide on met4 and
 met5.
 
-.. list-table:: Supply grid, run r35
+.. list-table:: Supply grid, run r39
    :header-rows: 1
 
    * - Layer
@@ -341,28 +357,28 @@ the list of points is written by the power-grid stage
 (``3_power_sources.toml``, copied into ``signoff/autoharp_sbc.power.toml``).
 The LEF gives the straps as the supply pins, on met5 only.
 
-.. list-table:: Static IR drop from the strap ends, run r35 (estimates)
+.. list-table:: Static IR drop from the strap ends, run r39 (estimates)
    :header-rows: 1
 
    * - Rail
      - Drop
      - Limit
    * - ``VDD``
-     - 0.56 % (10.0 mV)
+     - 0.44 % (7.93 mV)
      - 3 %
    * - ``VSS``
-     - 0.53 % (9.61 mV)
+     - 0.45 % (8.07 mV)
      - 3 %
 
 The drop was computed by the sign-off command at tt_025C_1v80 with the
 activity of the sustained workload and 6 mW per 256x32 macro and 9 mW per
-512x32 macro. The block draws 243.5 mW on that workload (137.1 mW of it
-in the macros, 76.3 mW in the clock network), an estimate because the
-macros' power is assumed. The worst points lie at macros: ``VDD`` at tag
-bank 3's macro (1,236.6, 1,030.3 um), ``VSS`` at the low writeback
-line-buffer macro (1,878.1, 261.7 um).
+512x32 macro. The block draws 196.4 mW on that workload (101.5 mW of it
+in the macros, 65.6 mW in the clock network, run r39), an estimate
+because the macros' power is assumed. The worst point of ``VDD`` lies at
+``_071645_`` (1,441.9, 1,460.6 um), that of ``VSS`` at ``clock_top_32``
+(1,255.6, 1,245.8 um).
 
-.. list-table:: Workload power by group, run r35 (estimates)
+.. list-table:: Workload power by group, run r39 (estimates)
    :header-rows: 1
 
    * - Group
@@ -373,165 +389,165 @@ line-buffer macro (1,878.1, 261.7 um).
      - Share
    * - Clock network
      -
-     - 8,976
-     - 166,611.0
-     - 76.320
-     - 31.3 %
+     - 8,604
+     - 152,764.0
+     - 65.562
+     - 33.4 %
    * -
      - Clock tree stages and leaf drivers
-     - 1,513
-     - 21,830.9
-     - 28.449
-     - 11.7 %
+     - 1,390
+     - 20,397.1
+     - 26.376
+     - 13.4 %
    * -
      - Clock gates from synthesis
-     - 706
-     - 15,879.0
-     - 2.211
-     - 0.9 %
+     - 730
+     - 16,418.2
+     - 2.320
+     - 1.2 %
    * -
      - Clock-gate copies
-     - 4,609
-     - 103,742.0
-     - 15.640
-     - 6.4 %
+     - 4,519
+     - 101,681.3
+     - 15.278
+     - 7.8 %
    * -
      - Clock pad buffers
-     - 1,444
-     - 19,874.1
-     - 22.469
-     - 9.2 %
+     - 1,261
+     - 8,982.4
+     - 14.207
+     - 7.2 %
    * -
      - Clock stand-in buffers
      - 704
      - 5,285.1
-     - 7.552
-     - 3.1 %
+     - 7.381
+     - 3.8 %
    * - Registers
      -
-     - 20,922
-     - 577,081.0
-     - 18.097
-     - 7.4 %
+     - 20,946
+     - 578,384.7
+     - 18.260
+     - 9.3 %
    * - Combinational logic
      -
-     - 60,299
-     - 399,516.9
-     - 2.398
-     - 1.0 %
+     - 60,245
+     - 402,807.6
+     - 2.735
+     - 1.4 %
    * -
      - Logic from synthesis
-     - 46,736
-     - 315,188.5
-     - 1.546
-     - 0.6 %
+     - 44,666
+     - 303,491.1
+     - 1.777
+     - 0.9 %
    * -
      - Logic rebuilt by repair
-     - 13,359
-     - 83,562.6
-     - 0.851
-     - 0.3 %
+     - 15,187
+     - 97,845.1
+     - 0.958
+     - 0.5 %
    * -
      - Tie cells added
-     - 204
-     - 765.7
+     - 392
+     - 1,471.4
      - 0.000
      - 0.0 %
    * - Repair and long-net buffers
      -
-     - 36,010
-     - 257,385.6
-     - 9.437
-     - 3.9 %
+     - 30,318
+     - 227,929.9
+     - 8.205
+     - 4.2 %
    * -
      - Repair buffers
-     - 31,979
-     - 227,932.4
-     - 9.138
-     - 3.8 %
+     - 26,879
+     - 204,652.5
+     - 7.858
+     - 4.0 %
    * -
      - Long-net slew buffers
-     - 894
-     - 13,304.0
-     - 0.240
+     - 562
+     - 8,276.7
+     - 0.275
      - 0.1 %
    * -
      - Hold cells
-     - 2,815
-     - 14,167.3
-     - 0.048
+     - 2,548
+     - 12,807.3
+     - 0.052
      - 0.0 %
    * -
      - SRAM input buffers
-     - 24
-     - 180.2
-     - 0.003
+     - 22
+     - 165.2
+     - 0.002
      - 0.0 %
    * -
      - Antenna repeaters and loads
-     - 298
-     - 1,801.7
-     - 0.008
+     - 307
+     - 2,028.2
+     - 0.019
      - 0.0 %
    * - Port buffers and fan-out trees
      -
-     - 2,944
-     - 21,652.0
-     - 0.136
+     - 3,093
+     - 19,045.8
+     - 0.233
      - 0.1 %
    * -
      - Port buffers
-     - 1,568
-     - 7,589.8
-     - 0.134
+     - 1,894
+     - 11,131.9
+     - 0.231
      - 0.1 %
    * -
      - Reset and scan-enable trees
-     - 1,376
-     - 14,062.2
+     - 1,199
+     - 7,913.8
      - 0.002
      - 0.0 %
    * - SRAM
      -
      - 12
      - 2,663,854.3
-     - 137.071
-     - 56.3 %
+     - 101.453
+     - 51.6 %
    * - Physical cells
      -
-     - 305,061
-     - 2,352,643.9
+     - 291,637
+     - 2,385,818.2
      - 0.001
      - 0.0 %
    * -
      - Antenna diodes
-     - 1,152
-     - 2,882.8
+     - 1,353
+     - 3,385.7
      - 0.000
      - 0.0 %
    * -
      - Tap cells
-     - 50,162
-     - 62,762.7
+     - 50,054
+     - 62,627.6
      - 0.000
      - 0.0 %
    * -
      - Decap cells
-     - 198,487
-     - 2,195,354.3
+     - 195,803
+     - 2,246,366.9
      - 0.001
      - 0.0 %
    * -
      - Fill cells
-     - 55,260
-     - 91,644.1
+     - 44,427
+     - 73,437.9
      - 0.000
      - 0.0 %
    * - All instances
      -
-     - 434,224
-     - 6,438,744.7
-     - 243.460
+     - 414,855
+     - 6,430,604.4
+     - 196.450
      - 100 %
 
 The SRAM row includes the 6 mW per 256x32 macro and 9 mW per 512x32 macro
@@ -540,10 +556,10 @@ report of ``make power-groups`` (``scripts/power_by_group.py``), which runs
 after the sign-off.
 
 Drops of the levels add. The block is signed off against 3 % per rail of
-its own, measured from the strap ends, and uses 0.56 % of it in run r35.
+its own, measured from the strap ends, and uses 0.45 % of it in run r39.
 Your grid's drop up to the strap ends comes on top. If your chip holds 3 %
-per rail from its supply to the cells, your grid may drop at most 2.44 %
-(43.9 mV at 1.80 V) up to the strap ends with the run r35 figure. Keep a
+per rail from its supply to the cells, your grid may drop at most 2.55 %
+(45.9 mV at 1.80 V) up to the strap ends with the run r39 figure. Keep a
 reserve for the block until its macro power is measured.
 
 Scan
@@ -556,7 +572,7 @@ the test enable of every clock gate, so the gated registers shift.
 ``test_mode`` passes both reset pins straight to the logic, so the tester
 controls the resets and shifting cannot reset a flip-flop.
 
-.. list-table:: Scan chains, run r35
+.. list-table:: Scan chains, run r39
    :header-rows: 1
 
    * - Chains
@@ -566,7 +582,7 @@ controls the resets and shifting cannot reset a flip-flop.
    * - 0 to 14
      - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk_bus``
-     - 1,319 or 1,320 each (19,790 in all)
+     - 1,320 or 1,321 each (19,814 in all)
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``clk_mem``
@@ -575,8 +591,8 @@ controls the resets and shifting cannot reset a flip-flop.
 Each ``scan_out`` is connected to the last flop of its chain. The
 placement stage writes each chain's clock, length, first flop and last flop
 to ``scan_chains.txt`` beside the layout. The shift check simulates all 16
-chains on the routed netlist, and all shift in run r35. At sign-off, mode
-``shift`` has +6.095 ns setup slack at ss_100C_1v60 and +0.041 ns hold slack
+chains on the routed netlist, and all shift in run r39. At sign-off, mode
+``shift`` has +3.967 ns setup slack at ss_100C_1v60 and +0.054 ns hold slack
 at ff_n40C_1v95.
 
 SRAM macros
@@ -586,6 +602,16 @@ The block holds eight sky130_sram_1kbyte_1rw1r_32x256_8 and four
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. Their kit views limit what the
 figures can claim.
 
+- Clocks. Each port of a macro is clocked through a clock gate in its
+  wrapper. The gate opens in every cycle in which the port is selected and
+  in the cycle after, so that the macro's registered controls are
+  deselected before its clock stops. It also stays open through a bus
+  reset (``rst_bus_n``) and while ``scan_en`` is 1. A port's clock
+  therefore stops whenever the port is idle. The 24 gates sit at the
+  macros' clock pins inside the ``clk_bus`` tree, and the insertion delays
+  above include them. A chip-level check that expects a free-running clock
+  at the macros' pins, such as a memory test or a power analysis with its
+  own clock activity, must take the gates into account.
 - Timing. The macros have a typical Liberty view only (TT, 1.8 V, 25 C). The
   flow and sign-off use it at every corner, with derates of 10 % instead of
   5 %. Every slack on a path into or out of a macro, and every timing
@@ -638,7 +664,7 @@ Note what the views leave out.
   and ``clk_bus`` and their 10 ns bounds included, so a chip-level check of
   those crossings needs the netlist, its SPEF and the block's SDC.
 - The timing abstract holds no power. Use the block's power on the
-  workload (243.5 mW, run r35, estimate) for the chip's power budget.
+  workload (196.4 mW, run r39, estimate) for the chip's power budget.
 - Each timing abstract carries its mode's case analysis (``scan_en`` and
   ``test_mode`` at 0 in ``func``, at 1 in ``shift``), so neither times a
   change of mode.
@@ -649,19 +675,21 @@ Note what the views leave out.
   without the clock's insertion. Time them with the same bound
   (``set_max_delay -ignore_clock_latency``), not against the clock edge.
 - The abstract's arcs already carry the block's derates and insertion delay
-  (``doc/views.rst``): do not derate it again. It never reads more slack than
-  flat timing of the block with the same budgets (bound 10 ps, checked by
-  ``make compare-abstract`` in both modes at every corner).
-- On the memory port outputs the abstract reads up to 0.334 ns less setup
-  slack and 0.165 ns less hold slack than flat timing at ss_100C_1v60 (run
-  r35). Flat timing against the budgets credits the clock path that the
-  launching register shares with the block's ``clk_mem`` reference register;
-  a register of your chip shares no such path, so close the memory port on
-  the abstract's figures. Where that margin is short, time the block flat
-  from the netlist, SPEF and SDC with your own capture registers, which gives
-  the credit that the clock paths really share and no more.
+  (see Hand-off views), so do not derate it again. It never reads more
+  slack than flat timing of the block with the same budgets (bound 10 ps,
+  checked by ``make compare-abstract`` in both modes at every corner).
+- On the memory port outputs the abstract reads up to 0.315 ns less setup
+  slack and 0.188 ns less hold slack than flat timing at ss_100C_1v60 (run
+  r39). Its setup slack there is -0.140 ns (flat +0.175 ns), so on the
+  abstract the memory port outputs miss the specification's 5.0 ns budget at
+  ss_100C_1v60. Flat timing against the budgets credits the clock path that
+  the launching register shares with the block's ``clk_mem`` reference
+  register. A register of your chip shares no such path, so close the memory
+  port on the abstract's figures. Where that margin is short, time the block
+  flat from the netlist, SPEF and SDC with your own capture registers, which
+  gives the credit that the clock paths really share and no more.
 - The chain list is not among the views. It stands in ``scan_chains.txt``
   beside the layout, and the netlist gives each chain's order.
-- The views carry no statement of the insertion cap; run r35 meets it
-  (3.882 ns at ss_100C_1v60), and the abstract gives each corner's clock
+- The views carry no statement of the insertion cap. Run r39 meets it
+  (3.602 ns at ss_100C_1v60), and the abstract gives each corner's clock
   insertion for matching the cores' trees.

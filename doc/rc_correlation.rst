@@ -7,7 +7,9 @@ resistance and capacitance instead of extracted parasitics. These wire
 values stand in ``flow/layer_rc.tcl``. The flow is accepted when the median
 ratio of extracted to estimated R and C, over the block's routed nets longer
 than 100 um, is within 5 % of 1 on every layer. On the routed layout of run
-r35, every layer meets it, met1 capacitance with the least to spare (1.048).
+r39, no layer's capacitance meets it (met3 reads 1.101), and the values have
+not been refitted for that layout. On run r35, the release run of release
+1.1, every layer met it, met1 capacitance with the least to spare (1.048).
 On run r26, the release run of release 1.0, met1 capacitance missed it at
 1.054, and the met1 value was refitted for run r27 on.
 
@@ -120,14 +122,14 @@ capacitance of the max rules at the slow corner, are covered by the stage
 margins (see Timing margins). The R ratio compares total resistance, not
 the resistance from the driver to each sink.
 
-Results of run r35
+Results of run r39
 ------------------
 
-Run r35's final layout was extracted with the nominal rules by ``make
-check-rc``. 26,269 routed nets are longer than 100 um, and none is missing
+Run r39's final layout was extracted with the nominal rules by ``make
+check-rc``. 24,877 routed nets are longer than 100 um, and none is missing
 from the extraction.
 
-.. list-table:: Extracted over estimated, median per layer (run r35)
+.. list-table:: Extracted over estimated, median per layer (run r39)
    :header-rows: 1
 
    * - Layer
@@ -137,46 +139,62 @@ from the extraction.
      - R ratio
      - Result
    * - met1
-     - 30.6 %
-     - 5,592
-     - 1.048
+     - 28.5 %
+     - 4,596
+     - 1.064
      - 1.002
-     - within 5 %
+     - C over 5 %
    * - met2
-     - 24.7 %
-     - 4,697
-     - 1.033
-     - 1.002
-     - within 5 %
+     - 24.0 %
+     - 3,942
+     - 1.053
+     - 1.003
+     - C over 5 %
    * - met3
-     - 26.2 %
-     - 4,349
-     - 1.038
-     - 1.000
-     - within 5 %
+     - 26.8 %
+     - 4,193
+     - 1.101
+     - 0.999
+     - C over 5 %
    * - met4
-     - 18.4 %
-     - 3,146
-     - 1.009
-     - 1.001
-     - within 5 %
+     - 20.7 %
+     - 3,234
+     - 1.073
+     - 1.000
+     - C over 5 %
    * - All long nets
      - 100 %
-     - 26,269
-     - 1.047
-     - 1.000
-     - within 5 %
+     - 24,877
+     - 1.088
+     - 0.999
+     - C over 5 %
 
-The refit took met1's value up by 3.1 %, and its median came down by
-0.6 % only (from 1.054 on run r26): the refit changed the placement and the
-tree (run record of runs r27 to r31), and on the new layout every layer's
-capacitance reads 1.5 to 2.3 % higher than on run r26 (met2 1.033 against
-1.017, met3 1.038 against 1.015). met1 now meets the bar with 0.2 % to
-spare. The fit on run r35 alone gives 208.2 aF/um for met1 (met2 172.9,
-met3 205.4, met4 190.9 aF/um; R within 0.4 %). All layers reading high
-together points at the layout rather than at one layer's value; the cause
-was not analysed further. The flow's final timing and its routed repair
-work on extracted wires, so the ratios bear on the stages before routing.
+Every layer's capacitance reads above the bar, met3 the most (1.101), and
+the median over all long nets is 1.088. The resistance agrees within 0.3 %
+on every layer. The flow therefore misses the correlation criterion on run
+r39, and the wire values in ``flow/layer_rc.tcl`` have not been refitted.
+Run r37, whose layout differs from run r39's only after the routed limit
+repair, reads the same medians within 0.001. The fit on run r39 alone
+gives 208.9 aF/um for met1 (met2 168.8, met3 207.7, met4 205.0 aF/um; R
+within 0.5 %). Against run r35, every layer's capacitance ratio rose by
+0.016 to 0.064 (met1 1.064 against 1.048, met4 1.073 against 1.009). Run
+r39 differs from run r35 in its placement, clock tree and routed repair
+(see Timing margins), and the cause of the rise was not analysed. The
+flow's final timing and its routed repair work on extracted wires, so the
+ratios bear on the stages before routing, whose margins were set on the
+values in use.
+
+Run r35
+~~~~~~~
+
+On run r35, the release run of release 1.1, with met1 at 205.0 aF/um,
+26,269 long nets: C ratios 1.048 (met1, 5,592 nets), 1.033 (met2), 1.038
+(met3), 1.009 (met4), 1.047 in all; R ratios 1.000 to 1.002. The refit had
+taken met1's value up by 3.1 %, and its median came down by 0.6 % only
+(from 1.054 on run r26), since the refit changed the placement and the tree
+(run record of runs r27 to r31), and on the new layout every layer's
+capacitance read 1.5 to 2.3 % higher than on run r26. The fit on run r35
+gave 208.2 aF/um for met1 (met2 172.9, met3 205.4, met4 190.9 aF/um).
 
 Run r26
 ~~~~~~~
@@ -195,12 +213,12 @@ On run r14, 25,407 long nets: C ratios 1.046 (met1), 1.008 (met2), 1.001
 Layers with too few nets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-li1 and met5 carry no wire of any long net in run r35 (nor in runs r26 and r14), so their
+li1 and met5 carry no wire of any long net in run r39 (nor in runs r35, r26 and r14), so their
 values are not judged. met5 holds only the power grid. The via resistances are not judged
 alone. They enter each net's estimated R, which agrees on every layer.
 Long nets with no layer that holds half their length are judged only in the
-median over all long nets (7,122 of 25,407 on run r14; run r35 judges 17,784
-of 26,269 by layer).
+median over all long nets (7,122 of 25,407 on run r14; run r39 judges 15,965
+of 24,877 by layer).
 
 Refitting
 ---------

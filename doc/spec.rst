@@ -981,9 +981,11 @@ its taps once more on the routed wires (step 7, ``flow/clock_balance.tcl``).
    ``sdlclkp_4`` output stays under the clock-pin slew limit of 0.15 ns at
    tt_025C_1v80 once routed (with 0.040 pF, routed groups reached 0.049 to
    0.052 pF and 0.162 ns).
-2. The registers and macro clock pins that no gate serves get a
-   ``clkbuf_4`` stand-in buffer, grouped in the same way, so that every
-   register sees one stage like a gate's.
+2. The registers that no gate serves get a ``clkbuf_4`` stand-in buffer,
+   grouped in the same way, so that every register sees one stage like a
+   gate's. Each SRAM port has a clock gate of its own in its wrapper, which
+   opens in the cycles in which the port is selected and in the cycle after,
+   and is placed at the macro's clock pin.
 3. The gates and stand-ins are split into 128 regions of equal count by
    cuts across the longer side, with a tap at each region's centre. The
    regions are grouped into 8 sectors of equal count, and each sector into
@@ -1004,19 +1006,23 @@ its taps once more on the routed wires (step 7, ``flow/clock_balance.tcl``).
    tap stage carries more than 500 um of wire and inputs counted as a star,
    and on an odd count of inverters. Below them a ``clkinv_8`` leaf driver
    serves the gates and stand-ins of each 120 um tile, at most 16 of them.
-6. Early leaves of a tap get a smaller driver, and early taps get
-   ``clkbuf_8`` pad buffers in 0.22 ns steps toward the latest tap, on
-   placement estimates. The tree's stages and nets are then kept from
+6. Early leaves of a tap get a smaller driver, and early taps get a chain
+   of pad buffers toward the latest tap, on placement estimates: ``clkbuf_2``
+   buffers of about 0.18 ns each and one ``clkbuf_8`` at the end, which
+   drives the tap's leaf drivers. A ``clkbuf_2`` draws about a third of a
+   ``clkbuf_8``'s power for a similar delay. The tree's stages and nets are then kept from
    repair, and its nets are routed on met3 and met4 at twice the default
    spacing.
 7. Routed and extracted, the tree's nets carry 0.82 to 1.36 times their
    estimated wire capacitance, and the way to a leaf driver came out up to
    0.32 ns faster or 0.13 ns slower than estimated (run r20). After
    detailed routing, each tap's chain of pad buffers is therefore made
-   shorter or longer on extracted wires of the slow rules, so that every tap
-   reaches its latest register within one pad's delay under the earliest
-   time at which the latest tap can be reached, and the changed nets are
-   routed again before the routed repair.
+   shorter or longer at its head by ``clkbuf_2`` buffers, on extracted
+   wires of the slow rules, so that every tap reaches its latest register
+   within one small pad's delay under the earliest time at which the latest
+   tap can be reached, and the changed nets are routed again before the
+   routed repair. The ``clkbuf_8`` at the tap stays, and a tap without pads
+   that needs some gets a chain ending in one.
 
 ``clk_mem`` gets the same gate copies and stand-in buffers (steps 1 and 2),
 and the tree builder then builds its tree from its pin to them, so that its
@@ -1024,7 +1030,7 @@ registers sit one stage below a balanced tree. Only clock gates and
 ``clkbuf`` and ``clkinv`` cells of drive 2 to 8 are used in either tree.
 
 The table gives the latencies at ss_100C_1v60 at the clock-tree stage of run
-r31 on placement estimates, and on its routed layout. A gate is timed at
+r39 on placement estimates, and on its routed layout. A gate is timed at
 its clock pin.
 
 .. list-table:: ``clk_bus`` latency at ss_100C_1v60 (ns)
@@ -1032,50 +1038,51 @@ its clock pin.
 
    * - Point
      - Budget
-     - Clock-tree stage, run r31
-     - Routed, run r31
+     - Clock-tree stage, run r39
+     - Routed, run r39
    * - Gate clock pins
      - 2.85
-     - 3.49 to 3.92
+     - 3.25 to 3.62
      - not read
    * - Gate outputs
      - 3.25
-     - 3.79 to 4.26
+     - 3.55 to 3.99
      - not read
    * - Registers
      - 3.85
-     - 3.75 to 4.26
-     - 3.26 to 3.88
-   * - Macro clock pins
+     - 3.55 to 3.99
+     - 3.06 to 3.60
+   * - Macro clock pins (behind their port gates)
      - 2.96
-     - 3.77 to 4.26
+     - 3.61 to 3.92
      - not read
 
 The segment budgets of the plan are missed before the gates (the trunk and
-branches take 3.49 to 3.92 ns against 2.85 ns), and the whole tree meets the
-cap: routed, ``scripts/check_clock.tcl`` reads 3.258 to 3.880 ns at
-ss_100C_1v60, 1.808 to 2.144 ns at tt_025C_1v80 and 1.220 to 1.432 ns at
-ff_n40C_1v95 on run r31 (3.180 to 3.709 ns at ss on run r26, before the met1
-capacitance was refitted and the placement changed with it). The release
-flop of the ``clk_bus`` reset synchronizer is clocked from a leaf net
-ahead of the gates (``flow/reset_launch.tcl``), which launches the reset
-tree about 0.44 ns earlier. The earlier trees, built by the tree builder
-from the pin, reached 6.98 to 7.86 ns on run r14. runs/clock_tree.rst
-records every structure tried.
+branches take 3.25 to 3.62 ns against 2.85 ns), and the whole tree meets the
+cap: routed, ``scripts/check_clock.tcl`` reads 3.064 to 3.602 ns at
+ss_100C_1v60 and 1.701 to 1.973 ns at tt_025C_1v80 on run r39 (3.259 to
+3.882 ns at ss on run r35, with ``clkbuf_8`` pad chains). The release flop
+of the ``clk_bus`` reset synchronizer is clocked from a leaf net ahead of
+the gates (``flow/reset_launch.tcl``), which launches the reset tree about
+0.35 ns earlier. The earlier trees, built by the tree builder from the pin,
+reached 6.98 to 7.86 ns on run r14. runs/clock_tree.rst records every
+structure tried.
 
-.. list-table:: ``clk_bus`` tree size, run r31, clock-tree stage
+.. list-table:: ``clk_bus`` tree size, run r39, clock-tree stage
    :header-rows: 1
 
    * - Part
      - Cells
    * - Gate copies, drive 4
-     - 4,307
-   * - Stages, taps and leaf drivers
-     - 1,299
+     - 4,243
+   * - Stages and taps
+     - 546
+   * - Leaf drivers
+     - 706
    * - Pad buffers
-     - 1,599 (before the routed balance)
+     - 1,535 (1,229 ``clkbuf_2``, 306 ``clkbuf_8``, before the routed balance)
    * - Stand-in buffers
-     - 683
+     - 682
 
 The clock-tree check (``scripts/check_clock.tcl``) reads the built tree in
 each mode and corner and fails when a ``clk_bus`` sink is later than 4.0 ns

@@ -68,12 +68,12 @@ The raw models are not fit to hand over. On run r34 (read at ss_100C_1v60):
   the SDC bounds the resets at 10 ns with clock latency ignored: they read
   up to 4.04 ns more slack than flat timing.
 
-The calibration moved the tables by the following amounts on run r35, in ns
+The calibration moved the tables by the following amounts on run r39, in ns
 (late clock-to-output, early clock-to-output, setup and hold); the
 ``views:`` and ``calibrate_model:`` lines of ``make views`` give them for
 each run.
 
-.. list-table:: Table moves by the calibration, run r35, ``func`` mode (``shift`` moves the same tables by the same amounts, but has no reset arcs, which case analysis holds)
+.. list-table:: Table moves by the calibration, run r39, ``func`` mode (``shift`` moves the same tables by the same amounts, but has no reset arcs, which case analysis holds)
    :header-rows: 1
 
    * - Corner
@@ -82,20 +82,20 @@ each run.
      - Setup
      - Hold
    * - ss_100C_1v60
-     - +0.267 to +0.522
-     - -0.386 to -0.243
-     - -0.509 to +4.038 (resets)
-     - +0.008 to +0.078
+     - +0.259 to +0.514
+     - -0.409 to -0.242
+     - -0.730 to +3.563 (resets)
+     - +0.009 to +0.076
    * - tt_025C_1v80
-     - +0.143 to +0.281
-     - -0.210 to -0.131
-     - -0.232 to +2.179 (resets)
-     - +0.004 to +0.044
+     - +0.138 to +0.279
+     - -0.215 to -0.132
+     - -0.319 to +1.930 (resets)
+     - +0.005 to +0.042
    * - ff_n40C_1v95
-     - +0.094 to +0.182
-     - -0.136 to -0.087
-     - -0.138 to +1.434 (resets)
-     - +0.003 to +0.029
+     - +0.090 to +0.183
+     - -0.140 to -0.086
+     - -0.177 to +1.273 (resets)
+     - +0.003 to +0.027
 
 Each flat figure is taken on the side that can only lose slack, since the
 abstract cannot see the clock path that a top shares with the block: a late
@@ -184,12 +184,12 @@ reading 0.061 ns more setup slack than flat timing on the core 0 outputs at
 ss_100C_1v60.
 
 The table gives the worst slack of each port group in ns as abstract / flat,
-on run r35. In ``shift`` every setup figure is the ``func`` one plus the
+on run r39. In ``shift`` every setup figure is the ``func`` one plus the
 30 ns of the longer period (within 3 ps), and every hold figure equals it
 (the reset inputs are held by case analysis in ``shift``). All figures are estimates,
 because they rest on typical-only SRAM timing.
 
-.. list-table:: Worst port slack in ns, abstract / flat, ``func`` mode, run r35 (estimates)
+.. list-table:: Worst port slack in ns, abstract / flat, ``func`` mode, run r39 (estimates)
    :header-rows: 1
 
    * - Ports
@@ -200,119 +200,124 @@ because they rest on typical-only SRAM timing.
      - Setup ff_n40C_1v95
      - Hold ff_n40C_1v95
    * - Core 0 inputs
-     - 0.083 / 0.091
-     - 0.420 / 0.432
-     - 2.878 / 2.883
-     - 0.184 / 0.191
-     - 3.904 / 3.908
-     - 0.099 / 0.103
+     - 0.124 / 0.138
+     - 0.397 / 0.407
+     - 2.770 / 2.774
+     - 0.168 / 0.173
+     - 3.860 / 3.863
+     - 0.089 / 0.093
    * - Core 0 outputs
-     - 0.656 / 0.695
-     - 0.682 / 0.703
-     - 3.021 / 3.034
-     - 0.302 / 0.314
-     - 3.974 / 3.982
-     - 0.168 / 0.177
+     - 0.249 / 0.280
+     - 1.077 / 1.097
+     - 2.786 / 2.798
+     - 0.529 / 0.541
+     - 3.815 / 3.827
+     - 0.315 / 0.331
    * - Core 1 inputs
-     - 0.163 / 0.169
-     - 0.519 / 0.529
-     - 2.933 / 2.989
-     - 0.229 / 0.235
-     - 4.005 / 4.008
-     - 0.115 / 0.117
+     - 0.125 / 0.133
+     - 0.338 / 0.349
+     - 2.809 / 2.813
+     - 0.123 / 0.130
+     - 3.869 / 3.872
+     - 0.044 / 0.048
    * - Core 1 outputs
-     - 0.218 / 0.240
-     - 0.737 / 0.758
-     - 2.799 / 2.811
-     - 0.325 / 0.337
-     - 3.857 / 3.865
-     - 0.151 / 0.160
+     - 0.172 / 0.194
+     - 0.956 / 0.976
+     - 2.780 / 2.792
+     - 0.440 / 0.452
+     - 3.816 / 3.828
+     - 0.236 / 0.252
    * - Core 2 inputs
-     - 0.146 / 0.151
-     - 0.355 / 0.373
-     - 2.817 / 2.821
-     - 0.145 / 0.154
-     - 3.863 / 3.866
-     - 0.058 / 0.066
+     - 0.267 / 0.406
+     - 0.468 / 0.478
+     - 2.934 / 2.988
+     - 0.227 / 0.232
+     - 3.958 / 3.992
+     - 0.126 / 0.130
    * - Core 2 outputs
-     - 0.431 / 0.470
-     - 0.670 / 0.708
-     - 2.876 / 2.889
-     - 0.283 / 0.305
-     - 3.876 / 3.884
-     - 0.140 / 0.156
+     - 0.095 / 0.126
+     - 0.986 / 1.024
+     - 2.702 / 2.715
+     - 0.475 / 0.497
+     - 3.766 / 3.779
+     - 0.289 / 0.297
    * - Core 3 inputs
-     - 0.123 / 0.128
-     - 0.508 / 0.515
-     - 2.878 / 2.881
-     - 0.226 / 0.238
-     - 3.946 / 3.949
-     - 0.117 / 0.124
+     - 0.497 / 0.529
+     - 0.520 / 0.527
+     - 2.904 / 2.931
+     - 0.233 / 0.237
+     - 3.933 / 3.948
+     - 0.117 / 0.120
    * - Core 3 outputs
-     - 0.158 / 0.181
-     - 0.919 / 0.957
-     - 2.792 / 2.805
-     - 0.392 / 0.414
-     - 3.861 / 3.869
-     - 0.189 / 0.205
+     - 0.106 / 0.137
+     - 1.063 / 1.100
+     - 2.704 / 2.716
+     - 0.490 / 0.512
+     - 3.767 / 3.779
+     - 0.280 / 0.288
    * - Memory port inputs
-     - 0.820 / 0.882
-     - 0.633 / 0.642
-     - 2.639 / 2.679
-     - 0.296 / 0.301
-     - 3.362 / 3.389
-     - 0.152 / 0.155
+     - 0.009 / 0.060
+     - 0.349 / 0.361
+     - 2.148 / 2.174
+     - 0.181 / 0.187
+     - 3.038 / 3.056
+     - 0.101 / 0.104
    * - Memory port outputs
-     - 0.407 / 0.741
-     - 0.465 / 0.630
-     - 2.439 / 2.561
-     - 0.183 / 0.273
-     - 3.251 / 3.333
-     - 0.090 / 0.149
+     - -0.140 / 0.175
+     - 0.359 / 0.547
+     - 2.202 / 2.302
+     - 0.155 / 0.257
+     - 3.119 / 3.186
+     - 0.077 / 0.145
    * - Reset inputs
-     - 5.732 / 5.796
+     - 6.462 / 6.531
      - none / none
-     - 7.658 / 7.695
+     - 8.095 / 8.134
      - none / none
-     - 8.443 / 8.469
+     - 8.750 / 8.776
      - none / none
    * - Scan and test inputs
-     - 1.719 / 1.724
-     - 0.516 / 0.521
-     - 3.599 / 3.602
-     - 0.228 / 0.231
-     - 4.361 / 4.363
-     - 0.112 / 0.115
+     - 2.057 / 2.062
+     - 0.820 / 0.826
+     - 3.784 / 3.787
+     - 0.423 / 0.429
+     - 4.488 / 4.491
+     - 0.268 / 0.273
    * - Status and scan outputs
-     - 1.523 / 1.546
-     - 0.998 / 1.018
-     - 3.538 / 3.551
-     - 0.479 / 0.499
-     - 4.333 / 4.342
-     - 0.285 / 0.301
+     - 1.884 / 1.906
+     - 1.257 / 1.294
+     - 3.699 / 3.711
+     - 0.627 / 0.693
+     - 4.404 / 4.420
+     - 0.386 / 0.394
 
-The abstract reads more slack than flat timing nowhere: the closest figure is
--0.002 ns (core 1 inputs, hold at ff_n40C_1v95). On run r32, before the
-calibration, it read up to 0.498 ns more output setup slack and 0.24 ns more
-output hold slack than flat timing, and up to 0.44 ns less input setup slack.
+The abstract reads more slack than flat timing nowhere. The closest figure
+is -0.003 ns (core 3 inputs, hold at ff_n40C_1v95, and three others). On
+run r32, before the calibration, it read up to 0.498 ns more output setup
+slack and 0.24 ns more output hold slack than flat timing, and up to
+0.44 ns less input setup slack.
 
-It is more than 0.10 ns pessimistic on the memory port outputs alone: by
-0.334 ns in setup and 0.165 ns in hold at ss_100C_1v60, and by 0.122 ns in
-setup at tt_025C_1v80, in both modes. The cause is the clock reconvergence
-credit of flat timing. The budgets count from a reference register inside
-the block, so flat timing credits the clock path that the launching register
-shares with that register: on ``mem_rready`` at ss_100C_1v60 the credit is
-0.383 ns (read on run r34's layout, which run r35 repeats), the 10 % spread
-of the derates over a shared path of about 3.8 ns, most of the ``clk_mem``
-tree's 4.5 ns, and the abstract reads 0.39 ns less slack there. The abstract has no such credit, and a register of
-your chip that captures the port shares no clock path with the block beyond
-the block's clock pin, so the abstract's figure is the one your chip gets.
-Elsewhere the abstract is within 0.064 ns of flat timing (reset inputs,
-setup at ss_100C_1v60; 0.062 ns on the memory port inputs at ss_100C_1v60,
-0.056 ns on the core 1 inputs at tt_025C_1v80), and within 0.040 ns on the core outputs.
-These smaller differences were not traced path by path; they are of the
-size of the reconvergence credit on shorter shared clock paths plus the
-drivers' spread above.
+It is more than 0.10 ns pessimistic on the memory port outputs, by
+0.315 ns in setup and 0.188 ns in hold at ss_100C_1v60 and by 0.100 ns in
+setup and 0.102 ns in hold at tt_025C_1v80, and on the core 2 inputs, by
+0.139 ns in setup at ss_100C_1v60, in both modes. On the memory port
+outputs the cause is the clock reconvergence credit of flat timing. The
+budgets count from a reference register inside the block, so flat timing
+credits the clock path that the launching register shares with that
+register. On ``mem_rready`` at ss_100C_1v60 the credit was 0.383 ns on run
+r34's layout, the 10 % spread of the derates over a shared path of about
+3.8 ns, most of the ``clk_mem`` tree. The abstract has no such credit, and
+a register of your chip that captures the port shares no clock path with
+the block beyond the block's clock pin, so the abstract's figure is the one
+your chip gets. On run r39 the memory port outputs read -0.140 ns of setup
+slack on the abstract at ss_100C_1v60 (+0.175 ns flat), so on the abstract
+they miss the specification's 5.0 ns budget there (see Integration notes,
+section Hand-off views). Run r39's shared paths and the difference on the
+core 2 inputs were not traced. Elsewhere the abstract is within 0.069 ns of
+flat timing (reset inputs, setup at ss_100C_1v60), and within 0.038 ns on
+the core outputs. These smaller differences were not traced path by path.
+They are of the size of the reconvergence credit on shorter shared clock
+paths plus the drivers' spread above.
 
 The abstract also leaves out the following:
 
@@ -323,6 +328,6 @@ The abstract also leaves out the following:
   a ``-to`` or ``-through`` point, and your top needs no relation between the
   two clocks.
 - Paths between registers inside the block. Their worst setup slack at
-  ss_100C_1v60 is +0.069 ns at sign-off on run r35 (+0.217 ns on run r26).
+  ss_100C_1v60 is +0.132 ns at sign-off on run r39 (+0.069 ns on run r35).
 - Real SRAM timing at ss_100C_1v60 and ff_n40C_1v95, since the macros have a
   typical view only.

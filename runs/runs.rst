@@ -7,7 +7,8 @@ is at ss_100C_1v60 in ``func`` unless noted, hold at ff_n40C_1v95. Figures
 on paths into the SRAM macros rest on their typical-only timing views, so
 they are estimates. Other records: :doc:`placement_closure`,
 :doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`, :doc:`route_r15_r16`, :doc:`route_r17_r19`,
-:doc:`route_r20_r25`, :doc:`release_r26`, :doc:`route_r27_r32`, :doc:`release_r35`.
+:doc:`route_r20_r25`, :doc:`release_r26`, :doc:`route_r27_r32`, :doc:`release_r35`,
+:doc:`baseline_r35`, :doc:`mutants_r35`, :doc:`route_r36_r38`, :doc:`record_r39`.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +337,42 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0
      - 1.425
      - :doc:`release_r35`
+   * - r36
+     - SRAM port clock gates and ``clkbuf_2`` pad chains: the incremental global route after the repair on global routes overflowed; stopped
+     - -5.798 (global routes, before repair)
+     - -9,983 (flow)
+     - not routed
+     - 5,095 gcell edges short of free tracks
+     - not routed
+     - 1.333 (clock-tree stage)
+     - :doc:`route_r36_r38`
+   * - r37
+     - run r36 with placement's early repair dropped; halfway buffers kept 70 um from the macros' corners
+     - +0.057 (flow)
+     - 0.000 (flow)
+     - +0.048 (flow)
+     - 0 edges over free tracks
+     - 0
+     - 1.384
+     - :doc:`route_r36_r38`
+   * - r38
+     - run r37 with the repair's default price and spent slack; stopped after the routed limit repair
+     - -1.301 (flow)
+     - -114 (flow)
+     - not finished
+     - 0 edges over free tracks
+     - not finished
+     - 1.419 (routed limit repair)
+     - :doc:`route_r36_r38`
+   * - r39
+     - record run of release 1.2 at commit f5acadc from an empty build folder: flow to GDS and views; the sign-off was killed after 21 groups (electrical failed, 5 pins over the slew limit), no report
+     - +0.132 (sign-off files)
+     - 0.000 (flow)
+     - +0.054 (sign-off files)
+     - 0 edges over free tracks
+     - 0
+     - 1.384
+     - :doc:`record_r39`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (run r35, written by ``make signoff SIGNOFF_ARGS=--record``, which release

@@ -1,0 +1,96 @@
+Release notes
+=============
+
+Each release names its commit and its release run. The changes of a release
+each give the run that showed their reason. The runs are recorded in
+``runs/``.
+
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 recovers power and area in the clock network, the SRAMs and the
+repair. It is not signed off, and nothing is released. The workload power
+goal of 220 mW is met (196.45 mW on run r39, estimate, against 243.46 mW on
+run r35). The cell-area goal of 1,300,000 um2 is missed after three
+attempts (1,384,318 um2 on run r39). Run r39, the record run of commit
+f5acadc, also fails sign-off's slew limit on five pins, the clock-pin slew
+at tt reads over its limit on run r37, and the RC correlation of the wire
+values is over its bar. Its sign-off was killed after 21 groups and wrote no
+report (``runs/record_r39.rst``). Every open item stands in
+``signoff/pending``.
+
+- Changed since 1.1, each with the run that showed the reason:
+
+  - Each SRAM port is clocked through a clock gate that opens when the port
+    is selected and for one cycle after, and through reset: on run r35 the
+    macros' Liberty charged 38.79 mW of its clock-pin energy in cycles in
+    which the port was not selected (``runs/baseline_r35.rst``).
+  - Early clock taps are padded with ``clkbuf_2`` chains that end in one
+    ``clkbuf_8``, and the routed balance edits a chain at its head: run
+    r35's 1,444 ``clkbuf_8`` pad buffers drew 22.5 mW.
+  - Placement keeps none of the repair that it runs while cells still
+    overlap: on run r35 that repair added 233,480 um2, and 20,154 of its
+    buffers stayed to the end.
+  - Long-net halfway buffers keep 70 um from the macros' corners: run r37's
+    first routed repair left 3 router markers at tag bank 2's north-west
+    corner, where 13 of them had landed.
+  - Reports: the baseline of run r35 (clock gating, SRAM selection, repair
+    by cause), and the trace of the mutant check's survivors
+    (``runs/mutants_r35.rst``).
+
+- Tried and not kept: the repair's default price of period in area with
+  spent slack (run r38), clock-gate copies by load alone (trial t1), copies
+  by register group before placement (trial t4), registers priced by their
+  clocks (trial t3), other placement densities (trial t5) and
+  routability-driven placement (trial t6), all in
+  ``runs/route_r36_r38.rst``.
+
+Release 1.1
+-----------
+
+- Version 1.1, commit 45a88d3, release run r35 (``runs/release_r35.rst``):
+  SIGNOFF PASS under the release bars (30 groups) and every own check
+  passed.
+- Changed since 1.0, each with the run that showed the reason:
+
+  - met1 wire capacitance refitted to 205.0 aF/um: release 1.0's run r26
+    read met1 C at 1.054 against the 5 % bar; run r35 reads 1.048.
+  - Clock tree, attempt 10: each quadrant tree is checked on the macro grid,
+    and a tap whose way detours by more than 150 um gets a way of its own
+    (run r27 reached a tap over 1,511 um of tree; ``runs/clock_tree.rst``).
+  - Reset release launch: the release flop of the ``clk_bus`` reset
+    synchronizer is clocked from the earliest nearby leaf net, since the
+    routed repair mends setup at data pins only and run r31's recovery
+    checks missed by 0.032 ns at sign-off.
+  - Long-net buffers shared per 200 um tile, at most eight loads each: run
+    r29's per-load halfway buffers overloaded a scan-enable leaf net; the
+    limit repair now follows them (run r30 left a buf_1 driving six, 8.4 ns
+    slew).
+  - SRAM-input antenna buffers: an SRAM input over a met3 side-area ratio
+    of 400 without diode credit gets a buffer of its own (run r31 failed
+    sign-off's antenna check on one such input; 24 on run r35).
+  - The routed repair aims setup at 0.10 ns instead of 0.05 ns: run r32's
+    flow ended at -0.011 ns on two ends, which CI's route gate fails; run
+    r34 and run r35 end at +0.017 ns.
+  - The timing abstract: each model is set to flat timing at the block's
+    operating point (``scripts/calibrate_model.py``), since the written models
+    carried no derate and read up to 0.498 ns more output setup slack than
+    flat timing on run r32 (and the resets' arcs up to 4.04 ns more on run
+    r34); ``make compare-abstract`` now times both modes and fails on an
+    abstract that reads over 10 ps more slack than flat timing.
+  - Reports: workload power by group (``make power-groups``).
+
+- Views from run r35's routed layout by ``make views``: merged GDS, LEF
+  abstract, netlists, SPEF at three rules, SDC of both modes, Liberty
+  abstract of both modes at three corners (``doc/views.rst``).
+
+Release 1.0 (history)
+---------------------
+
+- Version 1.0, commit eb93557, release run r26 (``runs/release_r26.rst``):
+  SIGNOFF PASS under the release bars (30 groups); every own check passed
+  but one.
+- Open at that release: the met1 capacitance of the per-layer wire values,
+  1.054 against the 5 % bar of the RC correlation, closed in release 1.1.
+- Its abstract read output setup up to 0.47 ns more optimistic than flat
+  timing at ss_100C_1v60; release 1.1 replaces it.
