@@ -286,3 +286,127 @@ proc balance_report {rules spef} {
   puts [format "clock_balance: taps reach their registers from %.3f to %.3f ns after balancing" \
     [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest]]
 }
+
+# Put a clkbuf_8 halfway along a tap net whose leaf drivers read a slew over a share of the limit on
+# extracted wires of the slow rules, and route what changed; returns the nets to route again
+# A tap whose leaf drivers lie beyond a macro reaches them round it: on run r37 clock_pad_283, a clkbuf_8
+# north of the fill buffer's upper macro, drove three leaf drivers south of it over 1.4 mm of met3 and
+# met4, and sign-off read 0.832 ns at them against the 0.75 ns limit. The repeater stands halfway along
+# the shorter way round the macro that the straight way crosses, and the balance that follows allows for
+# its delay.
+proc repeat_far_taps {rules spef limit share} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [balance_tree] cells nets
+  unset_dont_touch [get_cells $cells]
+  unset_dont_touch [get_nets $nets]
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef -corner func_slow $spef
+  set_mode func
+  set_max_transition [expr {$limit * $share}] [current_design]
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  read_modes
+  set far [dict create]
+  foreach {match inst_name} [regexp -all -line -inline {^(clock_leaf_\d+)/A\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $report] {
+    set net [[[$block findInst $inst_name] findITerm A] getNet]
+    dict set far [$net getName] $net
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_pad_(\d+)$} [$inst getName] -> number]} {
+      set index [expr {max($index, $number)}]
+    }
+  }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set touched {}
+  dict for {name net} $far {
+    lassign [balance_centre [[$net getFirstOutput] getInst]] dx dy
+    set leaves [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set lx [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex [balance_centre [$leaf getInst]] 0}]] / [llength $leaves]}]
+    set ly [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex [balance_centre [$leaf getInst]] 1}]] / [llength $leaves]}]
+
+    # Halfway along the straight way, or along the shorter way round the first macro that it crosses
+    set points [list [list $dx $dy] [list $lx $ly]]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set crossed 0
+      for {set step 1} {$step < 20} {incr step} {
+        set px [expr {$dx + ($lx - $dx) * $step / 20.0}]
+        set py [expr {$dy + ($ly - $dy) * $step / 20.0}]
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+          set crossed 1
+        }
+      }
+      if {!$crossed} {
+        continue
+      }
+      if {abs($ly - $dy) >= abs($lx - $dx)} {
+        set ways [list [expr {$x0 - 10.0}] [expr {$x1 + 10.0}]]
+        set ways [lmap x $ways {list [list $dx $dy] [list $x $dy] [list $x $ly] [list $lx $ly]}]
+      } else {
+        set ways [list [expr {$y0 - 10.0}] [expr {$y1 + 10.0}]]
+        set ways [lmap y $ways {list [list $dx $dy] [list $dx $y] [list $lx $y] [list $lx $ly]}]
+      }
+      set lengths [lmap way $ways {way_length_of $way}]
+      set points [lindex $ways [expr {[lindex $lengths 0] <= [lindex $lengths 1] ? 0 : 1}]]
+      break
+    }
+    lassign [point_halfway $points] x y
+
+    # Drive the leaf drivers from the repeater
+    set repeater [odb::dbInst_create $block $master "clock_pad_[incr index]"]
+    [$repeater findITerm A] connect $net
+    set output [odb::dbNet_create $block "${name}_repeat"]
+    [$repeater findITerm X] connect $output
+    foreach leaf $leaves {
+      $leaf disconnect
+      $leaf connect $output
+    }
+    balance_connect_supplies $repeater
+    $repeater setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu) - [$master getHeight] / 2}]
+    $repeater setPlacementStatus PLACED
+    lappend ::balance_new $repeater
+    assign_ndr -ndr clock_top_rule -net [$output getName]
+    set_net_routing -layers met3-met4 [list [$output getName]]
+    lappend touched $net $output
+    puts [format "clock_balance: %s repeated at (%.1f, %.1f) for %d leaf drivers" $name $x $y [llength $leaves]]
+  }
+  return $touched
+}
+
+proc balance_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc way_length_of {points} {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+proc point_halfway {points} {
+  set left [expr {[way_length_of $points] / 2.0}]
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set segment [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    if {$segment >= $left && $segment > 0} {
+      set share [expr {$left / $segment}]
+      return [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+        [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+    }
+    set left [expr {$left - $segment}]
+  }
+  return [lindex $points end]
+}

@@ -66,8 +66,19 @@ if {$moved > 0} {
   detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
 }
 
-# Balance the clk_bus taps on extracted wires (flow/clock_balance.tcl), and route what changed
+# Repeat the taps that reach their leaf drivers round a macro, then balance the clk_bus taps on extracted
+# wires (flow/clock_balance.tcl), routing what changed after each
 source flow/clock_balance.tcl
+set places [cell_places]
+global_route -start_incremental
+set repeated [repeat_far_taps $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_balance.spef 0.75 0.85]
+detailed_placement
+lassign [unroute_moved $places $repeated] moved rerouted
+global_route -end_incremental
+puts "eco: [expr {[llength $repeated] / 2}] taps repeated, $moved cells placed or moved, $rerouted nets to route again"
+if {$rerouted > 0} {
+  detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
+}
 set places [cell_places]
 global_route -start_incremental
 set balanced [balance_clock_taps $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_balance.spef \
