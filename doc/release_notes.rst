@@ -15,7 +15,9 @@ run r35). The cell-area goal of 1,300,000 um2 is missed after three
 attempts (1,384,318 um2 on run r39). Run r39, the record run of commit
 f5acadc, also fails sign-off's slew limit on five pins, the clock-pin slew
 at tt reads over its limit on run r37, and the RC correlation of the wire
-values is over its bar. Its sign-off was killed after 21 groups and wrote no
+values is over its bar. The tap repeaters of commit d42d2e3 mend the
+clock-pin slew (run r40, partial sign-off), and the slew limit and the RC
+correlation stay open. Its sign-off was killed after 21 groups and wrote no
 report (``runs/record_r39.rst``). Every open item stands in
 ``signoff/pending``.
 
@@ -31,6 +33,13 @@ report (``runs/record_r39.rst``). Every open item stands in
   - Placement keeps none of the repair that it runs while cells still
     overlap: on run r35 that repair added 233,480 um2, and 20,154 of its
     buffers stayed to the end.
+  - A ``clk_bus`` tap that reaches its leaf drivers round a macro gets a
+    ``clkbuf_8`` halfway along the way: run r39 read 0.832 ns at the leaf
+    drivers of one such tap, and run r37 153.4 ps at six register clock pins
+    at tt.
+  - The drivers of the test controls' trees that read over 85 % of the slew
+    limit with case analysis lifted are sized up after the last setup
+    repair: run r37 read 103 SCE pins over the limit at sign-off.
   - Long-net halfway buffers keep 70 um from the macros' corners: run r37's
     first routed repair left 3 router markers at tag bank 2's north-west
     corner, where 13 of them had landed.

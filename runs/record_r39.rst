@@ -14,8 +14,10 @@ Release 1.2 is not signed off. The cell-area goal is missed (below and
 :doc:`route_r36_r38`), and run r39 fails three checks that run r35 passed:
 sign-off's slew limit on five pins, the clock-pin slew at tt_025C_1v80 (read
 on run r37, whose layout differs from run r39's only after the routed limit
-repair) and the RC correlation of the wire values. All of them stand in
-``signoff/pending``.
+repair) and the RC correlation of the wire values. The slew limit and the
+RC correlation stand in ``signoff/pending`` with the area goal. The
+clock-pin slew passes on run r40, whose tap repeaters are in the flow from
+commit d42d2e3 (below).
 
 Flow
 ----
@@ -149,6 +151,41 @@ Cells by class
    long-net slew buffers            13304        8277
    hold cells                       14167       12807
    cells the flow counts          1425129     1384318
+
+After the record run (run r40)
+------------------------------
+
+Commit d42d2e3 repeats a ``clk_bus`` tap whose leaf drivers read over 85 %
+of the slew limit: a ``clkbuf_8`` halfway along the shorter way round the
+macro that the straight way crosses, placed before the balance, which allows
+for its delay. Run r40 is run r39's flow with that step, its routed stage
+redone on run r37's build, whose stages up to the routed stage equal run
+r39's. It was not rebuilt from an empty folder, and no whole sign-off ran on
+it.
+
+.. code-block:: text
+
+   clock_balance: clock_top_234_clock repeated at (1486.5, 257.1) for 2 leaf drivers
+   clock_balance: clock_top_229_clock repeated at (1486.5, 336.9) for 3 leaf drivers
+   clock_balance: taps reach their registers from 3.515 to 3.764 ns after balancing
+   route: 0 router markers, 0 antenna violations
+   timing: 6_final func_slow setup worst slack 0.010 ns TNS 0.000 ns, hold worst slack 0.328 ns TNS 0.000 ns
+   size: 6_final 124552 cells, 1384216 um2 of cells, utilization 61.51% (cells, taps and macros over the core)
+
+``signoff run --only electrical,slack,clocks`` on it:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 381 s
+           fail slew/func/ss_100C_1v60: 8 pins over; worst long_slew546956/A 0.8049 ns (at most 0.75), u_ordering_queue.g_entry[45].u_next_gate.u_cell/GATE 0.7855 ns (at most 0.75)
+   PASS  slack        42 of 42 items passed, 382 s
+   PASS  clocks       16 of 16 items passed, 1502 s
+
+The clock-pin slew and the tap nets now pass. Eight pins on data nets stay
+over the limit; the flow reads them within it. A last sizing of every
+driver over 85 % of the limit, tried on the same build, sized 47 drivers,
+left 44 over (logic cells and drive 8 and up, which it does not size), and
+its route ended with 2 markers and 20 antenna faults, so it was not kept.
 
 Weaknesses
 ----------

@@ -373,6 +373,15 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0
      - 1.384
      - :doc:`record_r39`
+   * - r40
+     - run r39's flow with the tap repeaters, routed stage redone on run r37's build; partial sign-off: clocks and slack passed, electrical 8 pins over
+     - +0.161 (sign-off, partial)
+     - 0.000 (flow)
+     - +0.051 (sign-off, partial)
+     - 0 edges over free tracks
+     - 0
+     - 1.384
+     - :doc:`record_r39`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (run r35, written by ``make signoff SIGNOFF_ARGS=--record``, which release

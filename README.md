@@ -16,8 +16,9 @@ line-buffer macros).
 goal (at most 1,300,000 um2) is missed after three attempts: run r39 places
 1,384,318 um2. Its workload power goal (at most 220 mW) is met at 196.45 mW.
 Run r39, the record run of commit f5acadc (a fresh clone with an empty build
-folder, `make signoff SIGNOFF_ARGS=--record`), also fails three checks that
-release 1.1 passed, and its sign-off was killed by the machine's
+folder, `make signoff SIGNOFF_ARGS=--record`), also fails checks that
+release 1.1 passed (the slew limit, the RC correlation, and the clock-pin
+slew, which run r40's tap repeaters mend), and its sign-off was killed by the machine's
 out-of-memory handler after 21 groups, so it wrote no report
 (`runs/record_r39.rst`). Every open item stands in `signoff/pending`. The
 signed-off release is still release 1.1 (commit 45a88d3, run r35,
@@ -35,8 +36,8 @@ power on the specification's figures, so those are estimates.
 | Setup, tt, ff and `shift` | slack >= 0 | +2.169 ns (tt), +3.038 ns (ff), +3.967 ns (`shift`) | met |
 | Hold, every mode and corner | slack >= 0 | +0.054 ns | met |
 | `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 3.064 to 3.602 ns (own check) | met |
-| Clock-pin slew | sign-off's clocks check, 150 ps | 153.4 ps at tt on 6 pins (run r37; not run on r39) | open |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 5 pins over 0.75 ns at ss (worst 0.832 ns) | open |
+| Clock-pin slew | sign-off's clocks check, 150 ps | not run on r39; 153.4 ps at tt on run r37; passed on run r40 (tap repeaters, partial sign-off) | met on r40 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 5 pins over 0.75 ns at ss (worst 0.832 ns); 8 on run r40 (worst 0.805 ns) | open |
 | Workload power | <= 220 mW | 196.45 mW, estimate (run r35: 243.46) | met |
 | Cell area | <= 1,300,000 um2 | 1,384,318 um2 (run r35: 1,425,129) | open |
 | Cells | about 78,000 | 77,554 synthesized at OQ_DEPTH 56; 124,559 placed | met |
