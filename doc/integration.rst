@@ -109,6 +109,10 @@ cells. The worst slew at a register clock pin is 153 ps at tt_025C_1v80
 (sign-off of run r37, limit 150 ps), at
 ``u_memory_port.capture_data[37]$_DFF_P_``, and 6 of the 20,946 register
 clock pins read over the limit, so run r37 fails the sign-off's clock check.
+From commit d42d2e3 the routed stage puts a ``clkbuf_8`` halfway along a tap
+net whose leaf drivers lie round a macro; with it, run r40 (a partial
+sign-off on run r37's build) passes the clock check, 16 of 16, and the tap
+nets meet the slew limit.
 The release flop of the ``clk_bus`` reset synchronizer is clocked from a
 leaf net ahead of the gates, so that the reset tree is launched 0.35 ns
 earlier.
