@@ -187,6 +187,34 @@ driver over 85 % of the limit, tried on the same build, sized 47 drivers,
 left 44 over (logic cells and drive 8 and up, which it does not size), and
 its route ended with 2 markers and 20 antenna faults, so it was not kept.
 
+Run r41: record run of commit ebfa2c7
+-------------------------------------
+
+Run r41 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit ebfa2c7 (run r40's flow) with an empty build folder. Its layout
+equals run r40's (124,552 cells, 1,384,216 um2, flow setup +0.010 ns, 0
+router markers). It wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 465 s
+           fail slew/func/ss_100C_1v60: 8 pins over; worst long_slew546956/A 0.8049 ns (at most 0.75)
+   PASS  slack        42 of 42 items passed, 471 s
+   PASS  routing      6 of 6 items passed, 1185 s
+   PASS  lvs          11 of 11 items passed, 1558 s
+   PASS  clocks       16 of 16 items passed, 1707 s
+   PASS  drc          3 of 3 items passed, 2655 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN autoharp_sbc (not signed off): 27 passed; open: electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures: setup +0.161 ns, hold +0.051 ns, workload power 196.46 mW
+(estimate), cell area 1,384,216 um2 (goal 1,300,000, open). Every own check
+passed but the RC correlation (capacitance 1.054 on met2 to 1.101 on met3,
+open): scan 16 of 16, four-state reset, ``clk_bus`` insertion 3.066 to
+3.636 ns at ss_100C_1v60, cell lists 12 of 12, stage margins, hand-off
+views, the abstract's bound (most optimistic -0.002 ns) and the cell
+accounting. ``make signoff`` therefore ended with an error, on that check.
+
 Weaknesses
 ----------
 

@@ -382,9 +382,18 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0
      - 1.384
      - :doc:`record_r39`
+   * - r41
+     - record run of commit ebfa2c7 from an empty build folder: SIGNOFF OPEN (27 passed; electrical and the area goal open), every own check passed but the RC correlation
+     - +0.161 (sign-off)
+     - 0.000 (flow)
+     - +0.051 (sign-off)
+     - 0 edges over free tracks
+     - 0
+     - 1.384
+     - :doc:`record_r39`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run r35, written by ``make signoff SIGNOFF_ARGS=--record``, which release
-1.1's release run compares with; run r26's record, which release 1.0's
+(run r41, written by ``make signoff SIGNOFF_ARGS=--record``; run r35's, which release
+1.1's release run compared with, stands at commit 45a88d3; run r26's record, which release 1.0's
 release run compared with, stands at commit eb93557); ``signoff run --record`` writes it, and the record check compares
 later runs with it.

@@ -10,43 +10,43 @@ and writebacks, and compares lockstep core pairs. It is one flat block,
 `OQ_DEPTH` 56 and 12 SRAM macros (eight 256x32 tag banks, four 512x32
 line-buffer macros).
 
-![Routed layout of run r39](runs/route_r39.png)
+![Routed layout of run r39, which equals run r41's up to the routed repair](runs/route_r39.png)
 
 **Release 1.2 is not signed off, and nothing is released.** Its cell-area
-goal (at most 1,300,000 um2) is missed after three attempts: run r39 places
-1,384,318 um2. Its workload power goal (at most 220 mW) is met at 196.45 mW.
-Run r39, the record run of commit f5acadc (a fresh clone with an empty build
-folder, `make signoff SIGNOFF_ARGS=--record`), also fails checks that
-release 1.1 passed (the slew limit, the RC correlation, and the clock-pin
-slew, which run r40's tap repeaters mend), and its sign-off was killed by the machine's
-out-of-memory handler after 21 groups, so it wrote no report
-(`runs/record_r39.rst`). Every open item stands in `signoff/pending`. The
-signed-off release is still release 1.1 (commit 45a88d3, run r35,
+goal (at most 1,300,000 um2) is missed after three attempts: run r41 places
+1,384,216 um2. Its workload power goal (at most 220 mW) is met at 196.46 mW.
+Run r41, the record run of commit ebfa2c7 (a fresh clone with an empty build
+folder, `make signoff SIGNOFF_ARGS=--record`), gave **SIGNOFF OPEN**: 27
+groups passed, and the slew limit (8 pins over, worst 0.805 ns) and the
+area goal are open. Every own check passed but the RC correlation of the
+wire values, which is open too (`signoff/pending`, `runs/record_r39.rst`).
+The earlier record run r39 was killed during its sign-off. The signed-off
+release is still release 1.1 (commit 45a88d3, run r35,
 `runs/release_r35.rst`). The release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-Figures are run r39's unless a row names another run. Figures on paths into
+Figures are run r41's unless a row names another run. Figures on paths into
 the SRAM macros rest on their typical-only timing views, and the macros'
 power on the specification's figures, so those are estimates.
 
-| Target | Specification | Run r39 | Status |
+| Target | Specification | Run r41 | Status |
 |---|---|---|---|
-| Setup, `func`, ss_100C_1v60 | slack >= 0 | +0.132 ns (sign-off files; flow +0.057 ns) | met |
-| Setup, tt, ff and `shift` | slack >= 0 | +2.169 ns (tt), +3.038 ns (ff), +3.967 ns (`shift`) | met |
-| Hold, every mode and corner | slack >= 0 | +0.054 ns | met |
-| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 3.064 to 3.602 ns (own check) | met |
-| Clock-pin slew | sign-off's clocks check, 150 ps | not run on r39; 153.4 ps at tt on run r37; passed on run r40 (tap repeaters, partial sign-off) | met on r40 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 5 pins over 0.75 ns at ss (worst 0.832 ns); 8 on run r40 (worst 0.805 ns) | open |
-| Workload power | <= 220 mW | 196.45 mW, estimate (run r35: 243.46) | met |
-| Cell area | <= 1,300,000 um2 | 1,384,318 um2 (run r35: 1,425,129) | open |
-| Cells | about 78,000 | 77,554 synthesized at OQ_DEPTH 56; 124,559 placed | met |
+| Setup, `func`, ss_100C_1v60 | slack >= 0 | +0.161 ns (sign-off; flow +0.010 ns) | met |
+| Setup, tt, ff and `shift` | slack >= 0 | slack 42 of 42 items passed (run r39: +2.169 ns at tt, +3.038 ns at ff, +3.967 ns in `shift`) | met |
+| Hold, every mode and corner | slack >= 0 | +0.051 ns | met |
+| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 3.066 to 3.636 ns (own check) | met |
+| Clock-pin slew | sign-off's clocks check, 150 ps | clocks 16 of 16 on run r41 (153.4 ps at tt on run r37, before the tap repeaters) | met |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 8 pins over 0.75 ns at ss (worst 0.805 ns); run r39: 5 | open |
+| Workload power | <= 220 mW | 196.46 mW, estimate (run r35: 243.46) | met |
+| Cell area | <= 1,300,000 um2 | 1,384,216 um2 (run r35: 1,425,129) | open |
+| Cells | about 78,000 | 77,542 synthesized at OQ_DEPTH 56 (sign-off's count); 124,552 placed | met |
 | Routing, antennas | no overflow, marker, open or short | 0 router markers, 0 antenna faults, route gate passed | met |
-| DRC and LVS | the kit's decks clean | not run on r39 (run r35: clean) | not run |
-| Static IR drop | <= 3 % per rail | 0.44 % VDD, 0.45 % VSS, estimate | met |
-| Per-layer R and C before routing | within 5 % of extraction | R within 0.3 %; C 1.053 to 1.101 (own check) | open |
+| DRC and LVS | the kit's decks clean | drc 3 of 3, lvs 11 of 11, routing 6 of 6 on run r41 | met |
+| Static IR drop | <= 3 % per rail | ir 2 of 2 (run r39: 0.44 % VDD, 0.45 % VSS), estimate | met |
+| Per-layer R and C before routing | within 5 % of extraction | R within 0.3 %; C 1.054 to 1.101 (own check) | open |
 | Stage margins | no endpoint that met its stage target fails at sign-off | holds (own check) | met |
-| Timing abstract | never more slack than flat timing | within 0.003 ns (bound 0.010 ns) | met |
+| Timing abstract | never more slack than flat timing | within 0.002 ns (bound 0.010 ns) | met |
 | Sustained data rate | >= 245 lines per 1000 cycles | 250 | met |
 | Bench, gate-level simulation, coverage, mutants | sign-off's bars | bench 16 of 16, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2 | met |
 | Scan | 16 chains, every chain shifts | 16 of 16 shift (own check) | met |
@@ -54,11 +54,15 @@ power on the specification's figures, so those are estimates.
 
 ## Open
 
-- Cell area: 1,384,318 um2 against 1,300,000 (`signoff/pending`). Repair
+- Cell area: 1,384,216 um2 against 1,300,000 (`signoff/pending`). Repair
   buffers and rebuilt logic that the long routes of this floorplan need, and
   the clock-gate copies that the load bound of a copy keeps small, make up
   most of it (`runs/route_r36_r38.rst`).
-- Weaknesses, listed in `runs/record_r39.rst`: the timing abstract is up to 0.315 ns pessimistic on the memory port
+- Slew limit: 8 pins over 0.75 ns at ss on run r41, which the flow reads
+  within the limit (`signoff/pending`).
+- RC correlation: wire capacitance reads 5 to 10 % over the per-layer
+  values on every layer; not refitted (`signoff/pending`).
+- Weaknesses, listed in `runs/record_r39.rst`: the timing abstract is up to 0.315 ns (run r39) pessimistic on the memory port
   outputs at ss; the mutant check's survivors and the tests that would catch
   them are in `runs/mutants_r35.rst`.
 
