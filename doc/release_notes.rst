@@ -17,7 +17,9 @@ f5acadc, also fails sign-off's slew limit on five pins, the clock-pin slew
 at tt reads over its limit on run r37, and the RC correlation of the wire
 values is over its bar. The tap repeaters of commit d42d2e3 mend the
 clock-pin slew (run r40, partial sign-off), and the slew limit and the RC
-correlation stay open. Its sign-off was killed after 21 groups and wrote no
+correlation stay open. Run r41, the record run of commit ebfa2c7, gave
+SIGNOFF OPEN: 27 groups passed, and the slew limit (8 pins, 0.805 ns) and
+the area goal are open. Its sign-off was killed after 21 groups and wrote no
 report (``runs/record_r39.rst``). Every open item stands in
 ``signoff/pending``.
 
