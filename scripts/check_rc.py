@@ -8,7 +8,6 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-import numpy
 
 LONG_NET_UM = 100.0
 TOLERANCE = 0.05
@@ -210,12 +209,28 @@ def read_spef(path):
     return nets
 
 
-def fit(rows, targets, layers):
-    # Unit values of the layers that carry wire, by least squares on the relative error of each net
-    weights = 1.0 / numpy.array(targets)
-    matrix = numpy.array([[row.get(layer, 0.0) for layer in layers] for row in rows]) * weights[:, None]
-    solution, *_ = numpy.linalg.lstsq(matrix, numpy.ones(len(rows)), rcond=None)
-    return dict(zip(layers, solution))
+def fit(rows, targets, layers, values, least):
+    # Unit values that bring each layer's median of extracted over estimated to 1
+    # Each layer's value is scaled by the median ratio over the nets that run mostly on it, and the layers
+    # without enough such nets by the median over all long nets, until no scale moves by more than 0.01 %.
+    # A least-squares fit of every net's relative error served before run r41, where it read close to the
+    # flow's values while the medians read 5 to 10 % high: the ratio rises with the vias a net has per
+    # micron (0.77 below 0.02 per um, 1.12 above 0.08), which a per-micron value can't follow, and the mean
+    # and the median of a skewed spread part.
+    fitted = dict(values)
+    for _ in range(100):
+        estimates = [sum(length * fitted[layer] for layer, length in row["lengths"].items()) for row in rows]
+        ratios = [target / estimate for target, estimate in zip(targets, estimates)]
+        overall = statistics.median(ratios)
+        largest = 0.0
+        for layer in layers:
+            members = [ratio for ratio, row in zip(ratios, rows) if row["layer"] == layer]
+            scale = statistics.median(members) if len(members) >= least else overall
+            fitted[layer] *= scale
+            largest = max(largest, abs(scale - 1))
+        if largest < 1e-4:
+            return fitted
+    raise Unreadable("the fit of the wire values did not settle in 100 rounds")
 
 
 def main():
@@ -290,9 +305,13 @@ def main():
     check("capacitance, median over all long nets", abs(c_all - 1) <= TOLERANCE, f"extracted / estimated {c_all:.3f}")
     check("resistance, median over all long nets", abs(r_all - 1) <= TOLERANCE, f"extracted / estimated {r_all:.3f}")
     used = sorted({layer for row in rows for layer in row["lengths"]}, key=list(layers).index)
-    c_fit = fit([row["lengths"] for row in rows], [row["c_ext"] for row in rows], used)
-    r_fit = fit([row["lengths"] for row in rows],
-                [row["r_ext"] - sum(n * via_values[c] for c, n in row["cuts"].items()) for row in rows], used)
+    try:
+        c_fit = fit(rows, [row["c_ext"] for row in rows], used, {layer: layers[layer][0] for layer in used}, LEAST_NETS)
+        r_fit = fit(rows, [row["r_ext"] - sum(n * via_values[c] for c, n in row["cuts"].items()) for row in rows], used,
+                    {layer: layers[layer][1] for layer in used}, LEAST_NETS)
+    except Unreadable as error:
+        print(f"FAIL  {error}")
+        sys.exit(1)
     table = []
     for layer in used:
         members = [row for row in rows if row["layer"] == layer]
@@ -321,7 +340,7 @@ def main():
         f"Nets: {len(rows)} routed nets longer than {LONG_NET_UM:.0f} um",
         "",
         "Ratios are extracted over estimated, median over the nets that run mostly on the layer.",
-        "Fitted values minimize the relative error over all long nets, with the vias at the flow's values.",
+        "Fitted values bring the median of each layer to 1 (all long nets for a layer not judged alone), with the vias at the flow's values.",
         "",
         "layer  share%    nets  C ratio R ratio  C aF/um  C fit    R ohm/um R fit",
         *table,
