@@ -333,9 +333,26 @@ proc size_up_test_trees {limit margin} {
   read_modes
   return [list $sized [dict size $drivers]]
 }
+# Then buffer halfway the far loads of long nets that the flow reads over 85 % of the slew limit, on the
+# extracted wires of the slow rules that the last repair left, with the test controls' case analysis lifted
+# Sign-off reads the slew at the far end of a long net higher than the flow: on run r41 its electrical
+# check read 8 pins over the 0.75 ns limit (0.756 to 0.805 ns), all at the far loads of nets of 1.2 to
+# 2.2 mm whose drivers were already buf_12, inv_12 or buf_6, where the flow's final extraction read 0.68 to
+# 0.73 ns, up to 14 % less. The routed repairs stop short of the 30 % margin on such nets. Of the flow's
+# pins over 85 % of the limit on that layout, those on nets of 1 mm and more (33 pins on 19 nets) held
+# every pin that sign-off read over the limit, and nets shorter than 1 mm read at most 0.75 ns there.
+# Both edits share one route: an extraction of its own after the sizing's route stopped on the short that
+# the route had left (net349151 and net376299, run r43), which the next route mends.
 set places [cell_places]
 global_route -start_incremental
 lassign [size_up_test_trees 0.75 15] sized left
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set loads [long_slow_loads 0.75 15 1000.0]
+set buffered [buffer_halfway $loads sky130_fd_sc_hd__buf_8 200.0 8]
+read_modes
 detailed_placement
 set sized_nets {}
 foreach inst $sized {
@@ -347,37 +364,8 @@ foreach inst $sized {
 }
 lassign [unroute_moved $places $sized_nets] moved rerouted
 global_route -end_incremental
-puts "eco: [llength $sized] drivers of the test controls' trees sized up, $left over 85 % of the limit left, $moved cells moved, $rerouted nets to route again"
-if {$rerouted > 0} {
-  detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
-}
-
-# Buffer halfway the far loads of long nets that the flow reads over 85 % of the slew limit after the last
-# repairs, on extracted wires of the slow rules with the test controls' case analysis lifted
-# Sign-off reads the slew at the far end of a long net higher than the flow: on run r41 its electrical
-# check read 8 pins over the 0.75 ns limit (0.756 to 0.805 ns), all at the far loads of nets of 1.2 to
-# 2.2 mm whose drivers were already buf_12, inv_12 or buf_6, where the flow's final extraction read 0.68 to
-# 0.73 ns, up to 14 % less. The routed repairs stop short of the 30 % margin on such nets. Of the flow's
-# pins over 85 % of the limit on that layout, those on nets of 1 mm and more (33 pins on 19 nets) held
-# every pin that sign-off read over the limit, and nets shorter than 1 mm read at most 0.75 ns there.
-extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.max.calibre
-write_spef $out_dir/6_3_far.spef
-foreach scene {func_slow shift_slow} {
-  read_spef -corner $scene $out_dir/6_3_far.spef
-}
-set places [cell_places]
-global_route -start_incremental
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-set loads [long_slow_loads 0.75 15 1000.0]
-set buffered [buffer_halfway $loads sky130_fd_sc_hd__buf_8 200.0 8]
-read_modes
-detailed_placement
-lassign [unroute_moved $places {}] moved rerouted
-global_route -end_incremental
-puts "eco: [dict size $loads] far loads of long nets over 85 % of the slew limit behind $buffered halfway buffers, $moved cells placed or moved, $rerouted nets to route again"
+puts "eco: [llength $sized] drivers of the test controls' trees sized up, $left over 85 % of the limit left"
+puts "eco: [dict size $loads] far loads of long nets over 85 % of the slew limit behind $buffered halfway buffers, $moved cells moved, $rerouted nets to route again"
 if {$rerouted > 0} {
   detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
 }
