@@ -163,10 +163,11 @@ proc halfway_point {driver_x driver_y x y clearance} {
 }
 
 # A point near halfway along the shorter way round the first macro that the straight way crosses, outside
-# every macro and away from their corners
+# every macro and away from their corners, or none
 # On run r43 the far loads' buffers went halfway along the straight way, which for loads round a tag bank
 # lay inside the macro: legalized onto its edge, four came to rest beside tag bank 2's north-west corner
-# and the route there ended with 25 markers.
+# and the route there ended with 25 markers. On run r44, with this point, a load 70 um from that corner
+# got its buffer there all the same, and the route left 3 markers at the corner.
 proc point_along {points share} {
   set left [expr {[way_length_of $points] * $share}]
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
@@ -227,7 +228,7 @@ proc way_point {driver_x driver_y x y clearance} {
       return [list $px $py]
     }
   }
-  return [point_along $points 0.5]
+  return {}
 }
 
 # The slow loads of one net share a buffer where they lie in one tile, at most a group's count to a buffer:
@@ -276,6 +277,10 @@ proc buffer_halfway {loads buffer tile group_limit {way straight}} {
         set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
         if {$way eq "round"} {
           set location [way_point $driver_x $driver_y $x $y 70.0]
+          if {$location eq ""} {
+            incr ::far_unplaced [llength $group]
+            continue
+          }
         } else {
           set location [halfway_point $driver_x $driver_y $x $y 70.0]
         }
@@ -427,9 +432,26 @@ foreach mode {func shift} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 set loads [long_slow_loads 0.75 15 1000.0]
+set ::far_unplaced 0
 set buffered [buffer_halfway $loads sky130_fd_sc_hd__buf_8 200.0 8 round]
 read_modes
+# Only the new buffers and the sized drivers move: on run r44 the legalization moved 89 other cells, whose
+# nets, routed again, left 23 antenna faults and 3 markers at the last route
+set movable [dict create]
+foreach inst $sized {
+  dict set movable [$inst getName] 1
+}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]] && ![dict exists $movable [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set sized_nets {}
 foreach inst $sized {
   foreach iterm [$inst getITerms] {
@@ -441,7 +463,7 @@ foreach inst $sized {
 lassign [unroute_moved $places $sized_nets] moved rerouted
 global_route -end_incremental
 puts "eco: [llength $sized] drivers of the test controls' trees sized up, $left over 85 % of the limit left"
-puts "eco: [dict size $loads] far loads of long nets over 85 % of the slew limit behind $buffered halfway buffers, $moved cells moved, $rerouted nets to route again"
+puts "eco: [dict size $loads] far loads of long nets over 85 % of the slew limit behind $buffered halfway buffers, $::far_unplaced left without a free point, $moved cells placed or moved, $rerouted nets to route again"
 if {$rerouted > 0} {
   detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
 }
