@@ -327,6 +327,46 @@ hook_routed_limits $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_eco
 read_modes
 report_stage 6_3_limits
 
+# Buffer halfway the far loads of long nets that the flow reads over 85 % of the slew limit, on the extracted
+# wires of the slow rules that the limit repair left, with the test controls' case analysis lifted
+# Sign-off reads the slew at the far end of a long net higher than the flow: on run r41 its electrical
+# check read 8 pins over the 0.75 ns limit (0.756 to 0.805 ns), all at the far loads of nets of 1.2 to
+# 2.2 mm whose drivers were already buf_12, inv_12 or buf_6, where the flow's final extraction read 0.68 to
+# 0.73 ns, up to 14 % less. The routed repairs stop short of the 30 % margin on such nets. Of the flow's
+# pins over 85 % of the limit on that layout, those on nets of 1 mm and more (33 pins on 19 nets) held
+# every pin that sign-off read over the limit, and nets shorter than 1 mm read at most 0.75 ns there.
+# This comes before the last repair, whose rounds route on from the wires that this route leaves and mend
+# the antenna rule: after that repair, on runs r43 to r45, the edits' routes left router markers and 14
+# to 24 antenna faults. Only the new buffers move in the legalization, since on run r44 it moved 89 other
+# cells, whose nets were routed again.
+set places [cell_places]
+global_route -start_incremental
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set loads [long_slow_loads 0.75 15 1000.0]
+set ::far_unplaced 0
+set buffered [buffer_halfway $loads sky130_fd_sc_hd__buf_8 200.0 8 round]
+read_modes
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+lassign [unroute_moved $places {}] moved rerouted
+global_route -end_incremental
+puts "eco: [dict size $loads] far loads of long nets over 85 % of the slew limit behind $buffered halfway buffers, $::far_unplaced left without a free point, $moved cells placed or moved, $rerouted nets to route again"
+if {$rerouted > 0} {
+  detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
+}
+
 # Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
 # The margins cover the fast corner's smaller capacitance, which this repair does not extract. The setup
 # margin is 0.10 ns: with 0.05 ns, run r32's repair stopped at +0.010 ns, pricing the rest above its gain,
@@ -414,44 +454,10 @@ proc size_up_test_trees {limit margin} {
   read_modes
   return [list $sized [dict size $drivers]]
 }
-# Then buffer halfway the far loads of long nets that the flow reads over 85 % of the slew limit, on the
-# extracted wires of the slow rules that the last repair left, with the test controls' case analysis lifted
-# Sign-off reads the slew at the far end of a long net higher than the flow: on run r41 its electrical
-# check read 8 pins over the 0.75 ns limit (0.756 to 0.805 ns), all at the far loads of nets of 1.2 to
-# 2.2 mm whose drivers were already buf_12, inv_12 or buf_6, where the flow's final extraction read 0.68 to
-# 0.73 ns, up to 14 % less. The routed repairs stop short of the 30 % margin on such nets. Of the flow's
-# pins over 85 % of the limit on that layout, those on nets of 1 mm and more (33 pins on 19 nets) held
-# every pin that sign-off read over the limit, and nets shorter than 1 mm read at most 0.75 ns there.
-# Both edits share one route: an extraction of its own after the sizing's route stopped on the short that
-# the route had left (net349151 and net376299, run r43), which the next route mends.
 set places [cell_places]
 global_route -start_incremental
 lassign [size_up_test_trees 0.75 15] sized left
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-set loads [long_slow_loads 0.75 15 1000.0]
-set ::far_unplaced 0
-set buffered [buffer_halfway $loads sky130_fd_sc_hd__buf_8 200.0 8 round]
-read_modes
-# Only the new buffers and the sized drivers move: on run r44 the legalization moved 89 other cells, whose
-# nets, routed again, left 23 antenna faults and 3 markers at the last route
-set movable [dict create]
-foreach inst $sized {
-  dict set movable [$inst getName] 1
-}
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]] && ![dict exists $movable [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 set sized_nets {}
 foreach inst $sized {
   foreach iterm [$inst getITerms] {
@@ -462,8 +468,7 @@ foreach inst $sized {
 }
 lassign [unroute_moved $places $sized_nets] moved rerouted
 global_route -end_incremental
-puts "eco: [llength $sized] drivers of the test controls' trees sized up, $left over 85 % of the limit left"
-puts "eco: [dict size $loads] far loads of long nets over 85 % of the slew limit behind $buffered halfway buffers, $::far_unplaced left without a free point, $moved cells placed or moved, $rerouted nets to route again"
+puts "eco: [llength $sized] drivers of the test controls' trees sized up, $left over 85 % of the limit left, $moved cells moved, $rerouted nets to route again"
 if {$rerouted > 0} {
   detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
 }
