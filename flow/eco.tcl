@@ -162,88 +162,16 @@ proc halfway_point {driver_x driver_y x y clearance} {
   return [list [expr {($driver_x + $x) / 2.0}] [expr {($driver_y + $y) / 2.0}]]
 }
 
-# A point near halfway along the shorter way round the first macro that the straight way crosses, outside
-# every macro and away from their corners, or none
-# On run r43 the far loads' buffers went halfway along the straight way, which for loads round a tag bank
-# lay inside the macro: legalized onto its edge, four came to rest beside tag bank 2's north-west corner
-# and the route there ended with 25 markers. On run r44, with this point, a load 70 um from that corner
-# got its buffer there all the same, and the route left 3 markers at the corner.
-proc point_along {points share} {
-  set left [expr {[way_length_of $points] * $share}]
-  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-    set segment [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    if {$segment >= $left && $segment > 0} {
-      set part [expr {$left / $segment}]
-      return [list [expr {[lindex $from 0] + $part * ([lindex $to 0] - [lindex $from 0])}] \
-        [expr {[lindex $from 1] + $part * ([lindex $to 1] - [lindex $from 1])}]]
-    }
-    set left [expr {$left - $segment}]
-  }
-  return [lindex $points end]
-}
-proc way_point {driver_x driver_y x y clearance} {
-  set points [list [list $driver_x $driver_y] [list $x $y]]
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    set crossed 0
-    for {set step 1} {$step < 20} {incr step} {
-      set px [expr {$driver_x + ($x - $driver_x) * $step / 20.0}]
-      set py [expr {$driver_y + ($y - $driver_y) * $step / 20.0}]
-      if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
-        set crossed 1
-      }
-    }
-    if {!$crossed} {
-      continue
-    }
-    if {abs($y - $driver_y) >= abs($x - $driver_x)} {
-      set ways [lmap side [list [expr {$x0 - 10.0}] [expr {$x1 + 10.0}]] {
-        list [list $driver_x $driver_y] [list $side $driver_y] [list $side $y] [list $x $y]
-      }]
-    } else {
-      set ways [lmap side [list [expr {$y0 - 10.0}] [expr {$y1 + 10.0}]] {
-        list [list $driver_x $driver_y] [list $driver_x $side] [list $x $side] [list $x $y]
-      }]
-    }
-    set lengths [lmap candidate $ways {way_length_of $candidate}]
-    set points [lindex $ways [expr {[lindex $lengths 0] <= [lindex $lengths 1] ? 0 : 1}]]
-    break
-  }
-  foreach share {0.5 0.6 0.4 0.7 0.3 0.8 0.2} {
-    lassign [point_along $points $share] px py
-    set free 1
-    foreach corner $::macro_corners {
-      lassign $corner cx cy
-      if {abs($px - $cx) < $clearance && abs($py - $cy) < $clearance} {
-        set free 0
-      }
-    }
-    foreach box $::macro_boxes {
-      lassign $box x0 y0 x1 y1
-      if {$px > $x0 - 5.0 && $px < $x1 + 5.0 && $py > $y0 - 5.0 && $py < $y1 + 5.0} {
-        set free 0
-      }
-    }
-    if {$free} {
-      return [list $px $py]
-    }
-  }
-  return {}
-}
-
 # The slow loads of one net share a buffer where they lie in one tile, at most a group's count to a buffer:
 # in run r28 a leaf net of the scan-enable tree had 110 slow loads, and a buffer for each loaded its
 # driver so that the buffers' own inputs read 0.93 ns at sign-off
-proc buffer_halfway {loads buffer tile group_limit {way straight}} {
+proc buffer_halfway {loads buffer tile group_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ::macro_corners {}
-  set ::macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend ::macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       foreach x [list [$box xMin] [$box xMax]] {
         foreach y [list [$box yMin] [$box yMax]] {
           lappend ::macro_corners [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -275,17 +203,8 @@ proc buffer_halfway {loads buffer tile group_limit {way straight}} {
         set group [lrange $members [expr {$part * [llength $members] / $parts}] [expr {($part + 1) * [llength $members] / $parts - 1}]]
         set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
-        if {$way eq "round"} {
-          set location [way_point $driver_x $driver_y $x $y 70.0]
-          if {$location eq ""} {
-            incr ::far_unplaced [llength $group]
-            continue
-          }
-        } else {
-          set location [halfway_point $driver_x $driver_y $x $y 70.0]
-        }
         insert_buffer -buffer_cell $buffer -load_pins [get_pins [lmap member $group {lindex $member 2}]] \
-          -location $location -buffer_name long_slew -net_name long_slew
+          -location [halfway_point $driver_x $driver_y $x $y 70.0] -buffer_name long_slew -net_name long_slew
         incr count
       }
     }
@@ -326,46 +245,6 @@ foreach mode {func shift} {
 hook_routed_limits $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_eco_drc.rpt $route_seconds
 read_modes
 report_stage 6_3_limits
-
-# Buffer halfway the far loads of long nets that the flow reads over 85 % of the slew limit, on the extracted
-# wires of the slow rules that the limit repair left, with the test controls' case analysis lifted
-# Sign-off reads the slew at the far end of a long net higher than the flow: on run r41 its electrical
-# check read 8 pins over the 0.75 ns limit (0.756 to 0.805 ns), all at the far loads of nets of 1.2 to
-# 2.2 mm whose drivers were already buf_12, inv_12 or buf_6, where the flow's final extraction read 0.68 to
-# 0.73 ns, up to 14 % less. The routed repairs stop short of the 30 % margin on such nets. Of the flow's
-# pins over 85 % of the limit on that layout, those on nets of 1 mm and more (33 pins on 19 nets) held
-# every pin that sign-off read over the limit, and nets shorter than 1 mm read at most 0.75 ns there.
-# This comes before the last repair, whose rounds route on from the wires that this route leaves and mend
-# the antenna rule: after that repair, on runs r43 to r45, the edits' routes left router markers and 14
-# to 24 antenna faults. Only the new buffers move in the legalization, since on run r44 it moved 89 other
-# cells, whose nets were routed again.
-set places [cell_places]
-global_route -start_incremental
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-set loads [long_slow_loads 0.75 15 1000.0]
-set ::far_unplaced 0
-set buffered [buffer_halfway $loads sky130_fd_sc_hd__buf_8 200.0 8 round]
-read_modes
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-lassign [unroute_moved $places {}] moved rerouted
-global_route -end_incremental
-puts "eco: [dict size $loads] far loads of long nets over 85 % of the slew limit behind $buffered halfway buffers, $::far_unplaced left without a free point, $moved cells placed or moved, $rerouted nets to route again"
-if {$rerouted > 0} {
-  detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
-}
 
 # Repair slew, setup and hold on extracted wires of the slow rules, routing each round's changes
 # The margins cover the fast corner's smaller capacitance, which this repair does not extract. The setup
