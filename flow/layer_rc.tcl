@@ -4,14 +4,11 @@
 # met1, met2 and met4, which cost 2.5 ns of setup between the clock tree and global routing.
 # met1 capacitance refitted to the routed layout of run r26 (205.0 aF/um, the fit of check_rc.py):
 # its median read 1.054 extracted over estimated there with 198.9; the other layers read within 1.7 %.
-# met1 to met4 capacitance refitted to the routed layout of run r41 (the fit of check_rc.py, which brings each
-# layer's median to 1): with 205.0, 173.1, 201.8 and 194.9 aF/um the medians read 1.063, 1.054, 1.101 and
-# 1.073 there. The resistances read within 0.3 % and are kept.
 set_layer_rc -layer li1 -capacitance 1.499e-04 -resistance 7.176e-02
-set_layer_rc -layer met1 -capacitance 2.169e-04 -resistance 1.215e-03
-set_layer_rc -layer met2 -capacitance 1.799e-04 -resistance 1.215e-03
-set_layer_rc -layer met3 -capacitance 2.262e-04 -resistance 1.673e-04
-set_layer_rc -layer met4 -capacitance 2.093e-04 -resistance 1.680e-04
+set_layer_rc -layer met1 -capacitance 2.050e-04 -resistance 1.215e-03
+set_layer_rc -layer met2 -capacitance 1.731e-04 -resistance 1.215e-03
+set_layer_rc -layer met3 -capacitance 2.018e-04 -resistance 1.673e-04
+set_layer_rc -layer met4 -capacitance 1.949e-04 -resistance 1.680e-04
 set_layer_rc -layer met5 -capacitance 1.54087e-04 -resistance 1.781e-05
 
 # Via resistances as the installed platform gives them
