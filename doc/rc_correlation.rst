@@ -11,7 +11,9 @@ r39, no layer's capacitance meets it (met3 reads 1.101), and the values have
 not been refitted for that layout. On run r35, the release run of release
 1.1, every layer met it, met1 capacitance with the least to spare (1.048).
 On run r26, the release run of release 1.0, met1 capacitance missed it at
-1.054, and the met1 value was refitted for run r27 on.
+1.054, and the met1 value was refitted for run r27 on. Values refitted on
+run r41 meet it on run r47 (1.011 to 1.037), but the flow does not use
+them, since they cost cell area and left one antenna fault (below).
 
 Wire values
 -----------
@@ -63,6 +65,18 @@ extraction and cost setup slack between the clock tree and global routing
 via3, via4) keep the platform's values. The met1 capacitance was refitted
 in the same way on run r26's routed layout, from 198.9 to 205.0 aF/um, and
 the other values were kept, since their medians read within 1.7 % there.
+
+The least-squares fit served up to run r41. There it read close to the
+values in use (met1 209.0, met2 168.8, met3 207.6, met4 205.2 aF/um) while
+every layer's median read 5.4 to 10.1 % high. The ratio of a net rises with
+the vias it has per micron: on run r41 it is 0.77 for nets with fewer than
+0.02 vias per um, 0.87 up to 0.04, 1.05 up to 0.08 and 1.12 above, which a
+value per micron of wire cannot follow, and the mean and the median of that
+skewed spread part. ``scripts/check_rc.py`` now fits the value that brings
+each layer's median to 1. It scales each layer's value by the median ratio
+of the nets that run mostly on that layer (by the median over all long nets
+for a layer with fewer than 20 such nets) until no scale moves by more than
+0.01 %.
 
 How the flow uses them
 ----------------------
@@ -173,6 +187,8 @@ Every layer's capacitance reads above the bar, met3 the most (1.101), and
 the median over all long nets is 1.088. The resistance agrees within 0.3 %
 on every layer. The flow therefore misses the correlation criterion on run
 r39, and the wire values in ``flow/layer_rc.tcl`` have not been refitted.
+Run r41, whose flow is run r39's with the tap repeaters, reads 1.063,
+1.054, 1.101 and 1.073.
 Run r37, whose layout differs from run r39's only after the routed limit
 repair, reads the same medians within 0.001. The fit on run r39 alone
 gives 208.9 aF/um for met1 (met2 168.8, met3 207.7, met4 205.0 aF/um; R
@@ -183,6 +199,31 @@ r39 differs from run r35 in its placement, clock tree and routed repair
 flow's final timing and its routed repair work on extracted wires, so the
 ratios bear on the stages before routing, whose margins were set on the
 values in use.
+
+Refit tried on run r47
+~~~~~~~~~~~~~~~~~~~~~~
+
+The median fit on run r41 gave met1 216.9, met2 179.9, met3 226.2 and met4
+209.3 aF/um, with which every layer's median on run r41 reads 1.000. Run
+r47 (commit 7053646, from an empty build folder) took these values, and
+``make check-rc`` on its routed layout reads C ratios of 1.011 (met1, 4,879
+nets), 1.015 (met2), 1.021 (met3) and 1.037 (met4), 1.034 over all 25,866
+long nets, and R ratios of 0.999 to 1.003. The criterion is met. The
+values were taken back all the same (commit 8778748). With them every stage
+before routing reads the wires as slower, the global-route repair added
+46,039 um2 more than on run r41, and run r47 ends at 1,427,553 um2 against
+run r41's 1,384,216, further from the cell-area goal. One net
+(``_003375_``) also kept a met3 side-area ratio of 790 against 400 through
+every antenna repair of the routed stage, which CI's route gate and
+sign-off's antenna check fail, and sign-off read 217 pins over the slew
+limit, on nets of up to 3.5 mm that run in and out of the channel between
+tag banks 3 and 6. The
+clock nets are routed at double spacing and read lower than the signal
+nets: on run r41 the 294 clock nets that run mostly on met3 read a median
+of 0.866 of the fitted met3 value, so with the refit the tree stage's
+estimate of the clock wires is about 13 % high (run r47 added 1,803 pad
+buffers where run r41 added 1,513). Runs r42 to r47 are recorded in the
+run record Runs r42 to r47.
 
 Run r35
 ~~~~~~~

@@ -47,14 +47,19 @@ report (``runs/record_r39.rst``). Every open item stands in
     corner, where 13 of them had landed.
   - Reports: the baseline of run r35 (clock gating, SRAM selection, repair
     by cause), and the trace of the mutant check's survivors
-    (``runs/mutants_r35.rst``).
+    (``runs/mutants_r35.rst``). The RC correlation's fit brings each
+    layer's median to 1, since on run r41 the least-squares fit read close
+    to the values in use while every median read 5 to 10 % high.
 
 - Tried and not kept: the repair's default price of period in area with
   spent slack (run r38), clock-gate copies by load alone (trial t1), copies
   by register group before placement (trial t4), registers priced by their
   clocks (trial t3), other placement densities (trial t5) and
   routability-driven placement (trial t6), all in
-  ``runs/route_r36_r38.rst``.
+  ``runs/route_r36_r38.rst``. Buffers for the far loads of long nets that
+  the flow reads over 85 % of the slew limit (runs r43 to r46) and wire
+  values refitted to run r41 (run r47), both in
+  ``runs/route_r42_r47.rst``.
 
 Release 1.1
 -----------

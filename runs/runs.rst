@@ -8,7 +8,8 @@ on paths into the SRAM macros rest on their typical-only timing views, so
 they are estimates. Other records: :doc:`placement_closure`,
 :doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`, :doc:`route_r15_r16`, :doc:`route_r17_r19`,
 :doc:`route_r20_r25`, :doc:`release_r26`, :doc:`route_r27_r32`, :doc:`release_r35`,
-:doc:`baseline_r35`, :doc:`mutants_r35`, :doc:`route_r36_r38`, :doc:`record_r39`.
+:doc:`baseline_r35`, :doc:`mutants_r35`, :doc:`route_r36_r38`, :doc:`record_r39`,
+:doc:`route_r42_r47`.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +392,60 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0
      - 1.384
      - :doc:`record_r39`
+   * - r42
+     - wire values refitted to run r41, from an empty build folder, with far-load buffers before the last routed repair; stopped in that repair
+     - -0.829 (flow, after the routed limit repair)
+     - -7.453 (flow)
+     - not reached
+     - 0 edges over free tracks
+     - not reached
+     - 1.427 (after the routed limit repair)
+     - :doc:`route_r42_r47`
+   * - r43
+     - run r41's build, routed stage redone with far-load buffers after the last repair, halfway along the straight way
+     - not reached
+     - not reached
+     - not reached
+     - 0 edges over free tracks
+     - 25 markers, 24 antenna faults
+     - not recorded
+     - :doc:`route_r42_r47`
+   * - r44
+     - as r43, halfway along the way round the first macro
+     - not reached
+     - not reached
+     - not reached
+     - 0 edges over free tracks
+     - 3 markers, 23 antenna faults
+     - not recorded
+     - :doc:`route_r42_r47`
+   * - r45
+     - as r44, only new buffers and sized drivers legalized
+     - not reached
+     - not reached
+     - not reached
+     - 0 edges over free tracks
+     - 1 marker, 14 antenna faults
+     - not recorded
+     - :doc:`route_r42_r47`
+   * - r46
+     - as r45, before the last routed repair; stopped
+     - -0.054 (flow, last repair stalled)
+     - -0.145 (flow)
+     - +0.053 (flow)
+     - 0 edges over free tracks
+     - not reached
+     - not recorded
+     - :doc:`route_r42_r47`
+   * - r47
+     - wire values refitted to run r41, routed stage as run r41's, from an empty build folder; sign-off without --record: SIGNOFF FAIL (antenna 1 net, 217 slew pins, area 1,427,553 um2)
+     - +0.113 (sign-off; flow +0.061)
+     - 0.000 (flow)
+     - +0.004 (sign-off)
+     - 0 edges over free tracks
+     - 0 markers, 1 antenna fault
+     - 1.428
+     - :doc:`route_r42_r47`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (run r41, written by ``make signoff SIGNOFF_ARGS=--record``; run r35's, which release

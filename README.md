@@ -20,7 +20,9 @@ folder, `make signoff SIGNOFF_ARGS=--record`), gave **SIGNOFF OPEN**: 27
 groups passed, and the slew limit (8 pins over, worst 0.805 ns) and the
 area goal are open. Every own check passed but the RC correlation of the
 wire values, which is open too (`signoff/pending`, `runs/record_r39.rst`).
-The earlier record run r39 was killed during its sign-off. The signed-off
+The earlier record run r39 was killed during its sign-off. Runs r42 to r47
+tried refitted wire values and buffers for the far loads of long nets, and
+neither is kept (`runs/route_r42_r47.rst`), so the flow is run r41's. The signed-off
 release is still release 1.1 (commit 45a88d3, run r35,
 `runs/release_r35.rst`). The release notes are in `doc/release_notes.rst`.
 
@@ -44,7 +46,7 @@ power on the specification's figures, so those are estimates.
 | Routing, antennas | no overflow, marker, open or short | 0 router markers, 0 antenna faults, route gate passed | met |
 | DRC and LVS | the kit's decks clean | drc 3 of 3, lvs 11 of 11, routing 6 of 6 on run r41 | met |
 | Static IR drop | <= 3 % per rail | ir 2 of 2 (run r39: 0.44 % VDD, 0.45 % VSS), estimate | met |
-| Per-layer R and C before routing | within 5 % of extraction | R within 0.3 %; C 1.054 to 1.101 (own check) | open |
+| Per-layer R and C before routing | within 5 % of extraction | R within 0.3 %; C 1.054 to 1.101 (own check; run r47 with refitted values: 1.011 to 1.037) | open |
 | Stage margins | no endpoint that met its stage target fails at sign-off | holds (own check) | met |
 | Timing abstract | never more slack than flat timing | within 0.002 ns (bound 0.010 ns) | met |
 | Sustained data rate | >= 245 lines per 1000 cycles | 250 | met |
@@ -58,10 +60,15 @@ power on the specification's figures, so those are estimates.
   buffers and rebuilt logic that the long routes of this floorplan need, and
   the clock-gate copies that the load bound of a copy keeps small, make up
   most of it (`runs/route_r36_r38.rst`).
-- Slew limit: 8 pins over 0.75 ns at ss on run r41, which the flow reads
-  within the limit (`signoff/pending`).
+- Slew limit: 8 pins over 0.75 ns at ss on run r41, far loads of long
+  nets that the flow reads at 0.68 to 0.73 ns. Buffering such loads in the
+  routed stage left router markers and antenna faults, or stalled the last
+  setup repair (runs r43 to r46, `signoff/pending`).
 - RC correlation: wire capacitance reads 5 to 10 % over the per-layer
-  values on every layer; not refitted (`signoff/pending`).
+  values on every layer. Values refitted to run r41 meet the bar on run r47
+  (1.011 to 1.037) but cost 43,337 um2 of cell area and left one antenna
+  fault that the routed stage cannot mend, so they are not used
+  (`signoff/pending`).
 - Weaknesses, listed in `runs/record_r39.rst`: the timing abstract is up to 0.315 ns (run r39) pessimistic on the memory port
   outputs at ss; the mutant check's survivors and the tests that would catch
   them are in `runs/mutants_r35.rst`.
