@@ -4,8 +4,8 @@ Integration notes
 
 Autoharp-SBC sits between the four cores, which abut it on the west and east
 edges, and the memory subsystem across the die to the south. It is one flat
-hard block (``autoharp_sbc``, die 3013.00 x 2254.88 um) with one sign-off
-level. These notes give what you need to place it, connect it and time it
+hard block (``autoharp_sbc``) with one sign-off level, whose outline is in
+the specification, section Floorplan. These notes give what you need to place it, connect it and time it
 at the chip level. The port behaviour is in the interface specification, and
 the floorplan and clocking are in the specification.
 

@@ -406,8 +406,9 @@ are set through the configuration window.
        is never taken ahead of an older write.
    * - W
      - WREADY is high only in the core's data slot chosen for that write,
-       from its first cycle, for the oldest accepted write still awaiting
-       data. A beat not taken in the slot is taken in the core's next slot.
+       from its first cycle, for the head of the core's W job queue while its
+       data are due. A later write's data therefore wait until every older
+       write of the core has its B queued. A beat not taken in the slot is taken in the core's next slot.
        WLAST must be on the fourth beat.
    * - B
      - One response per write, in the order the writes were accepted,
@@ -579,8 +580,9 @@ with RRESP[3:2] = 00.
      - Ignored
      -
 
-A packet updates the shadow copies once its last beat is in (two cycles
-later when that falls in cycle 61 or 62 of the round). Only one packet is in
+A packet is decoded, and updates the shadow copies, 3 cycles after its last
+W beat, or in cycle 63 of the round when that falls in cycle 61 or 62. Its B
+is queued 2 cycles after the decode. Only one packet is in
 flight: a core's packet data are not taken while another core's packet waits
 for its B. A packet is refused with BRESP = SLVERR, and the shadow is left
 unchanged, when the resulting shadow leaves any core that is not the
@@ -614,8 +616,7 @@ boundary. Tables and pairing always change together.
 
 The register is written only when all eight strobes of beat 0 are set. The
 error is applied once, after the check bits are computed, to the next tag
-write of that bank, which can be a lookup write, a correction or an
-initialisation write. The error is seen by the first lookup that reads the
+write of that bank, which can be a lookup write or a correction. The error is seen by the first lookup that reads the
 macro afterwards, the lookup of a request whose slot is at least 5 cycles
 after the slot of the request that made the write. Lookups that are forwarded
 that write see the intended word. Beats 1 to 3 are ignored and the response
@@ -665,7 +666,8 @@ is OKAY.
      - 15:8
      - Bit 8 + *b* set when tag bank *b* holds no valid word
 
-All other bits read as 0. Reset gives both tables 0, 1, 2, 3 repeated (0xE4E4_E4E4
+Each beat shows the state of the cycle before it is at the pins. All other
+bits read as 0. Reset gives both tables 0, 1, 2, 3 repeated (0xE4E4_E4E4
 in each half of beat 0 and beat 2), no pairing, a disarmed injection register
 and zero flags.
 

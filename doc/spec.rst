@@ -401,7 +401,9 @@ The request queue of each core holds one write and two reads in arrival
 order. AWREADY is high while the write entry is free and ARREADY while a read
 entry is free. When AR and AW handshake in the same cycle, the write counts as
 older. S0 is offered the write entry when it is valid, even ahead of older
-waiting reads, and otherwise the oldest read. A read never passes an older
+waiting reads, and otherwise the oldest read. The offered request is
+reloaded a cycle after an arrival, so an entry is offered from the second
+cycle after its handshake. A read never passes an older
 write, because the next read is offered only after the write has left.
 Waiting reads cannot fill the entry that a write needs. Without that entry, a
 core whose WriteBack is needed to answer a snoop could deadlock all cores.
@@ -532,8 +534,12 @@ served. It is chosen in the last cycle of the previous slot, in this order.
 3. W, when W was passed over in the core's two previous slots.
 4. R, when R was passed over in the core's two previous slots.
 5. CD (the oldest owed CD line).
-6. W (the oldest accepted write that awaits data).
+6. W (the head of the core's W job queue, while its data are due).
 7. R (a ready line of the core).
+
+A line is unfinished once at least one of its beats has been taken. When a
+core owns two consecutive slots, the line in transfer in the first is not a
+candidate for the second.
 
 The passed-over counts are kept per core for W and for R. A count rises in
 each slot of the core in which that kind was waiting and not chosen, stops
@@ -546,9 +552,11 @@ served round robin by OQ index. An R transfer is chosen only while fewer than
 4 lines of the core wait for RACK. A dataless response (CleanUnique,
 MakeUnique) uses a slot for its single beat.
 
-For a slot that starts in cycle *s*, WREADY or CDREADY is high from cycle
-*s* for as many cycles as beats are due, at most to *s* + 3, and R beats are
-at the pins in cycles *s* + 3 to *s* + 6. A beat not taken in the slot is
+For a slot that starts in cycle *s*, WREADY or CDREADY is high in cycle *s*,
+and in each of *s* + 1 to *s* + 3 in which the beats of the line taken two or
+more cycles before, plus one for READY in the cycle before, are fewer than
+four. A core that gives a beat in every READY cycle therefore sees READY for
+exactly the beats due. R beats are at the pins in cycles *s* + 3 to *s* + 6. A beat not taken in the slot is
 taken in the core's next slot, where the transfer continues first. The fill
 buffer's port 0 takes CD beats ahead of memory fill beats.
 
@@ -675,7 +683,7 @@ serves it.
      - 3 D + 3 from acceptance to last beat
      - 51
    * - CD, with *j* older CD lines owed by the core
-     - (2 *j* + 3) D + 3 from the CR
+     - (3 *j* + 3) D + 3 from the CR
      - 51 for *j* = 0
 
 Each further ready R line of the same core that the round robin serves first
@@ -685,10 +693,11 @@ adds the time to its oldest RACK.
 Request acceptance
 ~~~~~~~~~~~~~~~~~~
 
-A request at the head of its core's queue is registered in S0 at the core's
-next slot, at most G − 1 cycles later, and is accepted at the end of S1.
-With no retry, the bound is G cycles (4 with the reset tables). Each retry
-costs one more slot distance. The retries are bounded as follows.
+A request is presented to S0 from the second cycle after its handshake and
+is registered at the core's first slot from then on. So it is accepted at
+most G + 1 cycles after the cycle that follows its handshake (5 with the
+reset tables). For a read, the bound counts from the first cycle in which no
+write of its core waits. Each retry costs one more slot distance. The retries are bounded as follows.
 
 *Line conflict.* The holding time H of a line runs from the read's S1 to the
 cycle after its RACK:
@@ -705,8 +714,8 @@ it. Each of them holds the line for at most H after taking it at its next
 slot, so the wait is at most 3 (H + G) = 630 cycles.
 
 *AC level.* When rule 2 trips, at most five entries of the fullest queue
-must finish. That takes at most T\ :sub:`D` = 5 + A + C + 11 D + 3 = 194
-cycles, because a core serves at least two CD lines in any four of its
+must finish. That takes at most T\ :sub:`D` = 5 + A + C + 15 D + 3 = 258
+cycles, because a core serves at least one CD line in any three of its
 slots, and the retried read is presented again within G. Rule 2 keeps no
 order among the cores it retries, and the bound counts one drain before a
 line conflict and one at the handoff. It therefore holds only while the cores
@@ -722,12 +731,12 @@ finish.
 
 Under these assumptions the acceptance bound of a read is
 
-  G + 2 (T\ :sub:`D` + G) + 3 (H + G) = 4 + 396 + 630 = 1,030 cycles (about 10 us)
+  G + 1 + 2 (T\ :sub:`D` + G) + 3 (H + G) = 5 + 524 + 630 = 1,159 cycles (about 12 us)
 
-with the reset tables and the assumed figures, and a write's is G = 4
+with the reset tables and the assumed figures, and a write's is G + 1 = 5
 cycles. The random test checks each request against this bound, computed
 from the A, C, K and L of its core and memory models. Each burst queued
-ahead of a memory access adds 4 cycles to L, and each CD owed ahead adds 2 D
+ahead of a memory access adds 4 cycles to L, and each CD owed ahead adds 3 D
 to T\ :sub:`CD`.
 
 Configuration
@@ -741,8 +750,8 @@ and its beat 1 the two pairing enables, and a field is written only when all
 its bytes are strobed. Offset 0x020 is the error-injection register. The bit
 layout is in the interface specification, section Configuration window.
 
-A packet is decoded after its last W beat, except in cycles 61 and 62 of the
-64-cycle round, when it waits two cycles. Only one packet is in flight at a
+A packet is decoded 3 cycles after its last W beat, or in cycle 63 when that
+falls in cycle 61 or 62. B is queued 2 cycles after the decode. Only one packet is in flight at a
 time. If the resulting shadow leaves a core that is not the secondary of an
 enabled pair without at least one request slot and one data slot, the packet
 is refused with SLVERR and the shadow is unchanged. Otherwise the shadow is
@@ -779,14 +788,18 @@ the pair is enabled, the odd core's port logic is held idle and its slots are
 not used. All inbound signals of the odd core are compared with the
 primary's in each cycle, and any difference sets
 ``status_lockstep_mismatch[p]`` 2 cycles later. The flag stays set until
-``rst_bus_n``. Both cores receive the primary's outputs, READY signals
-included. Comparison covers the cycles from the boundary at which the pairing
+``rst_bus_n``. From the boundary at which a pairing takes effect, the secondary's pins
+carry the primary's outputs, READY signals included. From the boundary at
+which it is removed, they carry its own port's, whose AWREADY and ARREADY
+rise a cycle later. Comparison covers the cycles from the boundary at which the pairing
 takes effect to the boundary at which it is removed.
 
 ECC and error injection
 -----------------------
 
-S3 decodes each looked-up word. A single error is corrected, the corrected
+Configuration and refused requests do not look up the tags. Every other
+accepted request, ReadNoSnoop and WriteNoSnoop included, corrects and flags
+the errors that its lookup finds. S3 decodes each looked-up word. A single error is corrected, the corrected
 word is used, the word is written back corrected in S5 and
 ``status_tag_corrected`` is set. A double error makes the word Unknown for
 that request, S5 writes it as the raw tag with state Unknown and fresh check
@@ -799,8 +812,7 @@ could drop the only record of a dirty line.
 A write to window offset 0x020 with arm = 1 arms a one-shot error in the
 selected bank, and a write with arm = 0 disarms it. The XOR mask is applied
 to the next port-0 write of that bank after the check bits are computed,
-and the bank then disarms. Initialisation writes are port-0 writes and can
-be hit. The forwarding paths and the valid-word count use the intended word,
+and the bank then disarms. The forwarding paths and the valid-word count use the intended word,
 so a lookup forwarded that write sees no error. The first lookup that reads
 the macro after the write sees it, which is the lookup of a request whose
 slot is at least 5 cycles after the slot of the request that made the write.
@@ -1100,7 +1112,7 @@ The floorplan script (``flow/floorplan.tcl``) is the authority on the
 outline, the bands, the macro places and the pin regions. It finds the
 macros by query, computes every place from their LEF sizes and prints the
 outline it made. The rules it applies are these: a core width set by the
-buffer row, a height set by 55 % starting utilization, 60 um channels
+buffer row, a height held from RTL freeze, 60 um channels
 between macros, 40 um from every macro to the core edge, a north band of at
 least 60 um, a 10 um halo round each macro and macro tops 0.8 um above a
 6.9 um grid.
@@ -1117,8 +1129,9 @@ least 60 um, a 10 um halo round each macro and macro tops 0.8 um above a
      - 4 x 683.10 + 3 x 60 + 2 x 40 = 2,992.40 um, rounded up to 6,506
        sites = 2,992.76 um
    * - Core height
-     - (cell area with scan flops + macro area) / (core width x 55 %), with
-       the tap area credited, rounded up to 822 rows = 2,235.84 um
+     - (cell area with scan flops + macro area) / (core width x 55 %) on the
+       frozen RTL, with the tap area credited, rounded up to 822 rows =
+       2,235.84 um and held from then on
    * - Aspect
      - 1.34 : 1
    * - Die
@@ -1334,8 +1347,12 @@ Sizing parameter
 ----------------
 
 ``OQ_DEPTH`` sets the OQ and WBQ depth. It is a multiple of 4 from 24 to 80.
-At full line rate each entry hides 4 cycles of memory latency, so 56 entries
-hide 224 cycles. ``OQ_DEPTH`` is 56, the value whose cell count is nearest
+A read holds its OQ entry for about 45 cycles besides the memory latency
+(probe, crossings, fill, R slot and RACK), and 4 entries are kept for
+handoffs. At the full rate of one line every 4 cycles, reads of all cores
+therefore keep the line rate up to a memory latency (AR handshake to RLAST)
+of about 4 (``OQ_DEPTH`` − 4) − 45 ``clk_mem`` cycles, 163 at 56 and 35 at
+24. ``OQ_DEPTH`` is 56, the value whose cell count is nearest
 78,000 on the frozen RTL. All other sizes are fixed.
 
 The first synthesis set the depth to 52. The RTL timing fixes that followed
