@@ -54,7 +54,7 @@ $(NETLIST): $(STAMPS)/synth
 # Floorplan, macros, pins and taps
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 $(STAMPS)/floorplan: FORCE | $(NETLIST)
-	@$(PYTHON) flow/stamp.py $@ $(NETLIST) flow/floorplan.tcl $(TECH_DIR)/kit.tcl flow/layer_rc.tcl
+	@$(PYTHON) flow/stamp.py $@ $(NETLIST) flow/floorplan.tcl $(TECH_DIR)/kit.tcl
 $(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan
 	$(call layout_step,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 	@grep "floorplan:" $(FLOW_DIR)/1_floorplan.log
@@ -83,13 +83,13 @@ power-sources: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place_shift.txt
 $(STAMPS)/place: FORCE | $(FLOW_DIR)/3_pdn.odb
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl \
-	  flow/layout_setup.tcl $(LAYOUT_HOOKS_FILE) $(TECH_DIR)/kit.tcl \
+	  flow/layout_setup.tcl $(LAYOUT_HOOKS_FILE) $(TECH_DIR)/kit.tcl flow/layer_rc.tcl \
 	  constraints/func.sdc =PLACE_DENSITY=$(PLACE_DENSITY) =SCAN_MEM_CHAINS=$(SCAN_MEM_CHAINS)
 $(FLOW_DIR)/4_place.odb: $(STAMPS)/place
 	$(call layout_step,flow/place.tcl,$(FLOW_DIR)/4_place.log)
 	@grep -E "scan_stitch:|timing:" $(FLOW_DIR)/4_place.log
 $(STAMPS)/place_shift: FORCE | $(FLOW_DIR)/4_place.odb
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_place.odb flow/report_placed.tcl flow/timing_report.tcl constraints/shift.sdc
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_place.odb flow/report_placed.tcl flow/timing_report.tcl flow/layer_rc.tcl constraints/shift.sdc
 $(FLOW_DIR)/4_place_shift.txt: $(STAMPS)/place_shift
 	@MODE=shift $(LAYOUT) flow/report_placed.tcl > $(FLOW_DIR)/4_place_shift.log 2>&1 || (tail -20 $(FLOW_DIR)/4_place_shift.log; exit 1)
 	@grep "timing:" $(FLOW_DIR)/4_place_shift.log
@@ -204,7 +204,7 @@ equivalence:
 # Clock trees, planned trees of the resets and scan enable, and repair at both corners
 cts: $(FLOW_DIR)/5_cts.odb
 $(STAMPS)/cts: FORCE | $(FLOW_DIR)/4_place.odb
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/clock_top.tcl flow/fanout_tree.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/clock_top.tcl flow/fanout_tree.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl flow/layer_rc.tcl \
 	  constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOKS_FILE)
 $(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts
 	$(call layout_step,flow/cts.tcl,$(FLOW_DIR)/5_cts.log)
@@ -213,7 +213,7 @@ $(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts
 # Global and detailed routing
 route: $(FLOW_DIR)/6_2_route.odb
 $(STAMPS)/route: FORCE | $(FLOW_DIR)/5_cts.odb
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl flow/layer_rc.tcl \
 	  constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOKS_FILE) =ROUTE_SECONDS=$(ROUTE_SECONDS)
 $(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route
 	$(call layout_step,flow/route.tcl,$(FLOW_DIR)/6_route.log)
@@ -222,7 +222,7 @@ $(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route
 # Repair on the routed design, fill, extraction and the final timing of both modes at both corners
 eco: $(FLOW_DIR)/6_final.odb
 $(STAMPS)/eco: FORCE | $(FLOW_DIR)/6_2_route.odb
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_2_route.odb flow/eco.tcl flow/clock_balance.tcl flow/reset_launch.tcl flow/macro_inputs.tcl flow/fill.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_2_route.odb flow/eco.tcl flow/clock_balance.tcl flow/reset_launch.tcl flow/macro_inputs.tcl flow/fill.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl flow/layer_rc.tcl \
 	  constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOKS_FILE) =ROUTE_SECONDS=$(ROUTE_SECONDS)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/eco
 	$(call layout_step,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)

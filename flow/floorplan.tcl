@@ -116,15 +116,23 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $width * $height}]
 }
 
-# Core width from the buffer row, height from the starting utilization
+# Core outline held from RTL freeze: 6,506 sites by 822 rows
+set core_sites 6506
+set core_rows 822
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set row_span [expr {4 * $line_width + 3 * $channel}]
-set core_width [snap_up [expr {$row_span + 2 * $edge_margin}] $site_width]
+if {$core_width < $row_span + 2 * $edge_margin || $core_width >= $row_span + 2 * $edge_margin + $site_width} {
+  error "floorplan: core width $core_width um does not fit the buffer row of $row_span um and its margins"
+}
+
+# Starting utilization of this netlist, with every flop counted as its scan twin
 set tap_width [expr {[[$db findMaster $tap_cell] getWidth] / double($dbu)}]
 set tap_share [expr {$tap_width / (2 * $tap_distance)}]
-set needed [expr {($cell_area + $macro_area - $tap_share * $blocked_area) / ($core_width * ($utilization - $tap_share))}]
-set core_height [snap_up $needed $row_height]
-puts [format "floorplan: cells %.0f um2 (scan flops), macros %.0f um2, core %.2f x %.2f um, aspect %.3f" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}]]
+set start_utilization [expr {($cell_area + $macro_area - $tap_share * $blocked_area) / ($core_width * $core_height) + $tap_share}]
+puts [format "floorplan: cells %.0f um2 (scan flops), macros %.0f um2, core %.2f x %.2f um, aspect %.3f, utilization %.1f%% (aim %.0f%%)" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
+  [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
 
 # Die with a margin of whole sites and rows around the core
 set margin_x [expr {22 * $site_width}]

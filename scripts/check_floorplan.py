@@ -13,6 +13,10 @@ UTILIZATION_PCT = 55.0
 # change by about 8% of its cell area after the outline is frozen
 UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT_RANGE = (1.3, 1.5)
+# Outline held from RTL freeze
+DIE_UM = (3013.00, 2257.60)
+CORE_SITES = 6506
+CORE_ROWS = 822
 CHANNEL_UM = 60.0
 EDGE_MARGIN_UM = 40.0
 NORTH_BAND_UM = 60.0
@@ -160,6 +164,14 @@ def check_floorplan(checks, design, sizes, start, utilization_file):
     core_height = core[3] - core[1]
     line_width = sizes[LINE_MASTER][0]
     least_width = 4 * line_width + 3 * CHANNEL_UM + 2 * EDGE_MARGIN_UM
+    die = [v / dbu for v in design["die"]]
+    die_size = (die[2] - die[0], die[3] - die[1])
+    checks.check("die held from RTL freeze", all(abs(a - b) < 0.005 for a, b in zip(die_size, DIE_UM)),
+                 f"{die_size[0]:.2f} x {die_size[1]:.2f} um against {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f} um")
+    row_count = round((core[3] - core[1]) / 2.72)
+    site_count = round((core[2] - core[0]) / 0.46)
+    checks.check("core rows and sites held from RTL freeze", (row_count, site_count) == (CORE_ROWS, CORE_SITES),
+                 f"{row_count} rows of {site_count} sites against {CORE_ROWS} of {CORE_SITES}")
     checks.check("core width set by the buffer row", least_width <= core_width < least_width + 0.46,
                  f"{core_width:.2f} um against at least {least_width:.2f} um")
     aspect = core_width / core_height
@@ -294,6 +306,9 @@ def check_settings(checks, root):
     checks.check("flow keeps rows off the macros", re.search(r"tapcell .*-halo_width_x \$keep_out", floorplan) is not None)
     checks.check("flow keep-out matches", re.search(rf"set keep_out {KEEP_OUT_UM}\b", floorplan) is not None)
     checks.check("flow aims at the starting utilization", re.search(rf"set utilization {UTILIZATION_PCT / 100:.2f}\b", floorplan) is not None)
+    checks.check("flow holds the frozen outline",
+                 re.search(rf"set core_sites {CORE_SITES}\b", floorplan) is not None
+                 and re.search(rf"set core_rows {CORE_ROWS}\b", floorplan) is not None)
 
 
 def check_chains(checks, design, chain_file):
