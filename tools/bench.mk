@@ -6,6 +6,7 @@ BENCH_THREADS ?= 4
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 10
 BENCH_RUNS := workload coherence retry writes config lockstep ecc reset_bus reset_mem reset_both random errors
+BENCH_EXTRA_RUNS := snoop_order pair_stale stray_cr read_room write_fair write_rate
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell cat tb/bench.f)
 BENCH_BINARY := $(BENCH_DIR)/verilator/tb_autoharp
@@ -30,13 +31,21 @@ bench-run-%: $(BENCH_BINARY)
 	@./$(BENCH_BINARY) $(call bench_args,$*) > $(BENCH_DIR)/logs/$*.log 2>&1; \
 	  grep -v '^- ' $(BENCH_DIR)/logs/$*.log | tail -1 | grep -q '^BENCH PASS$$' && echo "  pass" || (grep -m 5 ERROR $(BENCH_DIR)/logs/$*.log; echo "  FAIL"; exit 1)
 
-# Every run in turn, timed
-bench: $(BENCH_BINARY)
-	@fails=0; for run in $(BENCH_RUNS); do \
+# Runs in turn, timed
+define run_each
+	@fails=0; for run in $(1); do \
 	  start=$$(date +%s.%N); \
 	  $(MAKE) --no-print-directory -f $(BENCH_MK) bench-run-$$run || fails=$$((fails + 1)); \
 	  awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "  %.1f s\n", end - start }'; \
 	done; test $$fails -eq 0
+endef
+
+bench: $(BENCH_BINARY)
+	$(call run_each,$(BENCH_RUNS))
+
+# The directed runs beyond the twelve of design.json, which the sign-off runs as an extra bench
+bench-extra: $(BENCH_BINARY)
+	$(call run_each,$(BENCH_EXTRA_RUNS))
 
 # The same test in the four-state simulator, for example make bench-sim-ecc
 bench-sim-%:
@@ -44,4 +53,4 @@ bench-sim-%:
 	poppy sim $(BENCH_LIBS) $(BENCH_RTL) -f tb/bench.f --top tb_autoharp --seed $(BENCH_SEED) $(call bench_args,$*) > $(BENCH_DIR)/logs/$*.sim.log 2>&1; \
 	  tail -1 $(BENCH_DIR)/logs/$*.sim.log
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-extra
