@@ -687,6 +687,8 @@ module memory_port
     fill_done_error <= line_error;
   end
 
+  logic b_clk;
+
   // Pass write responses on, with any response other than OKAY flagged
   always_ff @(posedge clk_bus or negedge rst_bus_n) begin
     if (!rst_bus_n) begin
@@ -698,7 +700,15 @@ module memory_port
     end
   end
 
-  always_ff @(posedge clk_bus) begin
+  // Load the index only while the row is valid, because the row behind an empty FIFO is written from clk_mem.
+  clock_gate u_b_gate (
+    .clk         (clk_bus),
+    .enable      (b_rd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
     mwr_b_index <= b_rd_data[IDX_W:1];
   end
 
