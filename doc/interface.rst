@@ -505,8 +505,9 @@ Memory port
 The memory port issues one INCR burst of four beats per line. Each
 outstanding transaction has a distinct ID on its channel (the OQ index for
 reads, the WBQ index for writes). A write burst's AW and its four W beats are
-all held on the memory side before AWVALID rises. WVALID rises a cycle after
-AWVALID, and the W beats follow without gaps while ``mem_wready`` is high.
+all held on the memory side before AWVALID rises, and the W beats follow
+without gaps while ``mem_wready`` is high. The specification (Memory port)
+gives the cycles in which AWVALID and WVALID rise.
 ``mem_rready`` and ``mem_bready`` fall only when the crossing FIFOs are full.
 
 The memory subsystem must keep these rules.

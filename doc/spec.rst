@@ -580,17 +580,32 @@ The memory port moves whole lines as INCR bursts of four 64-bit beats.
      - WBQ index of the write
 
 The asynchronous FIFOs use Gray pointers through ``sync_cell`` and have
-these depths: AR 4, AW 4, W 8 beats, R 8 beats, B 4. The bus side takes a
+these depths: AR 4, AW 4, W 16 beats, R 8 beats, B 4. The bus side takes a
 write only when the W FIFO has room for its four beats, reads them from the
-writeback buffer and pushes AW a cycle after the start. The memory side
-copies a write's address into its AW issue register and its four beats into
-four beat registers, and raises AWVALID and WVALID together only when all
-of them are held and the previous burst has finished. A beat register is
-refilled from the FIFO as its beat leaves. ``mem_wdata``, ``mem_wstrb`` and
-``mem_wlast`` come from registers. The memory side copies each read into
-the AR issue register before ARVALID. Only ``rst_mem_n`` clears the issue
-registers. R beats of different IDs may interleave, and a beat count is kept
+writeback buffer and pushes AW a cycle after the start. It reserves room for
+the line when it takes the write and sees that room free again 12 to 14
+cycles later, once the buffer read, the crossing and the pop have passed
+both synchronizers. At a line every 4 cycles four lines are then in flight,
+so the W FIFO holds 16 beats. While the memory accepts no AW and no W beat,
+the memory port takes five startable writes (one for the AW issue register
+and four for the AW FIFO) and no more, and the writeback queue offers a
+sixth. The memory side copies a write's address into its AW issue register
+and its four beats into four beat registers, each refilled from the FIFO as
+its beat leaves. ``mem_wdata``, ``mem_wstrb`` and ``mem_wlast`` come from
+registers. The memory side copies each read into the AR issue register
+before ARVALID. Only ``rst_mem_n`` clears the issue registers. R beats of different IDs may interleave, and a beat count is kept
 per OQ entry.
+
+AWVALID of a write burst rises once the memory side holds its address and
+all four beats, never before the cycle in which the previous burst's WLAST
+beat is first on the pins, and never in the cycle after an AW handshake, so
+AWVALID is low for at least one cycle between bursts. The burst's first W
+beat is on the pins in the cycle after its AWVALID rises, or in the cycle
+after the previous WLAST beat is accepted if that is later. The four beats
+then follow without gaps while ``mem_wready`` is high. With ``mem_awready``
+and ``mem_wready`` high and the writes queued, AWVALID of each burst
+therefore rises in the cycle in which the previous WLAST beat is on the
+pins, and one burst starts every 4 ``clk_mem`` cycles with no gap on W.
 
 Latency bounds
 --------------

@@ -95,7 +95,8 @@ module memory_port
 
   localparam int AR_DEPTH = 4;
   localparam int AW_DEPTH = 4;
-  localparam int W_DEPTH = 8;
+  // Hold four lines of W, since room taken for a line is seen free again 12 to 14 cycles later.
+  localparam int W_DEPTH = 16;
   localparam int R_DEPTH = 8;
   localparam int B_DEPTH = 4;
   localparam int ADDR_FIFO_W = IDX_W + LINE_W;
@@ -479,10 +480,10 @@ module memory_port
   logic              request_active;
   logic [1:0]        request_beat;
   logic              sequence_free;
-  logic [4:0]        w_promised;
+  logic [W_COUNT_W:0] w_promised;
   logic              w_room;
   logic              aw_push;
-  logic [3:0]        w_owed;
+  logic [W_COUNT_W-1:0] w_owed;
   logic              w_push;
   logic              line_clk;
   logic [LINE_W-1:0] line_address;
@@ -503,9 +504,9 @@ module memory_port
     if (!rst_bus_n) begin
       w_room <= 1'b0;
     end else if (mwr_take) begin
-      w_room <= (w_promised <= 5'(W_DEPTH - 8));
+      w_room <= (w_promised <= (W_COUNT_W+1)'(W_DEPTH - 8));
     end else begin
-      w_room <= (w_promised <= 5'(W_DEPTH - 4));
+      w_room <= (w_promised <= (W_COUNT_W+1)'(W_DEPTH - 4));
     end
   end
 
@@ -567,11 +568,11 @@ module memory_port
   // Count beats promised to the W FIFO
   always_ff @(posedge clk_bus or negedge rst_bus_n) begin
     if (!rst_bus_n) begin
-      w_owed <= 4'd0;
+      w_owed <= '0;
     end else if (bus_clear) begin
-      w_owed <= 4'd0;
+      w_owed <= '0;
     end else begin
-      w_owed <= w_owed + (mwr_take ? 4'd4 : 4'd0) - (w_push ? 4'd1 : 4'd0);
+      w_owed <= w_owed + (mwr_take ? W_COUNT_W'(4) : '0) - (w_push ? W_COUNT_W'(1) : '0);
     end
   end
 
@@ -826,6 +827,8 @@ module memory_port
   logic              aw_clk;
   logic [LINE_W-1:0] aw_line;
   logic              burst_start;
+  logic              burst_last;
+  logic [3:0]        slot_next;
   logic [3:0]        load_select;
   logic [3:0]        slot_full;
   logic [3:0]        slot_sent;
@@ -864,8 +867,11 @@ module memory_port
 
   assign awaddr = {aw_line, 5'd0};
 
-  // Start a burst once its address and four beats are held
-  assign burst_start = take_ok_mem && aw_loaded && !awvalid && !send_valid && (&slot_full);
+  // Start a burst once its address and four beats are held, at the earliest in the cycle that the
+  // previous burst's last beat leaves, so that its first beat follows that WLAST directly.
+  assign burst_last = send_fire && send_select[3];
+  assign slot_next = slot_load | (slot_full & ~slot_sent);
+  assign burst_start = take_ok_mem && aw_loaded && !awvalid && (!send_valid || burst_last) && (&slot_next);
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
@@ -905,7 +911,7 @@ module memory_port
       end else if (w_load) begin
         load_select <= {load_select[2:0], load_select[3]};
       end
-      send_valid <= burst_start || (send_valid && !(send_fire && send_select[3]));
+      send_valid <= burst_start || (send_valid && !burst_last);
     end
   end
 
