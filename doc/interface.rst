@@ -741,6 +741,11 @@ Where requests meet
      - The write is accepted, its core holds the CR until B, and the read
        then takes CD data or waits for the write before reading memory.
        The read returns the written data either way.
+   * - A CR with PassDirty whose CD line goes to memory, and a write of its
+       line from the same core
+     - A write handshaken on AW after the CR is written to memory after the
+       CD line. An earlier write is written first when the core holds the CR
+       until its B, and otherwise the order is free.
    * - A read and a write of its line accepted after its last CR
      - If the write is accepted before the memory read is issued, the read
        waits for its B and returns the written data. Once the memory read is

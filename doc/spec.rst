@@ -377,8 +377,7 @@ The following rules complete the table.
   well as to the fill buffer, and the requester receives PassDirty = 0. For
   CleanUnique such a line goes to memory only, and other CD lines of a
   CleanUnique or MakeUnique are dropped. This *snoop writeback* takes a WBQ
-  entry with all 32 strobes set, allocated in the first cycle of the CD
-  transfer.
+  entry with all 32 strobes set when its CR arrives (see `Writes`_).
 - A CR with PassDirty = 1 and DataTransfer = 0 is treated as having
   PassDirty = 0. CRRESP[1] (Error) and CRRESP[4] (WasUnique) are not used. A
   CR that arrives at a core with no snoop outstanding is ignored.
@@ -483,8 +482,18 @@ spare entries. There are no per-core WBQ reservations.
 
 Each ReadOnce, ReadClean or CleanUnique reserves one WBQ entry from S1. The
 reservation is released when the request snoops nothing, or once its last CR
-is in and its snoop data (if any) are done. A snoop writeback takes its own
-entry when its CD transfer starts.
+is in and its snoop data (if any) are done.
+
+A snoop writeback takes its own entry at its CR, because the CR fixes the
+age of its data. From the second cycle after the CR is at the pins, the data
+phase requests these entries one per cycle, the core of the next data slot
+first, and each is allocated in the cycle after its request. S0 takes no
+write in a cycle in which two or more snoop writebacks wait for their
+request. Each such cycle requests one of them, so the hold adds at most a
+cycle per snoop writeback to a write's acceptance. A write of the line whose
+S1 comes 3 or more cycles after the CR is therefore queued behind the snoop
+writeback, and an earlier one ahead of it. The entry is pending until its CD
+line is in the buffer.
 
 In S1 a WriteBack, WriteClean or WriteNoSnoop *joins* a WBQ entry only when
 that entry is the youngest valid entry of the line, its data are complete,

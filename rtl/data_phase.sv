@@ -143,10 +143,20 @@ module data_phase #(
   logic [3:0] cd_to_fill;
   logic [3:0] cd_fill_job;
   logic [3:0] cd_to_buffer;
-  logic [3:0] swb_need;
-  logic [3:0] swb_start;
+  logic [3:0][7:0] swb_waiting;
+  logic [3:0][7:0] swb_push;
+  logic [3:0][7:0] swb_grant_entry;
+  logic [3:0][2:0] swb_pick;
+  logic [3:0][26:0] swb_pick_line;
+  logic [3:0][1:0] swb_queued;
+  logic [3:0] swb_new;
+  logic [3:0] swb_grant;
+  logic [1:0] swb_grant_core;
+  logic swb_backlog_next;
   logic swb_alloc;
-  logic [3:0][6:0] swb_held_index;
+  logic [1:0] swb_alloc_core;
+  logic [2:0] swb_alloc_entry;
+  logic [3:0][6:0] swb_head_index;
   logic [3:0] rack_room;
 
   // slot registers
@@ -204,7 +214,7 @@ module data_phase #(
         wjob_room[c] <= 1'b0;
       end else begin
         job_count <= job_count_next;
-        wjob_room[c] <= (job_count_next != 3'd4);
+        wjob_room[c] <= (job_count_next != 3'd4) & ~swb_backlog_next;
         if (job_push) begin
           job_tail <= job_tail + 2'd1;
         end
@@ -397,8 +407,6 @@ module data_phase #(
     logic [2:0] cd_issued;
     logic to_fill;
     logic to_memory;
-    logic swb_held;
-    logic swb_clk;
 
     assign cd_issued = 3'(cd_beats[c]) + 3'(cd_beat_valid[c]) + 3'(cd_ready[c]);
     assign cd_more[c] = cd_head_valid[c] & (cd_issued < 3'd4);
@@ -409,39 +417,87 @@ module data_phase #(
     assign cd_fill_job[c] = cd_head_valid[c] & to_fill;
     assign cd_to_fill[c] = cd_head_valid[c] & cd_beat_valid[c] & to_fill;
     assign cd_to_buffer[c] = cd_head_valid[c] & cd_beat_valid[c] & to_memory;
-    assign swb_need[c] = cd_head_valid[c] & to_memory & ~swb_held;
-    assign swb_start[c] = swb_alloc & (slot_core == 2'(c));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         cd_beats[c] <= 2'd0;
-        swb_held <= 1'b0;
+      end else if (cd_head_valid[c] && cd_beat_valid[c]) begin
+        cd_beats[c] <= cd_beats[c] + 2'd1;
+      end
+    end
+
+    // mark the jobs that write memory until their WBQ entry is requested
+    for (genvar e = 0; e < 8; e++) begin : g_swb_push
+      assign swb_push[c][e] = cdjob_push[c] & (snoop_tail == 3'(e)) & ((cdjob_type[c] == CDJOB_MEMORY) | (cdjob_type[c] == CDJOB_FILL_MEMORY));
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        swb_waiting[c] <= 8'd0;
       end else begin
-        if (cd_head_valid[c] && cd_beat_valid[c]) begin
-          cd_beats[c] <= cd_beats[c] + 2'd1;
-        end
-        if (cd_pop[c]) begin
-          swb_held <= 1'b0;
-        end else if (swb_start[c]) begin
-          swb_held <= 1'b1;
+        swb_waiting[c] <= (swb_waiting[c] & ~swb_grant_entry[c]) | swb_push[c];
+      end
+    end
+
+    // pick the oldest waiting job
+    logic [2:0] pick;
+    logic found;
+
+    always_comb begin
+      found = 1'b0;
+      pick = snoop_head;
+      for (int k = 0; k < 8; k++) begin
+        if (!found && swb_waiting[c][3'(snoop_head + 3'(k))]) begin
+          found = 1'b1;
+          pick = 3'(snoop_head + 3'(k));
         end
       end
     end
 
-    clock_gate u_gate_swb (
-      .clk(clk),
-      .enable(swb_start[c]),
-      .test_enable(scan_en),
-      .gated_clk(swb_clk)
-    );
+    assign swb_pick[c] = pick;
+    assign swb_pick_line[c] = snoop_entry[swb_pick[c]].line;
 
-    logic [6:0] held_index;
-
-    always_ff @(posedge swb_clk) begin
-      held_index <= swb_index;
+    for (genvar e = 0; e < 8; e++) begin : g_swb_grant
+      assign swb_grant_entry[c][e] = swb_grant[c] & (swb_pick[c] == 3'(e));
     end
 
-    assign swb_held_index[c] = held_index;
+    // count waiting jobs, saturating at 3
+    logic [1:0] queued;
+
+    always_comb begin
+      queued = 2'd0;
+      for (int e = 0; e < 8; e++) begin
+        if (swb_waiting[c][e] && queued != 2'd3) begin
+          queued = queued + 2'd1;
+        end
+      end
+    end
+
+    assign swb_queued[c] = queued;
+    assign swb_new[c] = |swb_push[c];
+
+    // WBQ index of each job, written when its entry is allocated
+    logic [7:0][6:0] swb_index_entry;
+
+    for (genvar e = 0; e < 8; e++) begin : g_swb_index
+      logic index_clk;
+      logic [6:0] index_q;
+
+      clock_gate u_gate_index (
+        .clk(clk),
+        .enable(swb_alloc & (swb_alloc_core == 2'(c)) & (swb_alloc_entry == 3'(e))),
+        .test_enable(scan_en),
+        .gated_clk(index_clk)
+      );
+
+      always_ff @(posedge index_clk) begin
+        index_q <= swb_index;
+      end
+
+      assign swb_index_entry[e] = index_q;
+    end
+
+    assign swb_head_index[c] = swb_index_entry[snoop_head];
 
     // lines sent on R and waiting for RACK
     logic [3:0][6:0] rack_entry;
@@ -645,11 +701,28 @@ module data_phase #(
     end
   end
 
-  // Ask for the snoop writeback entry in the first cycle of the CD slot.
-  // The writeback queue registers the request and its line on its own side,
-  // because it compares the line with every entry in that cycle.
-  assign swb_request = decide & (choice == SLOT_CD) & swb_need[next_core];
-  assign swb_request_line = cd_head[next_core].line;
+  // request WBQ entries for snoop writebacks, one per cycle
+  // A snoop writeback is ordered behind the writes of its line accepted before its CR, so its
+  // entry is requested from the job queue as soon as the CR has pushed the job. The core of the
+  // next data slot goes first, so that a CD line chosen in the last cycle of a slot has its entry
+  // before its first beat.
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    swb_grant_core = next_core;
+    for (int k = 0; k < 4; k++) begin
+      if (!found && (|swb_waiting[2'(next_core + 2'(k))])) begin
+        found = 1'b1;
+        swb_grant_core = 2'(next_core + 2'(k));
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      swb_grant[c] = found & (swb_grant_core == 2'(c));
+    end
+  end
+
+  assign swb_request = |swb_grant;
+  assign swb_request_line = swb_pick_line[swb_grant_core];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -657,6 +730,29 @@ module data_phase #(
     end else begin
       swb_alloc <= swb_request;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (swb_request) begin
+      swb_alloc_core <= swb_grant_core;
+      swb_alloc_entry <= swb_pick[swb_grant_core];
+    end
+  end
+
+  // hold writes while a snoop writeback waits beyond the next cycle
+  // S0 then takes no write, because a write accepted while such a job waits would be queued
+  // ahead of CD data that are older than it. One waiting job leaves in this cycle, so two or more
+  // remain when three wait, when two wait and one arrives, or when two arrive. The new jobs come
+  // late from the CRs and enter last.
+  logic [3:0] swb_total;
+  logic swb_new_one;
+  logic swb_new_two;
+
+  always_comb begin
+    swb_total = 4'(swb_queued[0]) + 4'(swb_queued[1]) + 4'(swb_queued[2]) + 4'(swb_queued[3]);
+    swb_new_one = |swb_new;
+    swb_new_two = (swb_new[0] & (|swb_new[3:1])) | (swb_new[1] & (|swb_new[3:2])) | (swb_new[2] & swb_new[3]);
+    swb_backlog_next = (swb_total >= 4'd3) || ((swb_total == 4'd2) && swb_new_one) || swb_new_two;
   end
 
   // Read issue. Beat 0 is requested in the decision cycle straight from the
@@ -863,7 +959,7 @@ module data_phase #(
         stage_core_next = stage_core_next | 2'(c);
       end
       if (cd_to_buffer[c]) begin
-        stage_addr_next = stage_addr_next | {swb_held_index[c], cd_beats[c]};
+        stage_addr_next = stage_addr_next | {swb_head_index[c], cd_beats[c]};
         stage_last_next = stage_last_next | (cd_beats[c] == 2'd3);
       end
       if (cd_to_fill[c]) begin

@@ -48,9 +48,9 @@ module writeback_queue
   localparam int SEL_W = $clog2(DEPTH);
 
   // register the snoop writeback request
-  // The data phase keeps an equal request register for its own slot. This copy and the line are
-  // held here, next to the comparators, because the data phase stands far from this queue. The
-  // line takes a plain enable, since a clock gate here would see the far request too late.
+  // The data phase keeps an equal request register to store the index it gets back. This copy and
+  // the line are held here, next to the comparators, because the data phase stands far from this
+  // queue. The line takes a plain enable, since a clock gate here would see the far request too late.
   logic swb_alloc;
   logic [LINE_W-1:0] swb_line;
 
