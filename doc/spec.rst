@@ -179,8 +179,8 @@ domain leaves reset.
      - The slot names core *c*. The request that core *c*'s port presents is
        registered, unless core *c* is the secondary of an enabled pair, its
        previous request is in S1 in this cycle, or it is a write for which
-       there is no room (see `Writes`_). The request is not yet removed from
-       the port.
+       there is no room or no turn (see `Writes`_). The request is not yet
+       removed from the port.
    * - S1
      - 1
      - The line is compared with all OQ and WBQ entries and the request is
@@ -422,7 +422,7 @@ rules applies.
    is full, or no entry is free.
 4. **Snoop-writeback room.** It is a ReadOnce, ReadClean or CleanUnique, and
    fewer than 2 WBQ entries are spare beyond the entries in use and the
-   reservations.
+   reservations, or the core does not have its turn on the room list.
 
 An AC queue entry is in use from S5 until its CR arrives, or until the last
 CD beat when the CR carried data. A read passes rule 2 only while each queue
@@ -475,11 +475,23 @@ The writeback queue counts its valid entries plus the open reservations
 and registers two flags from that count, which does not yet include the
 request in S1: *room* when at least 2 entries are free beyond it, and *write
 room* when at least 1 is. S0 registers a write of any kind only when the
-core's W job queue has a free entry and write room is set, or room while S1
-holds a write that needs a WBQ entry. A write is therefore admitted when at
-least one entry is spare beyond the reservations and beyond a write already
-in S1. Rule 4 reads room for the reserving read in S1, which so needs two
-spare entries. There are no per-core WBQ reservations.
+core's W job queue has a free entry, the core has its turn on the room list,
+and write room is set, or room while S1 holds a write that needs a WBQ
+entry. A write is therefore admitted when at least one entry is spare beyond
+the reservations and beyond a write already in S1. Rule 4 reads room and the
+turn for the reserving read in S1, which so needs two spare entries. There
+are no per-core WBQ reservations.
+
+The *room list* orders the cores that wait for WBQ room, and a core has its
+turn when the list is empty or the core is first on it. A core joins the
+back of the list when its write in S0, or its ReadOnce, ReadClean or
+CleanUnique in S1, finds no room or no turn. It leaves the list when such a
+request finds room on its turn, even if the W job check or retry rules 1 to
+3 then refuse it, so a first core that waits for something else does not
+keep the entries from the others. A read that joins in S1 is placed ahead
+of a write that joins in S0 in the same cycle. Freed entries therefore reach
+the waiting cores in the order in which they began to wait, whatever the
+point of the round at which they free.
 
 Each ReadOnce, ReadClean or CleanUnique reserves one WBQ entry from S1. The
 reservation is released when the request snoops nothing, or once its last CR
@@ -717,8 +729,11 @@ bring an AC queue back to the threshold before the waiting core's slot.
 reserved entries free when its own reads finish. Rule 4 and the write check
 wait for WBQ entries, which free at the memory's B. The bound assumes that
 the core has fewer than ``OQ_DEPTH/8`` reads outstanding and that WBQ room
-is set. Otherwise add the time for the oldest transaction of that kind to
-finish.
+is set. Otherwise add the time for the core's oldest read to finish, or,
+for a request that waits for WBQ room, the time for the entries and
+reservations held when it is first refused to free, plus 4 G. At most three
+cores are ahead of it on the room list, and each of them takes its entry, or
+gives up its place, at its next slot once room is set for it.
 
 Under these assumptions the acceptance bound of a read is
 

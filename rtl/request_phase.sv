@@ -92,6 +92,26 @@ module request_phase
 
   assign slot_core = req_table[{slot_count[3:0], 1'b0} +: 2];
 
+  // room list order
+  // While any core waits for writeback room, only the first core on the list may take an entry or a
+  // reservation. Freed entries then reach the waiting cores in the order in which they began to wait.
+  logic [3:0] room_wait_q;
+  logic [3:0][3:0] room_before_q;
+  logic [3:0] room_first;
+  logic [3:0] room_turn;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      room_first[c] = room_wait_q[c];
+      for (int d = 0; d < 4; d++) begin
+        if (d != c && room_wait_q[d] && room_before_q[d][c]) begin
+          room_first[c] = 1'b0;
+        end
+      end
+      room_turn[c] = !(|room_wait_q) || room_first[c];
+    end
+  end
+
   // cores that may use a slot
   logic [3:0] secondary;
   logic [3:0] eligible;
@@ -105,7 +125,7 @@ module request_phase
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      eligible[c] = req_valid[c] && !secondary[c] && !(s1_valid_q && (s1_core_q == 2'(c))) && !(req_write[c] && !(write_room && wjob_room[c]));
+      eligible[c] = req_valid[c] && !secondary[c] && !(s1_valid_q && (s1_core_q == 2'(c))) && !(req_write[c] && !(write_room && room_turn[c] && wjob_room[c]));
     end
   end
 
@@ -167,7 +187,52 @@ module request_phase
   assign s1_prot = s1_prot_q;
   assign s1_config = s1_config_q;
   assign s1_error = s1_error_q;
-  assign s1_other_retry = ac_low || (s1_reserving && !wbq_room);
+  assign s1_other_retry = ac_low || (s1_reserving && !(wbq_room && room_turn[s1_core_q]));
+
+  // join and leave the room list
+  // A core leaves once its request finds room on its turn, even when another check then refuses
+  // it, because a first core that waits for something else must not keep the entries from the rest.
+  logic s0_write;
+  logic s0_write_room;
+  logic s1_reserving_read;
+  logic s1_read_room;
+  logic [3:0] room_join_read;
+  logic [3:0] room_join_write;
+  logic [3:0] room_leave;
+
+  assign s0_write = init_done && req_valid[slot_core] && req_write[slot_core] && !secondary[slot_core] && !(s1_valid_q && (s1_core_q == slot_core));
+  assign s0_write_room = write_room && room_turn[slot_core];
+  assign s1_reserving_read = s1_valid_q && !s1_aw_q && s1_reserving;
+  assign s1_read_room = wbq_room && room_turn[s1_core_q];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      room_join_read[c] = s1_reserving_read && !s1_read_room && !room_wait_q[c] && (s1_core_q == 2'(c));
+      room_join_write[c] = s0_write && !s0_write_room && !room_wait_q[c] && (slot_core == 2'(c));
+      room_leave[c] = (s1_reserving_read && s1_read_room && (s1_core_q == 2'(c))) || (s0_write && s0_write_room && (slot_core == 2'(c)));
+    end
+  end
+
+  // A read joining in S1 was presented a cycle before a write joining in S0, so it is placed ahead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_wait_q <= '0;
+      room_before_q <= '0;
+    end else begin
+      room_wait_q <= (room_wait_q | room_join_read | room_join_write) & ~room_leave;
+      for (int c = 0; c < 4; c++) begin
+        for (int d = 0; d < 4; d++) begin
+          if (d != c) begin
+            if (room_join_read[c] || room_join_write[c]) begin
+              room_before_q[c][d] <= room_join_read[c] && room_join_write[d];
+            end else if (room_join_read[d] || room_join_write[d]) begin
+              room_before_q[c][d] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
 
   // pop accepted requests
   logic s1_accept;
