@@ -496,8 +496,9 @@ coherence or deadlock the bus.
        every queued write of its line.
 
 The controller does not detect a broken rule. An R beat sent while RREADY is
-low is lost, a CR with no snoop outstanding at that core is ignored, and a
-CR with PassDirty = 1 and DataTransfer = 0 counts as PassDirty = 0.
+low is lost, a CR with no snoop outstanding at that core (no AC taken in an
+earlier cycle and not yet answered) is ignored, and a CR with PassDirty = 1
+and DataTransfer = 0 counts as PassDirty = 0.
 
 Memory port
 -----------

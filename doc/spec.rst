@@ -381,7 +381,8 @@ The following rules complete the table.
   transfer.
 - A CR with PassDirty = 1 and DataTransfer = 0 is treated as having
   PassDirty = 0. CRRESP[1] (Error) and CRRESP[4] (WasUnique) are not used. A
-  CR that arrives at a core with no snoop outstanding is ignored.
+  CR is ignored unless its core has taken an AC in an earlier cycle that has
+  had no CR yet.
 - When any beat of a memory read returns SLVERR or DECERR, all four beats of
   the line are returned with zero data and RRESP[1:0] = SLVERR.
 - Memory is read for a data-carrying read exactly when no CR of it carried

@@ -510,13 +510,30 @@ module core_port (
   // pair is split and its pins change from the primary's outputs to its own.
   assign crready = port_enable;
 
+  // count snoops taken on AC and not yet answered
+  // A CR with none open is dropped here, so it reaches neither ac_free nor the CR matching.
+  logic [3:0] ac_open;
+  logic cr_take;
+
+  assign cr_take = crvalid & crready & port_enable & (ac_open != 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ac_open <= 4'd0;
+    end else if (!port_enable) begin
+      ac_open <= 4'd0;
+    end else begin
+      ac_open <= ac_open + 4'(ac_take) - 4'(cr_take);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cr_valid <= 1'b0;
       cr_resp <= 5'd0;
     end else begin
-      cr_valid <= crvalid & crready & port_enable;
-      if (crvalid && crready) begin
+      cr_valid <= cr_take;
+      if (cr_take) begin
         cr_resp <= crresp;
       end
     end
