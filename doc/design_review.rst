@@ -151,7 +151,9 @@ case. Every case has one.
    * - C4
      - After unpairing, the odd core kept cached lines that no tag recorded.
      - blocks
-     - Fixed. A pairing change waits for the pair's tag banks to be empty.
+     - Fixed. Software cleans and invalidates both caches before a pairing
+       change (interface rule 9). The tags cannot show an empty cache, so
+       the change waits only for the pair to be idle.
      - test=config, test=lockstep
    * - C5
      - A write issued before a bus reset completed after a newer write made

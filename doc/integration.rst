@@ -300,10 +300,10 @@ Software must keep these rules.
 - Map the configuration window (0xFFFF_F000 to 0xFFFF_FFFF) non-cacheable
   and reach it with ReadNoSnoop and WriteNoSnoop only.
 - Clean and invalidate the caches of both cores of a pair before it pairs
-  or unpairs them. The change waits until every tag bank of the pair is
-  empty and neither core is busy, and the read-back shows it as pending
-  until then. A tag word left Unknown by a double error counts as valid, so
-  the change can wait until that word is replaced or until a bus reset.
+  or unpairs them. The change waits until neither core is busy, and the
+  read-back shows it as pending until then. It does not wait for the tag
+  banks, because a tag word can outlive its line, so a line still cached at
+  the change is no longer kept coherent.
 - Send one configuration packet at a time and wait for its B. A packet that
   would leave a core that is not a paired secondary without a request slot
   or a data slot is refused with SLVERR, and the tables stay as they were.

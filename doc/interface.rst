@@ -498,7 +498,7 @@ coherence or deadlock the bus.
 The controller does not detect a broken rule. An R beat sent while RREADY is
 low is lost, a CR with no snoop outstanding at that core (no AC taken in an
 earlier cycle and not yet answered) is ignored, and a CR with PassDirty = 1
-and DataTransfer = 0 counts as PassDirty = 0.
+and DataTransfer = 0 counts as PassDirty = 0. Rule 9 is not checked either.
 
 Memory port
 -----------
@@ -590,11 +590,12 @@ slot. Otherwise BRESP is OKAY.
 
 The shadow takes effect at the first 64-cycle boundary before which, in
 cycle 61, for each pair whose enable changes, neither core of the pair is
-busy and none of the pair's four tag banks holds a valid word. A core is busy
-while it has a request queued, an AC queue entry in use, an outstanding read
+busy. A core is busy while it has a request queued, an AC queue entry in use
+or a snoop whose ACVALID can rise before the boundary, an outstanding read
 (until RACK), a write or snoop data job, a B queued or a B taken whose WACK
-has not come. When no enable changes, the shadow takes effect at the next
-boundary. Tables and pairing always change together.
+has not come. The tag banks are not checked, so a word that outlived its
+line does not hold the change. When no enable changes, the shadow takes
+effect at the next boundary. Tables and pairing always change together.
 
 .. list-table:: Error-injection register (offset 0x020, beat 0)
    :header-rows: 1
@@ -774,8 +775,9 @@ Where requests meet
      - One packet is taken at a time, and the other's data wait for its B.
        Each is checked against the shadow left by the other, and the later
        one's fields win.
-   * - Pairing change and outstanding transactions or cached lines
-     - The change waits. Nothing is refused for this.
+   * - Pairing change and outstanding transactions
+     - The change waits. Nothing is refused for this. Lines still cached are
+       not seen (rule 9).
    * - Error injection and tag writes
      - The mask hits the next port-0 write of the selected bank, whichever
        request issues it.

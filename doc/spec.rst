@@ -137,7 +137,9 @@ A line is 32 bytes. The line address is ``addr[31:5]``, the set index
      - State: 00 Invalid, 01 Shared, 10 Unique, 11 Unknown
    * - 26:21
      - SEC-DED check bits over bits 20:0
-   * - 31:27
+   * - 27
+     - 1 when the state is not Invalid, outside the code
+   * - 31:28
      - Zero when written, ignored when read
 
 Tag words are written with all four mask bits set. The check bits form
@@ -261,9 +263,9 @@ Each bank has a 9-bit count of its words that are not Invalid (Unknown
 counts). S5 increments it for a write that turns an Invalid word into any
 other state and decrements it for the reverse, using the old word as the
 request saw it after correction and forwarding. When the old word had a
-double error, it is counted as Invalid, so the count can be too high but not
-too low. The counts saturate at 0 and 511 and are zero after reset. They
-serve the pairing rule in `Configuration`_ and the read-back.
+double error, bit 27 as read tells whether it was counted, so the count is
+right again once the word is replaced. The counts saturate at 0 and 511 and
+are zero after reset. They serve the read-back.
 
 Transactions
 ------------
@@ -751,26 +753,25 @@ updated and B is OKAY. Each packet is checked against the shadow left by the
 one before.
 
 In cycle 61 of each round the decoder checks each pair whose enable differs
-between the shadow and the active copy. When, for each such pair, both of
-these hold, the shadow tables and pairing all take effect at the next
-boundary.
+between the shadow and the active copy. When neither core of any such pair
+is busy, the shadow tables and pairing all take effect at the next boundary.
+A core is busy while it has a request queued at its port, a snoop in S4 or
+S5, an AC queue entry in use or a snoop outstanding, an OQ entry (handoff
+entries aside), a W or CD job, a line waiting for RACK, a B response queued,
+or a B taken whose WACK has not come.
 
-- Neither core of the pair is busy. A core is busy while it has a request
-  queued at its port, an AC queue entry in use or a snoop outstanding, an OQ
-  entry (handoff entries aside), a W or CD job, a line waiting for RACK, a B
-  response queued, or a B taken whose WACK has not come.
-- The valid-word counts of all four banks of the pair are zero.
-
-The second condition means that software must clean and invalidate both
-caches of a pair before it pairs or unpairs them. Without it, a core leaving
-a pair would keep cached lines that no tag records, because the secondary's
-tags are not written while paired. The controller refuses nothing for this
-and delays the change until the caches are empty. A word left Unknown by a
-double error counts as valid, and a pending change of that pair can wait until
-the word is replaced or until a bus reset. Software sees a pending change in
-the read-back. When no pairing changes, the tables take effect at the next
-boundary. Reset gives both tables the order 0, 1, 2, 3 repeated and no
-pairing.
+Software must clean and invalidate both caches of a pair before it pairs or
+unpairs them. Otherwise a core leaving a pair would keep cached lines that
+no tag records, because the secondary's tags are not written while paired.
+The controller cannot check this, because a tag word can outlive its line (a
+clean line dropped silently, a Unique holder written Shared after it
+answered IsShared = 0, or a word left Unknown by a double error). The change
+therefore does not wait for the tag banks, and such words stay in them. A
+secondary's banks give no holder from the cycle after the check that pairs
+it until the boundary at which the pairing is removed, because its port
+takes no AC. Software sees a pending change in the read-back. When no
+pairing changes, the tables take effect at the next boundary. Reset gives
+both tables the order 0, 1, 2, 3 repeated and no pairing.
 
 Lockstep
 --------

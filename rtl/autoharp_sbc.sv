@@ -651,6 +651,8 @@ module autoharp_sbc #(
   logic [26:0] inj_mask;
   logic [3:0] core_busy;
   logic [7:0] bank_empty;
+  logic [3:0] snoop_due;
+  logic [1:0] secondary_off;
   logic corrected_pulse;
   logic uncorrectable_pulse;
 
@@ -665,6 +667,7 @@ module autoharp_sbc #(
   logic [7:0][18:0] res_tag;
   logic [7:0] res_corrected;
   logic [7:0] res_uncorrectable;
+  logic [7:0] res_occupied;
   logic [7:0] wr_valid;
   logic [7:0] wr_set;
   logic [7:0][20:0] wr_word;
@@ -1112,6 +1115,7 @@ module autoharp_sbc #(
       .res_tag(res_tag[b]),
       .res_corrected(res_corrected[b]),
       .res_uncorrectable(res_uncorrectable[b]),
+      .res_occupied(res_occupied[b]),
       .wr_valid(wr_valid[b]),
       .wr_set(wr_set),
       .wr_word(wr_word[b]),
@@ -1139,6 +1143,8 @@ module autoharp_sbc #(
     .res_tag(res_tag),
     .res_corrected(res_corrected),
     .res_uncorrectable(res_uncorrectable),
+    .res_occupied(res_occupied),
+    .secondary_off(secondary_off),
     .wr_valid(wr_valid),
     .wr_set(wr_set),
     .wr_word(wr_word),
@@ -1151,6 +1157,7 @@ module autoharp_sbc #(
     .dec_snoop_mask(dec_snoop_mask),
     .dec_dataless(dec_dataless),
     .dec_reserve(dec_reserve),
+    .snoop_due(snoop_due),
     .cr_valid(cr_valid),
     .cr_resp(cr_resp),
     .cr_evt_valid(cr_evt_valid),
@@ -1346,7 +1353,9 @@ module autoharp_sbc #(
     .cfg_wr_ok(cfg_wr_ok),
     .cfg_rdata(cfg_rdata),
     .core_busy(core_busy),
+    .snoop_due(snoop_due),
     .bank_empty(bank_empty),
+    .secondary_off(secondary_off),
     .lockstep_mismatch(status_lockstep_mismatch),
     .corrected_pulse(corrected_pulse),
     .uncorrectable_pulse(uncorrectable_pulse),

@@ -24,7 +24,9 @@ module config_decoder (
 
   // switch-over conditions
   input  logic [3:0]       core_busy,
+  input  logic [3:0]       snoop_due,
   input  logic [7:0]       bank_empty,
+  output logic [1:0]       secondary_off,
 
   // status
   input  logic [1:0]       lockstep_mismatch,
@@ -232,9 +234,11 @@ module config_decoder (
   logic [31:0] active_req;
   logic [31:0] active_data;
 
+  // A snoop decided in S4 or pushed in S5 in cycle 61 would reach the pins before the boundary
+  // without counting as busy yet, so it holds the change as well.
   assign pair_changes = shadow_pair ^ pair_en;
-  assign pair_idle[0] = ~core_busy[0] & ~core_busy[1] & (&bank_empty[3:0]);
-  assign pair_idle[1] = ~core_busy[2] & ~core_busy[3] & (&bank_empty[7:4]);
+  assign pair_idle[0] = ~core_busy[0] & ~core_busy[1] & ~snoop_due[0] & ~snoop_due[1];
+  assign pair_idle[1] = ~core_busy[2] & ~core_busy[3] & ~snoop_due[2] & ~snoop_due[3];
   assign switch_ready = (slot_count == 6'd61) & ~(|(pair_changes & ~pair_idle));
   assign switch_now = switch_pending & (slot_count == 6'd63);
 
@@ -271,6 +275,10 @@ module config_decoder (
   // the table that takes effect at the boundary two cycles early.
   assign req_table = active_req;
   assign data_table = switch_pending ? shadow_data : active_data;
+
+  // Stop snoops of a secondary from the decision on, because an AC pushed in cycle 63 would be
+  // lost when its port stops at the boundary.
+  assign secondary_off = pair_en | (shadow_pair & {2{switch_pending}});
 
   // sticky tag and memory write status
   logic status_write_error;

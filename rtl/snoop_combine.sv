@@ -24,6 +24,10 @@ module snoop_combine
   input  logic [7:0][TAG_W-1:0]       res_tag,
   input  logic [7:0]                  res_corrected,
   input  logic [7:0]                  res_uncorrectable,
+  input  logic [7:0]                  res_occupied,
+
+  // paired secondaries, not snooped
+  input  logic [1:0]                  secondary_off,
 
   // S5 tag writes
   output logic [7:0]                  wr_valid,
@@ -42,6 +46,7 @@ module snoop_combine
   output logic [3:0]                  dec_snoop_mask,
   output logic                        dec_dataless,
   output logic                        dec_reserve,
+  output logic [3:0]                  snoop_due,
 
   // snoop responses
   input  logic [3:0]                  cr_valid,
@@ -89,6 +94,7 @@ module snoop_combine
   logic [7:0] uncorrectable;
   logic [7:0] own_bank;
   logic [7:0] requester_bank;
+  logic [7:0] secondary_bank;
   logic [7:0] holder;
   logic [3:0] holder_core;
   logic [3:0] snoop_mask;
@@ -194,11 +200,13 @@ module snoop_combine
   end
 
   // find the holders among the other cores
+  // A paired secondary's words can outlive its lines, and its port takes no AC.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       own_bank[b] = (b / 2) == int'(s4_core);
       requester_bank[b] = own_bank[b] & ((b % 2) == int'(s4_way));
-      holder[b] = hit[b] & ~own_bank[b];
+      secondary_bank[b] = ((b / 2) % 2 == 1) & secondary_off[b / 4];
+      holder[b] = hit[b] & ~own_bank[b] & ~secondary_bank[b];
     end
     for (int c = 0; c < 4; c++) begin
       holder_core[c] = holder[2 * c] | holder[2 * c + 1];
@@ -244,11 +252,10 @@ module snoop_combine
   end
 
   // note whether each bank word was occupied before its write
-  // An uncorrectable word counts as empty before its write, so the count can
-  // only run high and never reports a bank empty that may hold a line.
+  // An uncorrectable word takes the occupied bit stored beside its code.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      old_occupied[b] = (state[b] != STATE_INVALID) & ~uncorrectable[b];
+      old_occupied[b] = uncorrectable[b] ? res_occupied[b] : (state[b] != STATE_INVALID);
     end
   end
 
@@ -291,6 +298,7 @@ module snoop_combine
   assign wr_set = s5_line[SET_W-1:0];
   assign ac_line = s5_line;
   assign dec_snoop_mask = ac_push;
+  assign snoop_due = snoop_mask | ac_push;
 
   // S5 tag words, one group per bank
   for (genvar b = 0; b < 8; b++) begin : g_bank

@@ -19,6 +19,7 @@ module tag_bank
   output logic [TAG_W-1:0]  res_tag,
   output logic              res_corrected,
   output logic              res_uncorrectable,
+  output logic              res_occupied,
 
   // tag write from S5
   input  logic              wr_valid,
@@ -42,6 +43,7 @@ module tag_bank
   logic [SET_W-1:0] port_set;
   logic [CODE_W-1:0] write_code;
   logic [CODE_W-1:0] port_code;
+  logic port_occupied;
   logic [31:0] read_data;
 
   logic last_valid;
@@ -60,6 +62,7 @@ module tag_bank
   logic [SET_W-1:0] s3_set;
   logic [TAG_W-1:0] s3_tag;
   logic [CODE_W-1:0] s3_code;
+  logic s3_occupied;
   logic s3_forward;
   logic [WORD_W-1:0] s3_forward_word;
   logic s3_clk;
@@ -161,11 +164,14 @@ module tag_bank
 
   // select the port 0 write
   // The all-zero code word is Invalid with valid check bits, so initialisation writes zero.
+  // Bit 27 records outside the code whether the word is counted as valid, so that a word that
+  // later reads with a double error still leaves its count right.
   always_comb begin
     port_write = initializing | wr_valid;
     port_set = initializing ? init_set : wr_set;
     port_code = initializing ? '0 : write_code;
     port_code = port_code ^ (inject_mask & {CODE_W{inject_armed}});
+    port_occupied = ~initializing & (wr_word[WORD_W-1:TAG_W] != STATE_INVALID);
   end
 
   // tag memory
@@ -177,7 +183,7 @@ module tag_bank
     .web0(1'b0),
     .wmask0(4'hf),
     .addr0(port_set),
-    .din0({{(32 - CODE_W){1'b0}}, port_code}),
+    .din0({{(31 - CODE_W){1'b0}}, port_occupied, port_code}),
     .csb1(~lk_valid),
     .addr1(lk_set),
     .dout1(read_data)
@@ -242,6 +248,7 @@ module tag_bank
     s3_set <= s2_set;
     s3_tag <= s2_tag;
     s3_code <= read_data[CODE_W-1:0];
+    s3_occupied <= read_data[CODE_W];
     s3_forward_word <= s2_match_now ? wr_word : last_word;
   end
 
@@ -338,6 +345,7 @@ module tag_bank
   always_ff @(posedge result_clk) begin
     res_tag <= lookup_word[TAG_W-1:0];
     res_state <= lookup_word[WORD_W-1:TAG_W];
+    res_occupied <= s3_occupied;
   end
 
   always_ff @(posedge result_clk or negedge rst_n) begin
