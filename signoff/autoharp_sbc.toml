@@ -68,7 +68,10 @@ reason = "Gray-coded pointers of the five async_fifo instances and the flags of 
 [[crossing]]
 scheme = "qualified"
 from = ["u_memory_port.u_*_fifo.g_row[*].word"]
-reason = "async_fifo rows are written a clock before the write pointer moves and read only behind the synchronized pointer"
+to = ["u_memory_port.arid", "u_memory_port.ar_line", "u_memory_port.awid", "u_memory_port.aw_line", "u_memory_port.g_slot[*].word",
+      "u_memory_port.capture_index", "u_memory_port.capture_data", "u_memory_port.capture_error",
+      "u_memory_port.mwr_b_index", "u_memory_port.mwr_b_error"]
+reason = "an async_fifo row is written on the edge that moves the write pointer, which reaches the reader through two synchronizer flops, so the row has held for a reader cycle when the reader's valid rises; each listed reader loads through a clock gate enabled by that valid, and mwr_b_error takes the row's error bit ANDed with it"
 
 [[crossing]]
 scheme = "reset"
