@@ -275,7 +275,7 @@ ports). At the chip level keep these rules.
      - At most 260 ``clk_bus`` cycles. A request may be given in the first
        cycle that READY is high.
    * - Memory port working after ``rst_mem_n`` rises
-     - Within 8 ``clk_mem`` cycles, reissuing what the reset interrupted
+     - As in the interface specification, section Reset at the ports
    * - Reset of the cores
      - Together with ``rst_bus_n``, because a bus reset drops the duplicate
        tags and acknowledged writes not yet in memory

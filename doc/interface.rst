@@ -713,9 +713,15 @@ Reset at the ports
 
 The core ports are ready within 260 ``clk_bus`` cycles after ``rst_bus_n``
 rises, and a request can be given in the first cycle that READY is high. The
-memory port resumes within 8 ``clk_mem`` cycles after ``rst_mem_n`` rises and
-reissues the transactions that the reset interrupted, reads oldest first
-and writes with the entries of each line in order.
+memory port resumes within 15 ``clk_mem`` cycles after ``rst_mem_n`` rises
+for reads and within 21 for writes, counted to ARVALID of the first reissued
+read and AWVALID of the first reissued write. Both figures hold at any phase
+between the clocks, with both at 100 MHz, unless the oldest reissued read
+waits for a write of its line. A write takes longer because its four beats
+are read from the writeback buffer and must all reach the memory side before
+AWVALID. The memory port reissues the transactions that the reset
+interrupted, reads oldest first and writes with the entries of each line in
+order.
 After a bus reset the memory port issues nothing new until all responses to
 transactions issued before the reset have arrived. Each reset must last at
 least 16 cycles of each clock, and both clocks must run during it.
