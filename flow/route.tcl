@@ -114,4 +114,24 @@ write_db $out_dir/6_1_grt.odb
 # Route in detail; the time limit stops a route that does not converge
 set route_seconds [expr {[info exists ::env(ROUTE_SECONDS)] ? $::env(ROUTE_SECONDS) : 3600}]
 detailed_route -output_drc $out_dir/6_2_route_drc.rpt -droute_time_limit $route_seconds -verbose 1
+
+# Route again while markers are left and each call removes some
+# A call ends after a fixed number of rounds: on run r48 one left 63 markers, 57 of them shorts, which the
+# extraction of the routed repair refuses, and a second call on that layout left 15.
+proc route_markers {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $count
+}
+set markers [route_markers $out_dir/6_2_route_drc.rpt]
+for {set call 2} {$call <= 4 && $markers > 0} {incr call} {
+  detailed_route -output_drc $out_dir/6_2_route_drc.rpt -droute_time_limit $route_seconds -verbose 1
+  set left [route_markers $out_dir/6_2_route_drc.rpt]
+  puts "route: call $call of the detailed router, $markers markers before and $left after"
+  if {$left >= $markers} {
+    break
+  }
+  set markers $left
+}
 write_db $out_dir/6_2_route.odb
