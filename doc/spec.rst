@@ -479,9 +479,9 @@ The writeback queue counts its valid entries plus the open reservations
 and registers two flags from that count, which does not yet include the
 request in S1: *room* when at least 2 entries are free beyond it, and *write
 room* when at least 1 is. S0 registers a write of any kind only when the
-core's W job queue has a free entry, the core has its turn on the room list,
-and write room is set, or room while S1 holds a write that needs a WBQ
-entry. A write is therefore admitted when at least one entry is spare beyond
+core's W job queue has a free entry, the core has its turn on the room list
+or may take room out of turn, and write room is set, or room while S1 holds
+a write that needs a WBQ entry. A write is therefore admitted when at least one entry is spare beyond
 the reservations and beyond a write already in S1. Rule 4 reads room and the
 turn for the reserving read in S1, which so needs two spare entries. There
 are no per-core WBQ reservations.
@@ -497,6 +497,16 @@ of a write that joins in S0 in the same cycle. Freed entries therefore reach
 the waiting cores in the order in which they began to wait, whatever the
 point of the round at which they free.
 
+A write may also take write room *out of turn* while its core has a snoop
+outstanding, that is, while an entry of its AC queue is in use. Only such a
+core can be holding a CR for the write, and the reservations that keep the
+first core waiting can be waiting for that CR. The write then leaves the list
+as it would on its turn. Each core takes at most two entries out of turn
+while one request is first on the list, which covers the WriteBack or
+WriteClean of a held CR and one write of the core ahead of it. The counts
+restart when a request finds room on its turn or the list is empty. Reads
+never take room out of turn.
+
 Each ReadOnce, ReadClean or CleanUnique reserves one WBQ entry from S1. The
 reservation is released when the request snoops nothing, or once its last CR
 is in and its snoop data (if any) are done.
@@ -506,8 +516,11 @@ age of its data. From the second cycle after the CR is at the pins, the data
 phase requests these entries one per cycle, the core of the next data slot
 first, and each is allocated in the cycle after its request. S0 takes no
 write in a cycle in which two or more snoop writebacks wait for their
-request. Each such cycle requests one of them, so the hold adds at most a
-cycle per snoop writeback to a write's acceptance. A write of the line whose
+request. Each such cycle requests one of them, so n snoop writebacks that
+wait together hold S0 for n − 1 cycles. When these cycles cover the core's
+slot, the write waits for the next slot, and the hold adds at most (n − 1) +
+G − 1 cycles to its acceptance (4 for two snoop writebacks with the reset
+tables). A write of the line whose
 S1 comes 3 or more cycles after the CR is therefore queued behind the snoop
 writeback, and an earlier one ahead of it. The entry is pending until its CD
 line is in the buffer.
@@ -767,9 +780,14 @@ wait for WBQ entries, which free at the memory's B. The bound assumes that
 the core has fewer than ``OQ_DEPTH/8`` reads outstanding and that WBQ room
 is set. Otherwise add the time for the core's oldest read to finish, or,
 for a request that waits for WBQ room, the time for the entries and
-reservations held when it is first refused to free, plus 4 G. At most three
-cores are ahead of it on the room list, and each of them takes its entry, or
-gives up its place, at its next slot once room is set for it.
+reservations held when it is first refused to free, plus 4 G. For a write
+whose core has a snoop outstanding, leave the reservations out, because they
+can be waiting for its own core's CR and the write takes its entry out of
+turn. At most three cores are ahead of it on the room list, and each of them
+takes its entry, or gives up its place, at its next slot once room is set
+for it. While each of them and then the request itself is first, every other
+core takes at most two entries out of turn, so add the time for up to 24
+more entries to free.
 
 Under these assumptions the acceptance bound of a read is
 
@@ -1454,7 +1472,9 @@ listed as planned in the design review.
        requests reserved the last entries while the snooped cores held their
        CRs for their own WriteBacks, which could then never be accepted.
      - S0 takes a write with one entry spare beyond the reservations and the
-       write in S1. Reserving reads still need two.
+       write in S1. Reserving reads still need two. A write whose core has a
+       snoop outstanding takes that entry even when another core is first on
+       the room list, at most twice while one request is first.
    * - M3
      - A write joined the oldest entry of its line while a younger entry of
        that line was queued behind it, and memory received the bytes out of

@@ -112,6 +112,21 @@ module request_phase
     end
   end
 
+  // writes out of turn
+  // A write whose core has a snoop outstanding may take write room without its turn, because the
+  // reservations that hold the first core back can wait for that core's CR, which can wait for this
+  // write. Each core does so at most twice while one request is first, to bound that request's wait.
+  logic [3:0] snoop_open;
+  logic [3:0] skip_turn;
+  logic [3:0][1:0] skip_count_q;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      snoop_open[c] = ac_free[c] != 4'd8;
+      skip_turn[c] = snoop_open[c] && (skip_count_q[c] != 2'd2);
+    end
+  end
+
   // cores that may use a slot
   logic [3:0] secondary;
   logic [3:0] eligible;
@@ -125,7 +140,7 @@ module request_phase
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      eligible[c] = req_valid[c] && !secondary[c] && !(s1_valid_q && (s1_core_q == 2'(c))) && !(req_write[c] && !(write_room && room_turn[c] && wjob_room[c]));
+      eligible[c] = req_valid[c] && !secondary[c] && !(s1_valid_q && (s1_core_q == 2'(c))) && !(req_write[c] && !(write_room && (room_turn[c] || skip_turn[c]) && wjob_room[c]));
     end
   end
 
@@ -201,7 +216,7 @@ module request_phase
   logic [3:0] room_leave;
 
   assign s0_write = init_done && req_valid[slot_core] && req_write[slot_core] && !secondary[slot_core] && !(s1_valid_q && (s1_core_q == slot_core));
-  assign s0_write_room = write_room && room_turn[slot_core];
+  assign s0_write_room = write_room && (room_turn[slot_core] || skip_turn[slot_core]);
   assign s1_reserving_read = s1_valid_q && !s1_aw_q && s1_reserving;
   assign s1_read_room = wbq_room && room_turn[s1_core_q];
 
@@ -229,6 +244,34 @@ module request_phase
               room_before_q[c][d] <= 1'b1;
             end
           end
+        end
+      end
+    end
+  end
+
+  // count writes out of turn
+  // The counts restart whenever a request finds room on its turn, since the first core has then
+  // changed or the list is empty.
+  logic turn_room;
+  logic [3:0] skip_take;
+
+  assign turn_room = (s0_write && write_room && room_turn[slot_core]) || (s1_reserving_read && s1_read_room) || !(|room_wait_q);
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      skip_take[c] = s0_take && req_write[slot_core] && !room_turn[slot_core] && (slot_core == 2'(c));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_count_q <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (turn_room) begin
+          skip_count_q[c] <= {1'b0, skip_take[c]};
+        end else begin
+          skip_count_q[c] <= skip_count_q[c] + {1'b0, skip_take[c]};
         end
       end
     end
