@@ -400,7 +400,9 @@ are set through the configuration window.
      - Behaviour
    * - AW, AR
      - AWREADY is high while the port's write entry is free and ARREADY while
-       one of its two read entries is free. A handshake places the request in
+       one of its two read entries is free. Both are low in cycles 61 to 63
+       while the enable of the core's pair changes (section Configuration
+       window). A handshake places the request in
        the port's queue. When AR and AW handshake in the same cycle, the
        write is older. A write can be taken ahead of older reads, and a read
        is never taken ahead of an older write.
@@ -597,7 +599,10 @@ busy. A core is busy while it has a request queued, an AC queue entry in use
 or a snoop whose ACVALID can rise before the boundary, an outstanding read
 (until RACK), a write or snoop data job, a B queued or a B taken whose WACK
 has not come. The tag banks are not checked, so a word that outlived its
-line does not hold the change. When no enable changes, the shadow takes
+line does not hold the change. In cycles 61 to 63 of every round in which
+the shadow enable of a pair differs from the one in force, AWREADY and
+ARREADY of both cores of the pair are low, so that the check sees every
+request of the pair. When no enable changes, the shadow takes
 effect at the next boundary. Tables and pairing always change together.
 
 .. list-table:: Error-injection register (offset 0x020, beat 0)

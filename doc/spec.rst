@@ -401,8 +401,9 @@ Core port order
 
 The request queue of each core holds one write and two reads in arrival
 order. AWREADY is high while the write entry is free and ARREADY while a read
-entry is free. When AR and AW handshake in the same cycle, the write counts as
-older. S0 is offered the write entry when it is valid, even ahead of older
+entry is free, outside the pairing hold of section Configuration. When AR and
+AW handshake in the same cycle, the write counts as older. S0 is offered the
+write entry when it is valid, even ahead of older
 waiting reads, and otherwise the oldest read. The offered request is
 reloaded a cycle after an arrival, so an entry is offered from the second
 cycle after its handshake. A read never passes an older
@@ -807,6 +808,9 @@ A core is busy while it has a request queued at its port, a snoop in S4 or
 S5, an AC queue entry in use or a snoop outstanding, an OQ entry (handoff
 entries aside), a W or CD job, a line waiting for RACK, a B response queued,
 or a B taken whose WACK has not come.
+AWREADY and ARREADY of both cores of a pair whose enable differs are low
+from cycle 61 to the boundary, whatever the check decides, so that no request
+of the pair arrives after the check. A packet decoded in cycle 60 counts for this hold.
 
 Software must clean and invalidate both caches of a pair before it pairs or
 unpairs them. Otherwise a core leaving a pair would keep cached lines that

@@ -653,6 +653,7 @@ module autoharp_sbc #(
   logic [7:0] bank_empty;
   logic [3:0] snoop_due;
   logic [1:0] secondary_off;
+  logic [3:0] request_hold;
   logic corrected_pulse;
   logic uncorrectable_pulse;
 
@@ -839,6 +840,7 @@ module autoharp_sbc #(
       .rst_n(rst_bus_sync_n),
       .scan_en(scan_en),
       .port_enable(port_enable[c]),
+      .request_hold(request_hold[c]),
       .awid(pin_awid[c]),
       .awaddr(pin_awaddr[c]),
       .awlen(pin_awlen[c]),
@@ -1356,6 +1358,7 @@ module autoharp_sbc #(
     .snoop_due(snoop_due),
     .bank_empty(bank_empty),
     .secondary_off(secondary_off),
+    .request_hold(request_hold),
     .lockstep_mismatch(status_lockstep_mismatch),
     .corrected_pulse(corrected_pulse),
     .uncorrectable_pulse(uncorrectable_pulse),

@@ -27,6 +27,7 @@ module config_decoder (
   input  logic [3:0]       snoop_due,
   input  logic [7:0]       bank_empty,
   output logic [1:0]       secondary_off,
+  output logic [3:0]       request_hold,
 
   // status
   input  logic [1:0]       lockstep_mismatch,
@@ -279,6 +280,18 @@ module config_decoder (
   // Stop snoops of a secondary from the decision on, because an AC pushed in cycle 63 would be
   // lost when its port stops at the boundary.
   assign secondary_off = pair_en | (shadow_pair & {2{switch_pending}});
+
+  // Hold AWREADY and ARREADY of a changing pair low from cycle 61 to the boundary, so that
+  // the cycle-61 check sees every request of the pair. READY is registered, so the hold is
+  // decided in cycles 60 to 62 and counts a packet applied in cycle 60.
+  logic [1:0] next_shadow_pair;
+  logic hold_window;
+  logic [1:0] pair_hold;
+
+  assign next_shadow_pair = apply_tables ? stage_pair : shadow_pair;
+  assign hold_window = (slot_count == 6'd60) | (slot_count == 6'd61) | (slot_count == 6'd62);
+  assign pair_hold = {2{hold_window}} & (next_shadow_pair ^ pair_en);
+  assign request_hold = {pair_hold[1], pair_hold[1], pair_hold[0], pair_hold[0]};
 
   // sticky tag and memory write status
   logic status_write_error;

@@ -5,6 +5,7 @@ module core_port (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         port_enable,
+  input  logic         request_hold,
 
   // write address
   input  logic [3:0]   awid,
@@ -273,7 +274,7 @@ module core_port (
       awready <= 1'b0;
     end else begin
       write_valid <= write_valid_next;
-      awready <= port_enable & ~write_valid_next;
+      awready <= port_enable & ~request_hold & ~write_valid_next;
     end
   end
 
@@ -315,7 +316,7 @@ module core_port (
       arready <= 1'b0;
     end else begin
       read_count <= read_count_next;
-      arready <= port_enable & (read_count_next != 2'd2);
+      arready <= port_enable & ~request_hold & (read_count_next != 2'd2);
       if (!port_enable) begin
         read_head <= 1'b0;
       end else if (req_pop_read) begin
