@@ -304,6 +304,11 @@ Software must keep these rules.
   read-back shows it as pending until then. It does not wait for the tag
   banks, because a tag word can outlive its line, so a line still cached at
   the change is no longer kept coherent.
+- From the packet that pairs two cores until the read-back shows the
+  pairing in effect, keep the odd core quiet or in step with its primary.
+  At the boundary its pins start to carry the primary's outputs, so a
+  request of its own that is still waiting gets no answer, and a difference
+  sets the lockstep flag.
 - Send one configuration packet at a time and wait for its B. A packet that
   would leave a core that is not a paired secondary without a request slot
   or a data slot is refused with SLVERR, and the tables stay as they were.
