@@ -5,7 +5,10 @@ Design review
 The plan was checked against the requirements in independent passes, each
 working concrete cases through it. Each row below has its failing case, its severity and the fix now in
 the specification. R1 to R16 come from the first review, C1 to C6 from the
-second, and M1 to M3 were found by the protocol models. The last column names
+second, and M1 to M3 were found by the protocol models. D1 to D3 come from a
+review of the later changes to the snoop-writeback entries, the hand-out of
+freed WBQ entries, the pairing condition, the CR check and the memory-port
+write path, which found no fault in the CR check or the write path. The last column names
 the bench run (``+test=`` of the testbench), model or check that covers the
 case. Every case has one.
 
@@ -195,3 +198,29 @@ case. Every case has one.
      - blocks
      - A write joins only the youngest valid entry of its line.
      - the message model, test=writes
+   * - D1
+     - Two snoop writebacks that waited together held S0 in the cycle of a
+       write's slot, which cost the write a whole slot distance, more than
+       the stated cycle per snoop writeback.
+     - degrades
+     - The write bound states it. *n* snoop writebacks waiting together
+       hold S0 for *n* − 1 cycles and add at most (*n* − 1) + G − 1 cycles.
+     - test=snoop_order (the ordering, not the figure)
+   * - D2
+     - With the room list, a third ReadOnce that reached S1 with no room
+       became first on the list, and the WriteBacks whose CRs the two
+       reservations waited for had no turn, so M2's deadlock came back
+       while memory writes were stalled.
+     - blocks
+     - A write whose core has a snoop outstanding takes write room out of
+       turn, at most twice per core while one request is first on the list.
+     - test=room_m2
+   * - D3
+     - A request that a core of a changing pair handed over in cycles 61 to
+       63, after the busy check, crossed the boundary. A read was dropped
+       at the next slot, or accepted with no data slot left to answer it,
+       and its OQ entry never freed.
+     - blocks
+     - AWREADY and ARREADY of both cores of a pair whose enable changes are
+       low from cycle 61 to the boundary.
+     - test=pair_window
