@@ -214,6 +214,24 @@ for {set column 1} {$column < 4} {incr column} {
   block_channel [expr {$x1 - $channel}] $lower_y $x1 $lower_top
 }
 
+# Soft blockages keep logic off the outer top corners of the lower tag row
+# Wires between the side strips and the central band turn round these corners: runs r48 and r49 left all
+# their 63 and 54 router markers within 150 um of tag bank 2's north-west corner.
+set corner_reach 80.0
+set corner_along 150.0
+set corner_west [$tag_bank(2) getBBox]
+set corner_east [$tag_bank(7) getBBox]
+set west_x [expr {[$corner_west xMin] / double($dbu)}]
+set east_x [expr {[$corner_east xMax] / double($dbu)}]
+block_channel [expr {$west_x - $keep_out - $corner_reach}] [expr {$lower_top + $keep_out}] \
+  [expr {$west_x + $corner_along}] [expr {$lower_top + $keep_out + $corner_reach}]
+block_channel [expr {$west_x - $keep_out - $corner_reach}] [expr {$lower_top - $corner_along}] \
+  [expr {$west_x - $keep_out}] [expr {$lower_top + $keep_out}]
+block_channel [expr {$east_x - $corner_along}] [expr {$lower_top + $keep_out}] \
+  [expr {$east_x + $keep_out + $corner_reach}] [expr {$lower_top + $keep_out + $corner_reach}]
+block_channel [expr {$east_x + $keep_out}] [expr {$lower_top - $corner_along}] \
+  [expr {$east_x + $keep_out + $corner_reach}] [expr {$lower_top + $keep_out}]
+
 # Signal layers
 set_routing_layers -signal met1-met4 -clock met1-met4
 
