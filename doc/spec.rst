@@ -1274,7 +1274,9 @@ holds these bands (die coordinates, y in um).
 Each row is centred on the core, so the buffer row stands 40.18 um from the
 west and east core edges. The middle channels of all three rows line up at
 x = 1,476.50 to 1,536.50 um. Soft blockages keep logic out of the channels
-between the macros of a row. Both macros have signal pins on all four faces.
+between the macros of a row, and off the outer top corners of the lower tag
+row (80 um out from the halo and 150 um along each edge), where the wires
+between the side strips and the central band turn. Both macros have signal pins on all four faces.
 On the 256x32, din0, wmask0, clk0, addr0[0] and addr1[7:4] share the south
 face with port 0, addr0[7:1], csb0 and web0 are on the west face, and csb1
 and addr1[3:1] on the east face, which is why every macro has a channel on
