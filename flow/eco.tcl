@@ -93,6 +93,21 @@ if {$rerouted > 0} {
 }
 balance_report $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_balance.spef
 
+# Repeat the taps that still reach their leaf drivers round a macro after the balance
+# On run r50 the tap clock_top_433_clock ran 1,451 um round tag bank 7 after the balance, and its three
+# leaf drivers read 0.738 ns in the flow and up to 0.806 ns at sign-off, against 0.75 ns.
+set places [cell_places]
+global_route -start_incremental
+set repeated [repeat_far_taps $rules_dir/rules.openrcx.sky130A.max.calibre $out_dir/6_3_balance.spef 0.75 0.85]
+detailed_placement
+balance_keep
+lassign [unroute_moved $places $repeated] moved rerouted
+global_route -end_incremental
+puts "eco: [expr {[llength $repeated] / 2}] taps repeated after the balance, $moved cells placed or moved, $rerouted nets to route again"
+if {$rerouted > 0} {
+  detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
+}
+
 # Launch the clk_bus reset tree from the earliest leaf net near its release flop (flow/reset_launch.tcl)
 source flow/reset_launch.tcl
 set places [cell_places]
