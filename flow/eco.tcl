@@ -58,11 +58,28 @@ proc unroute_moved {places extra_nets} {
 
 set places [cell_places]
 global_route -start_incremental
+
+# Make a clock buffer of each buffer that the detailed router's antenna repair hung on a clock net
+set swapped {}
+set clock_swaps 0
+foreach inst [$block getInsts] {
+  set input [$inst findITerm A]
+  if {[regexp {__buf_\d+$} [[$inst getMaster] getName]] && $input ne "NULL" && [on_clock_net $input]} {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+    incr clock_swaps
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend swapped [$iterm getNet]
+      }
+    }
+  }
+}
 detailed_placement
-lassign [unroute_moved $places {}] moved rerouted
+lassign [unroute_moved $places $swapped] moved rerouted
 global_route -end_incremental
+puts "eco: $clock_swaps antenna buffers of the router on clock nets made clock buffers"
 puts "eco: $moved cells moved for npc spacing, $rerouted nets to route again"
-if {$moved > 0} {
+if {$rerouted > 0} {
   detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
 }
 

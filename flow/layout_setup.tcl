@@ -268,3 +268,21 @@ proc report_route_checks {prefix} {
   }
   close $report
 }
+
+# Whether an input pin is on a clock net
+# A gated clock that a clock gate of the RTL drives straight into a macro is not typed as a clock: on run r50
+# the detailed router's antenna repair left the buf_1 antload2 on the port-1 clock of a writeback-buffer macro.
+proc on_clock_net {input} {
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [regexp {__(clkbuf|clkinv|sdlclkp|dlclkp)\w*_\d+$} [[[$driver getInst] getMaster] getName]]
+}

@@ -42,23 +42,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/6_1_congestion_repair.rpt
 
 # Protect long nets against antenna faults before the detailed route
-# The repair may hang a buffer on a clock net; such a cell becomes a clock buffer, since the tree takes no other.
-# A gated clock that a clock gate of the RTL drives straight into a macro is not typed as a clock: on run r50
-# the buffer antload2 stayed a buf_1 on the port-1 clock of a writeback-buffer macro.
-proc on_clock_net {input} {
-  set net [$input getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  if {[$net getSigType] eq "CLOCK"} {
-    return 1
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  return [regexp {__(clkbuf|clkinv|sdlclkp|dlclkp)\w*_\d+$} [[[$driver getInst] getMaster] getName]]
-}
+# The repair may hang a buffer on a clock net (flow/layout_setup.tcl, on_clock_net); such a cell becomes a
+# clock buffer, since the tree takes no other.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 set clock_cell_swaps 0
 foreach inst [[ord::get_db_block] getInsts] {
