@@ -9,18 +9,16 @@ the specification, section Floorplan. These notes give what you need to place it
 at the chip level. The port behaviour is in the interface specification, and
 the floorplan and clocking are in the specification.
 
-The figures here come from run r39 (commit f5acadc), the record run of
-release 1.2, unless a figure names another run. Release 1.2 is not released.
-Its cell area misses the goal of 1,300,000 um2, and run r39 does not sign
-off, since five pins read over the slew limit at ss_100C_1v60, four of them
-on one net of the ``clk_bus`` tree (see Clocks). The sign-off of run r39
-also stopped before its clock checks ended and wrote no report. Its sign-off
-figures here are read from the timing, power and IR-drop results that it had
-written, and the figures of the clock checks (port registers and slew at
-register clock pins) are run r37's, whose layout differs from run r39's only
-after the routed limit repair. The notes of release 1.1 (run r35, signed
-off) are in git history at commit 45a88d3, and those of release 1.0 (run
-r26) at commit ba18892.
+The layout is run r51's (commit b7da811), the record run of release 1.2,
+which is not released: its cell area misses the goal of 1,300,000 um2. On
+run r51 the sign-off reads setup +0.141 ns and hold +0.036 ns, a workload power
+of 198.91 mW, a ``clk_bus`` insertion delay of 3.111 to 3.929 ns at
+ss_100C_1v60 and no pin over the slew limit (``runs/route_r48_r51.rst``).
+The tables below still carry the figures of run r39 (commit f5acadc), the
+an earlier layout, before the defect mends and the frozen outline, where a table
+or figure names it, and run r37's for the port registers. The notes of
+release 1.1 (run r35, signed off) are in git history at commit 45a88d3, and
+those of release 1.0 (run r26) at commit ba18892.
 Figures that rest on the SRAM macros' timing or power are estimates (see
 `SRAM macros`_).
 

@@ -9,19 +9,14 @@ Release 1.2 (not released)
 --------------------------
 
 Release 1.2 recovers power and area in the clock network, the SRAMs and the
-repair. It is not signed off, and nothing is released. The workload power
-goal of 220 mW is met (196.45 mW on run r39, estimate, against 243.46 mW on
-run r35). The cell-area goal of 1,300,000 um2 is missed after three
-attempts (1,384,318 um2 on run r39). Run r39, the record run of commit
-f5acadc, also fails sign-off's slew limit on five pins, the clock-pin slew
-at tt reads over its limit on run r37, and the RC correlation of the wire
-values is over its bar. The tap repeaters of commit d42d2e3 mend the
-clock-pin slew (run r40, partial sign-off), and the slew limit and the RC
-correlation stay open. Run r41, the record run of commit ebfa2c7, gave
-SIGNOFF OPEN: 27 groups passed, and the slew limit (8 pins, 0.805 ns) and
-the area goal are open. Its sign-off was killed after 21 groups and wrote no
-report (``runs/record_r39.rst``). Every open item stands in
-``signoff/pending``.
+repair, and mends the defects that simulation from the pins found. It is
+not signed off, and nothing is released. Run r51, the record run of commit
+b7da811, gave SIGNOFF OPEN: 28 groups passed, and only the cell-area goal
+is open (1,425,767 um2 against 1,300,000; 1,384,216 um2 on run r41 before the
+mends). The workload power goal of 220 mW is met (198.91 mW on run r51,
+estimate, against 243.46 mW on run r35). The RC correlation of the wire
+values, a check of the project's own, is over its bar. Every open item
+stands in ``signoff/pending`` (``runs/route_r48_r51.rst``).
 
 - Changed since 1.1, each with the run that showed the reason:
 
@@ -45,6 +40,43 @@ report (``runs/record_r39.rst``). Every open item stands in
   - Long-net halfway buffers keep 70 um from the macros' corners: run r37's
     first routed repair left 3 router markers at tag bank 2's north-west
     corner, where 13 of them had landed.
+  - Defects found by simulation from the pins, each with a directed run of
+    the extra bench that fails on the RTL before its mend:
+
+    - A snoop writeback takes its WBQ entry when its CR arrives, so a
+      WriteBack of the line accepted before its CD data no longer reaches
+      memory first (``test=snoop_order``).
+    - A pairing change waits for both cores to be idle, not for their tag
+      banks to be empty, which stale words could keep non-empty for ever
+      (``test=pair_stale``). Tag words carry a valid bit outside the code,
+      so a word replaced after a double error is counted again.
+    - A CR is taken only against an AC handshaken and not yet answered;
+      eight stray CRs had stopped every read (``test=stray_cr``).
+    - Freed WBQ entries go to waiting cores in the order in which they
+      began to wait, and a write whose core has a snoop outstanding may
+      take write room out of turn, at most twice per waiting head
+      (``test=read_room``, ``test=write_fair``, ``test=room_m2``).
+    - The W FIFO holds 16 beats and a write burst may start as the previous
+      one's last beat leaves, which sustains a write stream at one line
+      every 4 cycles (153.9 lines per 1000 cycles before,
+      ``test=write_rate``).
+    - AWREADY and ARREADY of a pair whose enable changes are low from cycle
+      61 to the boundary, since a request taken after the busy check
+      crossed it and was lost (``test=pair_window``).
+
+  - The outline is held from RTL freeze (822 rows, 3,013.00 x 2,257.60 um)
+    and the floorplan check compares the die with it: run r41 had 821 rows.
+  - Soft blockages keep logic off the outer top corners of the lower tag
+    row, and the detailed router is called again while markers are left:
+    runs r48 and r49 left 63 and 54 markers at tag bank 2's north-west
+    corner (``runs/route_r48_r51.rst``).
+  - The routed repair repeats the clock taps that still reach their leaf
+    drivers round a macro after the clock balance, and makes a clock buffer
+    of every buffer that the router's antenna repair hangs on a clock net:
+    run r50 read four pins of one such tap over the slew limit, and a
+    ``buf_1`` on a macro's gated clock failed the cell-list check.
+  - The wire values stamp every stage that reads them, and the FIFO-row
+    crossing waiver names its readers, each loaded under the FIFO's valid.
   - Reports: the baseline of run r35 (clock gating, SRAM selection, repair
     by cause), and the trace of the mutant check's survivors
     (``runs/mutants_r35.rst``). The RC correlation's fit brings each

@@ -9,7 +9,7 @@ they are estimates. Other records: :doc:`placement_closure`,
 :doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`, :doc:`route_r15_r16`, :doc:`route_r17_r19`,
 :doc:`route_r20_r25`, :doc:`release_r26`, :doc:`route_r27_r32`, :doc:`release_r35`,
 :doc:`baseline_r35`, :doc:`mutants_r35`, :doc:`route_r36_r38`, :doc:`record_r39`,
-:doc:`route_r42_r47`.
+:doc:`route_r42_r47`, :doc:`route_r48_r51`.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +446,51 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0 markers, 1 antenna fault
      - 1.428
      - :doc:`route_r42_r47`
+   * - r48
+     - the frozen outline on the RTL of 3abe16f, 6 threads; detailed route, stopped at the routed repair's extraction
+     - -3.841 (flow, global routes)
+     - -44.13 (flow, global routes)
+     - +0.438 (flow, global routes)
+     - 0 edges over free tracks
+     - 63 markers at tag bank 2's north-west corner (15 after a second call)
+     - 1.381 (global routes)
+     - :doc:`route_r48_r51`
+   * - r49
+     - the mended RTL of 5e38081; detailed route, stopped
+     - -4.716 (flow, global routes)
+     - -2477 (flow, global routes)
+     - +0.220 (flow, global routes)
+     - 0 edges over free tracks
+     - 54 markers at tag bank 2's north-west corner
+     - 1.366 (global routes)
+     - :doc:`route_r48_r51`
+   * - t7
+     - as r49, routability-driven placement; global route
+     - -4.716 (flow, global routes)
+     - -2477 (flow, global routes)
+     - +0.220 (flow, global routes)
+     - 0 edges over free tracks
+     - not reached
+     - 1.366 (global routes)
+     - :doc:`route_r48_r51`
+   * - t8
+     - as r49, placement density 0.50; global route
+     - -3.277 (flow, global routes)
+     - -543.2 (flow, global routes)
+     - +0.408 (flow, global routes)
+     - 4 edges over their tracks
+     - not reached
+     - 1.511 (global routes)
+     - :doc:`route_r48_r51`
+   * - r50
+     - the mended RTL of 66c9ff2 with soft blockages on the lower tag row's outer top corners, from an empty build folder; record run
+     - +0.078 (flow)
+     - 0.000 (flow)
+     - +0.048 (flow)
+     - 0 edges over free tracks
+     - 0 markers, 0 antenna faults
+     - 1.423
+     - :doc:`route_r48_r51`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (run r41, written by ``make signoff SIGNOFF_ARGS=--record``; run r35's, which release
