@@ -483,17 +483,26 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 1.511 (global routes)
      - :doc:`route_r48_r51`
    * - r50
-     - the mended RTL of 66c9ff2 with soft blockages on the lower tag row's outer top corners, from an empty build folder; record run
-     - +0.078 (flow)
+     - the mended RTL of 66c9ff2 with soft blockages on the lower tag row's outer top corners, from an empty build folder; sign-off SIGNOFF OPEN (electrical 4 pins on one clock tap, area)
+     - +0.348 (sign-off; flow +0.078)
      - 0.000 (flow)
-     - +0.048 (flow)
+     - +0.037 (sign-off)
      - 0 edges over free tracks
      - 0 markers, 0 antenna faults
      - 1.423
      - :doc:`route_r48_r51`
+   * - r51
+     - record run of b7da811: r50 with taps repeated after the clock balance and router antenna buffers on clock nets made clock buffers; SIGNOFF OPEN, 28 passed, area goal open
+     - +0.141 (sign-off; flow +0.084)
+     - 0.000 (flow)
+     - +0.036 (sign-off)
+     - 0 edges over free tracks
+     - 0 markers, 0 antenna faults
+     - 1.426
+     - :doc:`route_r48_r51`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run r41, written by ``make signoff SIGNOFF_ARGS=--record``; run r35's, which release
+(run r51, written by ``make signoff SIGNOFF_ARGS=--record``; run r35's, which release
 1.1's release run compared with, stands at commit 45a88d3; run r26's record, which release 1.0's
 release run compared with, stands at commit eb93557); ``signoff run --record`` writes it, and the record check compares
 later runs with it.
