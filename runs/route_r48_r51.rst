@@ -211,10 +211,9 @@ and the stage margins passed. The RC correlation failed as on run r41::
    met4    20.6    3300   1.059   1.000    194.9    205.6   0.1680   0.1673
    All long nets: capacitance 1.081, resistance 0.999
 
-The views, abstract and cell-accounting checks had not ended when this
-record was written; on run r50, whose views come from the same flow up to
-the routed repair, the view check and the abstract comparison passed (most
-optimistic -0.002 ns against a bound of +0.010 ns).
+The view check passed, and the abstract comparison passed with the
+abstract never more than 0.002 ns optimistic (bound +0.010 ns) and at most
+0.215 ns pessimistic, on the memory port outputs (hold at ss_100C_1v60).
 
 .. list-table:: Runs r41 and r51 at sign-off
    :header-rows: 1

@@ -18,7 +18,7 @@ r41 placed 1,384,216 um2 before the defect mends of this release added 2,043
 synthesized cells, among them the 576 flip-flops of the deeper W FIFO. Its workload power goal
 (at most 220 mW) is met at 198.91 mW (estimate). Run r51, the record run of
 commit b7da811 (a fresh clone with an empty build folder, `make signoff
-SIGNOFF_ARGS=--record`), gave **SIGNOFF OPEN**: 28 groups passed, among them drc, lvs, routing, clocks, electrical (no pin over the slew limit) and slack, and only the cell-area goal is open. Of the own checks, the scan shift (16 of 16), the cell lists, the clock insertion, the four-state reset check and the stage margins pass, and the RC correlation fails as on run r41. Every open item
+SIGNOFF_ARGS=--record`), gave **SIGNOFF OPEN**: 28 groups passed, among them drc, lvs, routing, clocks, electrical (no pin over the slew limit) and slack, and only the cell-area goal is open. Of the own checks, the scan shift (16 of 16), the cell lists, the clock insertion, the four-state reset check, the stage margins, the views and the timing abstract pass, and the RC correlation fails as on run r41. Every open item
 stands in `signoff/pending`, and the runs of this layout are in
 `runs/route_r48_r51.rst`. The signed-off release is still release 1.1
 (commit 45a88d3, run r35, `runs/release_r35.rst`). The release notes are in
@@ -47,7 +47,7 @@ power on the specification's figures, so those are estimates.
 | Static IR drop | <= 3 % per rail | 0.45 % (ir 2 of 2), estimate | met |
 | Per-layer R and C before routing | within 5 % of extraction | R within 0.3 %; C met1 1.046, met2 1.048, met3 1.085, met4 1.059 (own check) | open |
 | Stage margins | no endpoint that met its stage target fails at sign-off | holds at placement and clock tree (own check) | met |
-| Timing abstract | never more slack than flat timing | within 0.002 ns (bound 0.010 ns, run r50) | met |
+| Timing abstract | never more slack than flat timing | within 0.002 ns (bound 0.010 ns) | met |
 | Sustained data rate | >= 245 lines per 1000 cycles | 250 on the workload; 250.0 on the write stream (`test=write_rate`) | met |
 | Bench, gate-level simulation, coverage, mutants | sign-off's bars | bench 16 of 16 (twelve runs and eight directed runs), gatesim 24 of 24, coverage 3 of 3 (lines 99.9 %, branches 99.6 %), mutants 26 of 30 and 17 of 20 | met |
 | Scan | 16 chains, every chain shifts | 16 of 16 shift (own check) | met |
@@ -64,7 +64,7 @@ power on the specification's figures, so those are estimates.
   values. Values refitted to run r41 met the bar on run r47 but cost cell
   area and left one antenna fault that the routed stage could not mend, so
   they are not used (`signoff/pending`).
-- Weaknesses: the timing abstract is up to 0.206 ns (run r50) pessimistic
+- Weaknesses: the timing abstract is up to 0.215 ns pessimistic
   on the memory port outputs; the mutant check's survivors are listed in
   `runs/route_r48_r51.rst`; a pairing change relies on software cleaning and
   invalidating both caches (interface rule 9), which the controller cannot
