@@ -721,8 +721,7 @@ rises, and a request can be given in the first cycle that READY is high. The
 memory port resumes within 15 ``clk_mem`` cycles after ``rst_mem_n`` rises
 for reads and within 21 for writes, counted to ARVALID of the first reissued
 read and AWVALID of the first reissued write. Both figures hold at any phase
-between the clocks, with both at 100 MHz, unless the oldest reissued read
-waits for a write of its line. A write takes longer because its four beats
+between the clocks, with both at 100 MHz. A write takes longer because its four beats
 are read from the writeback buffer and must all reach the memory side before
 AWVALID. The memory port reissues the transactions that the reset
 interrupted, reads oldest first and writes with the entries of each line in
@@ -763,10 +762,12 @@ Where requests meet
        CD line. An earlier write is written first when the core holds the CR
        until its B, and otherwise the order is free.
    * - A read and a write of its line accepted after its last CR
-     - If the write is accepted before the memory read is issued, the read
-       waits for its B and returns the written data. Once the memory read is
-       issued, the order is free. WriteNoSnoop to a coherently used line is
-       excluded by the cores' rules.
+     - The order is free. A write that is queued before the memory port
+       probes the read's line is written first, and the read returns its
+       data. A later write does not hold the read back, however many writes
+       of the line follow, and reads of other lines never wait for it.
+       WriteNoSnoop to a coherently used line is excluded by the cores'
+       rules.
    * - Two writes of one line from one core
      - The later joins the earlier's entry when that entry's data are
        complete, it is not started and it has had fewer than 3 joins, and

@@ -548,18 +548,28 @@ Memory-read rule
 ~~~~~~~~~~~~~~~~
 
 A memory read of a line is issued only when every CR of the request is in
-(a request that snoops nothing passes this in S5) and no valid WBQ entry
-holds the line, of any age. The ordering queue offers the oldest entry
-that waits for memory. The memory port probes the WBQ with that line in a
-registered compare and takes the read in the next cycle if the probe found
-no entry and the AR path has room. Reads behind an offered read wait for it.
+(a request that snoops nothing passes this in S5) and every WBQ entry of the
+line that was valid at the read's probe has had its B. The ordering queue
+offers the oldest entry that waits for memory and is not deferred. The
+memory port probes the WBQ with that line in a registered compare and takes
+the read in the next cycle if the probe found no entry and the AR path has
+room. If the probe found entries, the read is *deferred*: the queue records
+the youngest valid entry of the line (the tail of its links) and offers the
+next read from the following cycle. A deferred read waits until the
+recorded entry frees at its B, which takes every older entry of the line
+with it, and is then offered again by age and taken without a probe. A read
+is probed once. After its deferral or its first issue it is taken without
+a probe, also when a memory reset replays it. A memory reset withdraws the
+offer, so the replayed reads and the waiting reads are offered again
+oldest first.
 
-The second condition covers a WriteBack that crosses the read's snoop. A write accepted
-after the read's last CR also holds the read back until its B. Non-coherent
-writes (WriteNoSnoop) to a line that is being accessed coherently are
-outside the supported use (see the cores' rules in the interface
-specification), and that is what keeps a stream of writes from starving a
-read.
+The rule covers a WriteBack that crosses the read's snoop, since that write
+is queued before the read's last CR. Writes of the line that are queued
+after the probe do not hold the read, so a stream of writes to one line can
+neither starve it nor hold back reads of other lines. Such a write can still
+join the recorded entry (Writes), and its data then reach memory ahead of
+the read. Reads behind an offered read wait while it is offered, that is
+until the AR path takes it, or for 2 cycles when it is deferred.
 
 Data phase
 ----------
@@ -799,6 +809,21 @@ cycles. The random test checks each request against this bound, computed
 from the A, C, K and L of its core and memory models. Each burst queued
 ahead of a memory access adds 4 cycles to L, and each CD owed ahead adds 3 D
 to T\ :sub:`CD`.
+
+Memory reads
+~~~~~~~~~~~~
+
+A read that needs memory is offered once its last CR is in, or from S5 when
+it snoops nothing, and reaches its fill within T\ :sub:`M` of being taken.
+Each older read offered ahead of it adds its wait for the AR path, or 2
+cycles when it is deferred. A deferred read also waits for the *n* WBQ
+entries of its line that were valid at its probe. These start one at a time,
+each within T\ :sub:`X` of the B of the one before, and the youngest can
+still take 3 joins, each adding the W bound of the joining write. The wait
+is therefore at most (*n* + 3) T\ :sub:`X`, which is 340 cycles for *n* = 1
+with the reset tables and the assumed figures. Writes of the line that are
+queued after the probe do not lengthen it, and no read of another line
+waits for it.
 
 Configuration
 -------------

@@ -799,9 +799,15 @@ module autoharp_sbc #(
   logic mrd_valid;
   logic [6:0] mrd_index;
   logic [26:0] mrd_line;
+  logic mrd_probed;
   logic mrd_take;
+  logic mrd_defer;
   logic [26:0] probe_line;
   logic probe_busy;
+  logic probe_tail_valid;
+  logic [6:0] probe_tail_index;
+  logic wbq_free_valid;
+  logic [6:0] wbq_free_index;
   logic fill_valid;
   logic [6:0] fill_index;
   logic [1:0] fill_beat;
@@ -1048,7 +1054,12 @@ module autoharp_sbc #(
     .mrd_valid(mrd_valid),
     .mrd_index(mrd_index),
     .mrd_line(mrd_line),
+    .mrd_probed(mrd_probed),
     .mrd_take(mrd_take),
+    .mrd_defer(mrd_defer),
+    .mrd_defer_index(probe_tail_index),
+    .wbq_free_valid(wbq_free_valid),
+    .wbq_free_index(wbq_free_index),
     .fill_done_valid(fill_done_valid),
     .fill_done_index(fill_done_index),
     .fill_done_error(fill_done_error),
@@ -1099,6 +1110,10 @@ module autoharp_sbc #(
     .mwr_b_index(mwr_b_index),
     .probe_line(probe_line),
     .probe_busy(probe_busy),
+    .probe_tail_valid(probe_tail_valid),
+    .probe_tail_index(probe_tail_index),
+    .free_valid(wbq_free_valid),
+    .free_index(wbq_free_index),
     .mem_replay(mem_replay)
   );
 
@@ -1272,9 +1287,12 @@ module autoharp_sbc #(
     .mrd_valid(mrd_valid),
     .mrd_index(mrd_index),
     .mrd_line(mrd_line),
+    .mrd_probed(mrd_probed),
     .mrd_take(mrd_take),
+    .mrd_defer(mrd_defer),
     .probe_line(probe_line),
     .probe_busy(probe_busy),
+    .probe_tail_valid(probe_tail_valid),
     .fill_valid(fill_valid),
     .fill_index(fill_index),
     .fill_beat(fill_beat),

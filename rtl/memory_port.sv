@@ -18,9 +18,12 @@ module memory_port
   input  logic              mrd_valid,
   input  logic [IDX_W-1:0]  mrd_index,
   input  logic [LINE_W-1:0] mrd_line,
+  input  logic              mrd_probed,
   output logic              mrd_take,
+  output logic              mrd_defer,
   output logic [LINE_W-1:0] probe_line,
   input  logic              probe_busy,
+  input  logic              probe_tail_valid,
 
   // Fills into the fill buffer
   output logic              fill_valid,
@@ -424,7 +427,9 @@ module memory_port
 
   logic              probe_valid;
   logic              probe_clear;
+  logic              probe_found;
   logic [IDX_W-1:0]  probe_index;
+  logic              probe_pass;
 
   // Probe the offered read's line a cycle ahead of its take
   // The probe answer is registered with the offered entry to cut the long path through the
@@ -436,16 +441,24 @@ module memory_port
     if (!rst_bus_n) begin
       probe_valid <= 1'b0;
       probe_clear <= 1'b0;
+      probe_found <= 1'b0;
       probe_index <= '0;
     end else begin
-      probe_valid <= mrd_valid && !mrd_take;
+      probe_valid <= mrd_valid && !mrd_take && !mrd_defer;
       probe_clear <= !probe_busy;
+      probe_found <= probe_tail_valid;
       probe_index <= mrd_index;
     end
   end
 
-  // Take the read when the same entry is still offered and no write held its line
-  assign mrd_take = mrd_valid && probe_valid && probe_clear && (probe_index == mrd_index) && take_ok_bus && (!stage_valid || ar_wr_ready);
+  // Take the read when no write held its line, or when its writes were settled by an earlier probe
+  // A read whose probe finds writes of its line is deferred instead. The ordering queue keeps it
+  // until the youngest of those writes, whose index the writeback queue sends it, has its B and
+  // offers the next read meanwhile, so later writes of the line can neither starve it nor hold
+  // back reads of other lines.
+  assign probe_pass = probe_valid && (probe_index == mrd_index);
+  assign mrd_take = mrd_valid && (mrd_probed || (probe_pass && probe_clear)) && take_ok_bus && (!stage_valid || ar_wr_ready);
+  assign mrd_defer = mrd_valid && !mrd_probed && probe_pass && probe_found;
 
   // Stage the read ahead of the FIFO
   always_ff @(posedge clk_bus or negedge rst_bus_n) begin

@@ -42,7 +42,12 @@ module ordering_queue
   output logic                   mrd_valid,
   output logic [IDX_W-1:0]       mrd_index,
   output logic [LINE_W-1:0]      mrd_line,
+  output logic                   mrd_probed,
   input  logic                   mrd_take,
+  input  logic                   mrd_defer,
+  input  logic [IDX_W-1:0]       mrd_defer_index,
+  input  logic                   wbq_free_valid,
+  input  logic [IDX_W-1:0]       wbq_free_index,
   input  logic                   fill_done_valid,
   input  logic [IDX_W-1:0]       fill_done_index,
   input  logic                   fill_done_error,
@@ -319,12 +324,62 @@ module ordering_queue
 
   // memory read offer
   logic mrd_valid_q;
+  logic mrd_probed_q;
   logic [IDX_W-1:0] mrd_index_q;
   logic [LINE_W-1:0] mrd_line_q;
   logic [DEPTH-1:0] mrd_onehot_q;
   logic [DEPTH-1:0] take_memory;
 
   assign take_memory = mrd_onehot_q & {DEPTH{mrd_take}};
+
+  // deferred memory reads
+  // A deferred read waits for the writeback-queue entry that its probe found youngest on its line.
+  // The free events are registered once more here, so a free in the cycle of the deferral is seen
+  // after the deferral is recorded. A read is probed once: from its deferral or its first issue on,
+  // it is taken without a probe.
+  logic [DEPTH-1:0] entry_deferred;
+  logic [DEPTH-1:0] entry_probed;
+  logic [DEPTH-1:0][IDX_W-1:0] entry_defer_index;
+  logic free_valid_q;
+  logic [IDX_W-1:0] free_index_q;
+  logic [DEPTH-1:0] defer_set;
+
+  assign defer_set = mrd_onehot_q & {DEPTH{mrd_defer}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid_q <= 1'b0;
+      free_index_q <= '0;
+    end else begin
+      free_valid_q <= wbq_free_valid;
+      free_index_q <= wbq_free_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_deferred <= '0;
+      entry_probed <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (alloc[i]) begin
+          entry_deferred[i] <= 1'b0;
+          entry_probed[i] <= 1'b0;
+        end else begin
+          entry_deferred[i] <= defer_set[i] || (entry_deferred[i] && !(free_valid_q && (entry_defer_index[i] == free_index_q)));
+          entry_probed[i] <= entry_probed[i] || defer_set[i] || take_memory[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (defer_set[i]) begin
+        entry_defer_index[i] <= mrd_defer_index;
+      end
+    end
+  end
 
   // next entry state
   logic [DEPTH-1:0][2:0] state_next;
@@ -611,7 +666,7 @@ module ordering_queue
   logic mrd_load;
 
   always_comb begin
-    memory_candidate = entry_memory & ~mrd_onehot_q;
+    memory_candidate = entry_memory & ~entry_deferred & ~mrd_onehot_q;
     for (int i = 0; i < DEPTH; i++) begin
       memory_pick[i] = memory_candidate[i] && !(|(memory_candidate & older_of[i]));
     end
@@ -622,16 +677,23 @@ module ordering_queue
       end
       memory_pick_line[b] = |column;
     end
-    mrd_load = !mrd_valid_q || mrd_take;
+    mrd_load = !mrd_valid_q || mrd_take || mrd_defer;
   end
 
+  // Withdraw the offer at a memory reset, so that the replayed reads are offered again by age
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mrd_valid_q <= 1'b0;
+      mrd_probed_q <= 1'b0;
       mrd_onehot_q <= '0;
       mrd_index_q <= '0;
+    end else if (mem_replay) begin
+      mrd_valid_q <= 1'b0;
+      mrd_probed_q <= 1'b0;
+      mrd_onehot_q <= '0;
     end else if (mrd_load) begin
       mrd_valid_q <= |memory_candidate;
+      mrd_probed_q <= |(memory_pick & entry_probed);
       mrd_onehot_q <= memory_pick;
       mrd_index_q <= encode(memory_pick);
     end
@@ -651,6 +713,7 @@ module ordering_queue
   end
 
   assign mrd_valid = mrd_valid_q;
+  assign mrd_probed = mrd_probed_q;
   assign mrd_index = mrd_index_q;
   assign mrd_line = mrd_line_q;
 

@@ -41,6 +41,10 @@ module writeback_queue
   // memory read probe
   input  logic [LINE_W-1:0] probe_line,
   output logic              probe_busy,
+  output logic              probe_tail_valid,
+  output logic [IDX_W-1:0]  probe_tail_index,
+  output logic              free_valid,
+  output logic [IDX_W-1:0]  free_index,
 
   input  logic              mem_replay
 );
@@ -204,11 +208,13 @@ module writeback_queue
   end
 
   // compare the snoop-writeback or probe line
-  // One comparator row serves both. A probe is answered busy in a cycle that allocates a snoop
-  // writeback, which only delays that memory read by a cycle.
+  // One comparator row serves both. A probe is answered busy, with no tail, in a cycle that
+  // allocates a snoop writeback, which only delays that memory read by a cycle. The tail is the
+  // youngest entry of the probed line that does not free in this cycle.
   logic [LINE_W-1:0] aux_line;
   logic [DEPTH-1:0] aux_equal;
   logic [DEPTH-1:0] swb_target;
+  logic [DEPTH-1:0] probe_tail;
   logic swb_any;
 
   assign aux_line = swb_alloc ? swb_line : probe_line;
@@ -220,7 +226,18 @@ module writeback_queue
     end
     swb_any = |swb_target;
     probe_busy = swb_alloc || (|aux_equal);
+    probe_tail = swb_target & {DEPTH{!swb_alloc}};
+    probe_tail_valid = |probe_tail;
   end
+
+  // Register the tail's index here and send it to the ordering queue directly, which keeps the
+  // encoder off the probe's path to the memory port
+  always_ff @(posedge clk) begin
+    probe_tail_index <= encode(probe_tail);
+  end
+
+  assign free_valid = b_valid_q;
+  assign free_index = IDX_W'(b_index_q);
 
   assign swb_index = high_index;
 
