@@ -603,7 +603,8 @@ line does not hold the change. In cycles 61 to 63 of every round in which
 the shadow enable of a pair differs from the one in force, AWREADY and
 ARREADY of both cores of the pair are low, so that the check sees every
 request of the pair. When no enable changes, the shadow takes
-effect at the next boundary. Tables and pairing always change together.
+effect at the next boundary, or at the one after it for a packet decoded in
+cycle 63. Tables and pairing always change together.
 
 .. list-table:: Error-injection register (offset 0x020, beat 0)
    :header-rows: 1
@@ -720,12 +721,12 @@ The core ports are ready within 260 ``clk_bus`` cycles after ``rst_bus_n``
 rises, and a request can be given in the first cycle that READY is high. The
 memory port resumes within 15 ``clk_mem`` cycles after ``rst_mem_n`` rises
 for reads and within 21 for writes, counted to ARVALID of the first reissued
-read and AWVALID of the first reissued write. Both figures hold at any phase
+read and to the first AWVALID after the release. Both figures hold at any phase
 between the clocks, with both at 100 MHz. A write takes longer because its four beats
 are read from the writeback buffer and must all reach the memory side before
 AWVALID. The memory port reissues the transactions that the reset
 interrupted, reads oldest first and writes with the entries of each line in
-order.
+order. The reissued writes take their turn among the startable writes.
 After a bus reset the memory port issues nothing new until all responses to
 transactions issued before the reset have arrived. Each reset must last at
 least 16 cycles of each clock, and both clocks must run during it.

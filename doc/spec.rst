@@ -604,7 +604,9 @@ For a slot that starts in cycle *s*, WREADY or CDREADY is high in cycle *s*,
 and in each of *s* + 1 to *s* + 3 in which the beats of the line taken two or
 more cycles before, plus one for READY in the cycle before, are fewer than
 four. A core that gives a beat in every READY cycle therefore sees READY for
-exactly the beats due. R beats are at the pins in cycles *s* + 3 to *s* + 6. A beat not taken in the slot is
+exactly the beats due. A refused write with data is given one beat at a
+time, with WREADY in cycles *s* and *s* + 2 of each of its slots until its
+WLAST beat is taken. R beats are at the pins in cycles *s* + 3 to *s* + 6. A beat not taken in the slot is
 taken in the core's next slot, where the transfer continues first. The fill
 buffer's port 0 takes CD beats ahead of memory fill beats.
 
@@ -742,7 +744,7 @@ serves it.
    * - R, ready line, worst case
      - 4 D + 6
      - 70
-   * - W, oldest write of the core
+   * - W, oldest write of the core, not refused
      - 3 D + 3 from acceptance to last beat
      - 51
    * - CD, with *j* older CD lines owed by the core
@@ -751,7 +753,8 @@ serves it.
 
 Each further ready R line of the same core that the round robin serves first
 adds one R transfer of that core, and a core with 4 lines waiting for RACK
-adds the time to its oldest RACK.
+adds the time to its oldest RACK. The W bound does not hold for a refused
+write, which needs a slot for every two of its beats.
 
 Request acceptance
 ~~~~~~~~~~~~~~~~~~
@@ -865,7 +868,8 @@ therefore does not wait for the tag banks, and such words stay in them. A
 secondary's banks give no holder from the cycle after the check that pairs
 it until the boundary at which the pairing is removed, because its port
 takes no AC. Software sees a pending change in the read-back. When no
-pairing changes, the tables take effect at the next boundary. Reset gives
+pairing changes, the tables take effect at the next boundary, or at the one
+after it for a packet decoded in cycle 63. Reset gives
 both tables the order 0, 1, 2, 3 repeated and no pairing.
 
 Lockstep
