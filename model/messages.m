@@ -6,12 +6,13 @@ const
   WITH_READ_ONCE: true;
   WBQ_SLOTS: 2;
 
-  -- Set one of these to check an earlier rule instead of the specified one.
+  -- Set one of these to check an earlier or weaker rule instead of the specified one.
   -- Each is expected to fail.
   CR_TIME_TAG_WRITE: false;
   OLDER_WRITES_ONLY: false;
   JOIN_WHILE_PENDING: false;
   JOIN_ANY_ENTRY: false;
+  PROBE_COMPLETE_ONLY: false;
 
   -- Free writeback entries beyond reservations needed to take a write and
   -- to accept a reserving read. Writes must need fewer than reads, or
@@ -31,7 +32,8 @@ type
   WriteKind: enum {WriteBack, Evict};
   ReadPhase: enum {ReadIdle, ReadQueued, ReadAccepted};
   WritePhase: enum {WriteIdle, WriteQueued, WriteData};
-  EntryState: enum {EntryFree, EntrySnoop, EntryMemory, EntryMemoryIssued, EntryReady, EntryWaitAck};
+  EntryState: enum {EntryFree, EntrySnoop, EntryMemory, EntryMemoryDeferred, EntryMemoryIssued,
+                    EntryReady, EntryWaitAck};
   Choice: 0..2;
 
   CoreRead: record
@@ -122,11 +124,6 @@ end;
 function isDirty(s: CacheState): boolean;
 begin
   return s = SharedDirty | s = UniqueDirty;
-end;
-
-function wbqHolds(l: Line): boolean;
-begin
-  return exists i: WbqIndex do wbq[i].valid & wbq[i].line = l end;
 end;
 
 function wbqSpare(): 0..WBQ_SLOTS;
@@ -571,11 +568,29 @@ end;
 -- Controller: memory reads, R and RACK
 
 ruleset c: Core do
-  rule "controller issues memory read"
+  -- Record the snapshot in the entries' blocks flags, so that an entry leaves
+  -- it when it frees. With OLDER_WRITES_ONLY the flags were set in S1.
+  rule "memory port probes WBQ"
     oq[c].state = EntryMemory
-    & (OLDER_WRITES_ONLY
-       & !(exists i: WbqIndex do wbq[i].valid & wbq[i].blocks[c] end)
-       | !OLDER_WRITES_ONLY & !wbqHolds(oq[c].line))
+  ==>
+  var deferred: boolean;
+  begin
+    deferred := false;
+    for i: WbqIndex do
+      if !OLDER_WRITES_ONLY & wbq[i].valid & wbq[i].line = oq[c].line
+         & !(PROBE_COMPLETE_ONLY & pending(i)) then
+        wbq[i].blocks[c] := true;
+      end;
+      if wbq[i].valid & wbq[i].blocks[c] then
+        deferred := true;
+      end;
+    end;
+    oq[c].state := deferred ? EntryMemoryDeferred : EntryMemoryIssued;
+  end;
+
+  rule "controller issues deferred read"
+    oq[c].state = EntryMemoryDeferred
+    & !(exists i: WbqIndex do wbq[i].valid & wbq[i].blocks[c] end)
   ==>
   begin
     oq[c].state := EntryMemoryIssued;
