@@ -373,11 +373,18 @@ module ordering_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (defer_set[i]) begin
-        entry_defer_index[i] <= mrd_defer_index;
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_defer
+    logic defer_clk;
+
+    clock_gate u_defer_gate (
+      .clk(clk),
+      .enable(defer_set[i]),
+      .test_enable(scan_en),
+      .gated_clk(defer_clk)
+    );
+
+    always_ff @(posedge defer_clk) begin
+      entry_defer_index[i] <= mrd_defer_index;
     end
   end
 
