@@ -494,9 +494,8 @@ coherence or deadlock the bus.
        latency bounds, not for correctness.
    * - 11
      - A core does not write a line with WriteNoSnoop while that line is
-       accessed coherently. A stream of such writes could hold a coherent
-       read of the line back without end, because a memory read waits for
-       every queued write of its line.
+       accessed coherently. Such a write snoops no cache, so a cached copy
+       of the line does not see it.
 
 The controller does not detect a broken rule. An R beat sent while RREADY is
 low is lost, a CR with no snoop outstanding at that core (no AC taken in an
@@ -722,7 +721,9 @@ rises, and a request can be given in the first cycle that READY is high. The
 memory port resumes within 15 ``clk_mem`` cycles after ``rst_mem_n`` rises
 for reads and within 21 for writes, counted to ARVALID of the first reissued
 read and to the first AWVALID after the release. Both figures hold at any phase
-between the clocks, with both at 100 MHz. A write takes longer because its four beats
+between the clocks, with both at 100 MHz. Each read that is older than the
+interrupted reads and has not yet been issued is offered first and adds up
+to 3 cycles to the read figure. A write takes longer because its four beats
 are read from the writeback buffer and must all reach the memory side before
 AWVALID. The memory port reissues the transactions that the reset
 interrupted, reads oldest first and writes with the entries of each line in
@@ -763,12 +764,12 @@ Where requests meet
        CD line. An earlier write is written first when the core holds the CR
        until its B, and otherwise the order is free.
    * - A read and a write of its line accepted after its last CR
-     - The order is free. A write that is queued before the memory port
-       probes the read's line is written first, and the read returns its
-       data. A later write does not hold the read back, however many writes
-       of the line follow, and reads of other lines never wait for it.
-       WriteNoSnoop to a coherently used line is excluded by the cores'
-       rules.
+     - The order is free: the write may reach memory before the read, which
+       then returns its data, or after it. However many writes of the line
+       follow, the read is answered within the bound of the specification
+       (Latency bounds, Memory reads), and reads of other lines wait for it
+       only a few cycles. WriteNoSnoop to a coherently used line is excluded
+       by the cores' rules.
    * - Two writes of one line from one core
      - The later joins the earlier's entry when that entry's data are
        complete, it is not started and it has had fewer than 3 joins, and
@@ -808,8 +809,9 @@ Where requests meet
        order. Writes continue.
    * - Memory reset with transactions in flight
      - Interrupted transactions are reissued with the others, reads oldest
-       first and writes of one line in order. A read still waits for every
-       queued write of its line.
+       first and writes of one line in order. A reissued read does not wait
+       again for writes of its line, whose order with it is free once it
+       has been issued.
    * - Bus reset with memory bursts started
      - Started bursts finish at memory and their responses are discarded.
        Writes acknowledged to a core but not yet issued are lost.

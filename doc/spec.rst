@@ -549,7 +549,8 @@ Memory-read rule
 
 A memory read of a line is issued only when every CR of the request is in
 (a request that snoops nothing passes this in S5) and every WBQ entry of the
-line that was valid at the read's probe has had its B. The ordering queue
+line that was valid at the read's deciding probe, the one that lets it be
+taken or defers it, has had its B. The ordering queue
 offers the oldest entry that waits for memory and is not deferred. The
 memory port probes the WBQ with that line in a registered compare and takes
 the read in the next cycle if the probe found no entry and the AR path has
@@ -558,18 +559,22 @@ the youngest valid entry of the line (the tail of its links) and offers the
 next read from the following cycle. A deferred read waits until the
 recorded entry frees at its B, which takes every older entry of the line
 with it, and is then offered again by age and taken without a probe. A read
-is probed once. After its deferral or its first issue it is taken without
-a probe, also when a memory reset replays it. A memory reset withdraws the
+is probed in each cycle in which it is offered until it is taken or
+deferred. After its deferral or its first issue it is taken without a
+probe, also when a memory reset replays it. A memory reset withdraws the
 offer, so the replayed reads and the waiting reads are offered again
 oldest first.
 
 The rule covers a WriteBack that crosses the read's snoop, since that write
-is queued before the read's last CR. Writes of the line that are queued
-after the probe do not hold the read, so a stream of writes to one line can
-neither starve it nor hold back reads of other lines. Such a write can still
-join the recorded entry (Writes), and its data then reach memory ahead of
-the read. Reads behind an offered read wait while it is offered, that is
-until the AR path takes it, or for 2 cycles when it is deferred.
+is queued before the read's last CR. A write of the line that is queued
+after the deciding probe holds the read only by joining the recorded entry
+(Writes), at most three times, and its data then reach memory ahead of the
+read. A stream of writes to one line therefore can neither starve the read
+nor hold back reads of other lines. Reads behind an offered read wait while
+it is offered, that is until the AR path takes it or, when it is deferred,
+for 2 cycles plus one for each probe answered busy without a tail (in a
+cycle that allocates a snoop writeback, or while the line's last entry
+frees).
 
 Data phase
 ----------
@@ -818,15 +823,20 @@ Memory reads
 
 A read that needs memory is offered once its last CR is in, or from S5 when
 it snoops nothing, and reaches its fill within T\ :sub:`M` of being taken.
-Each older read offered ahead of it adds its wait for the AR path, or 2
-cycles when it is deferred. A deferred read also waits for the *n* WBQ
-entries of its line that were valid at its probe. These start one at a time,
-each within T\ :sub:`X` of the B of the one before, and the youngest can
-still take 3 joins, each adding the W bound of the joining write. The wait
-is therefore at most (*n* + 3) T\ :sub:`X`, which is 340 cycles for *n* = 1
-with the reset tables and the assumed figures. Writes of the line that are
-queued after the probe do not lengthen it, and no read of another line
-waits for it.
+Each read offered ahead of it, older reads and the read already on offer
+when it becomes ready, adds its wait for the AR path, or its deferral as
+stated in the memory-read rule. A deferred read also waits for the *n* WBQ
+entries of its line that were valid at its deciding probe, which are at most
+the writes of the line accepted and not yet answered by memory's B, and
+never more than ``OQ_DEPTH``. These start one at a time, each within
+T\ :sub:`X` of the B of the one before, and the youngest can still take 3
+joins, each adding the W bound of the joining write. The wait is therefore
+at most (*n* + 3) T\ :sub:`X`, which is 340 cycles for *n* = 1 with the
+reset tables and the assumed figures. The figure takes each of these writes
+as the oldest of its core, as T\ :sub:`X` does, and a write with *k* older
+writes of its core waiting adds *k* (3 D + 3). Later writes of the line
+lengthen the wait only through those joins, and no read of another line
+waits for it beyond its deferral.
 
 Configuration
 -------------
@@ -1522,7 +1532,8 @@ listed as planned in the design review.
    * -
      - A memory read that waited only for older writes missed a WriteBack
        accepted after the read, which crossed its snoop.
-     - The read waits for every WBQ entry of its line.
+     - The read waits for every WBQ entry of its line that is valid at its
+       probe, whether its data are complete or not.
    * -
      - Without forwarding at the centre, a lookup missed the S5 write of the
        request directly ahead.
