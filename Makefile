@@ -6,6 +6,7 @@ PYTHON ?= python3
 OQ_DEPTH ?= 56
 SCAN_MEM_CHAINS ?= 1
 PLACE_DENSITY ?= 0.55
+PLACE_SEED ?= 1
 DESIGN_FILE ?= design.json
 BUILD ?= build
 TECH_DIR := $(BUILD)/tech
@@ -21,7 +22,7 @@ STREAM_LEFS = $$(sed -n 's/^set \(tech_lef\|cell_lef\|sram_lefs\) //p' $(TECH_DI
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*kbyte_1rw1r_32x*_8.gds)
 
-export FLOW_DIR THREADS SCAN_MEM_CHAINS PLACE_DENSITY NETLIST ROUTE_SECONDS
+export FLOW_DIR THREADS SCAN_MEM_CHAINS PLACE_DENSITY PLACE_SEED NETLIST ROUTE_SECONDS
 
 # Run one layout step with its log
 define layout_step
@@ -84,7 +85,7 @@ place: $(FLOW_DIR)/4_place_shift.txt
 $(STAMPS)/place: FORCE | $(FLOW_DIR)/3_pdn.odb
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl \
 	  flow/layout_setup.tcl $(LAYOUT_HOOKS_FILE) $(TECH_DIR)/kit.tcl flow/layer_rc.tcl \
-	  constraints/func.sdc =PLACE_DENSITY=$(PLACE_DENSITY) =SCAN_MEM_CHAINS=$(SCAN_MEM_CHAINS)
+	  constraints/func.sdc =PLACE_DENSITY=$(PLACE_DENSITY) =PLACE_SEED=$(PLACE_SEED) =SCAN_MEM_CHAINS=$(SCAN_MEM_CHAINS)
 $(FLOW_DIR)/4_place.odb: $(STAMPS)/place
 	$(call layout_step,flow/place.tcl,$(FLOW_DIR)/4_place.log)
 	@grep -E "scan_stitch:|timing:" $(FLOW_DIR)/4_place.log

@@ -30,7 +30,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # The placer's own repair passes, taken while the cells still overlap, are not kept: up to run r35 they
 # added 233,480 um2 (+24.9 %) of buffers and sizes, 20,154 of which stayed to the end, on wires that the
 # spread placement no longer has. The repairs below work on the spread placement.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # Give every load of a constant its own tie cell beside it
 # Synthesis ties each constant with one cell: in run r17 one tie cell drove the bit 6 of every write-back
