@@ -6,7 +6,9 @@ PYTHON ?= python3
 OQ_DEPTH ?= 56
 SCAN_MEM_CHAINS ?= 1
 PLACE_DENSITY ?= 0.55
-PLACE_SEED ?= 1
+# The placer's draw: of seeds 1, 2, 3, 5 and 6 on this RTL only seed 6 (run r61) routed and met timing
+# (runs/route_r52_r62.rst)
+PLACE_SEED ?= 6
 DESIGN_FILE ?= design.json
 BUILD ?= build
 TECH_DIR := $(BUILD)/tech

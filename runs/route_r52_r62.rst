@@ -1,0 +1,137 @@
+Runs r52 to r62: the read deferral laid out
+==========================================
+
+Runs r52 to r61 lay out the RTL that defers a memory read whose probe finds
+writes of its line (commit ac5d354 and the clock-gate form of commit
+91a9b95), at the outline held from RTL freeze, 8 threads, from the build
+folder of the run before unless noted. Run r62 is the record run. The
+RTL adds 2,793 synthesized cells to run r51's 79,585 and 521 registers,
+most of them the deferral state of the 56 ordering-queue entries.
+
+Placements of the new netlist
+-----------------------------
+
+With the default seed, the first two layouts (runs r52 and r53) put the
+writeback queue into the band above the line buffers, beside the memory
+port, where runs r48 to r51 had it east of the central band. Global routing
+then read 18 to 20 % of the die over capacity, and the global-route repair
+stopped far from the clock::
+
+   timing: 6_1_grt func_slow setup worst slack -1.737 ns TNS -286.099 ns
+   [WARNING GRT-9012] 20% of the die asks for more than detailed routing can fill, up to 148% near (1407.6, 717.6) um.
+
+Run r52 had its deferral index as enable registers (sedfxtp) and the tail's
+index passed through the memory port; in run r53 the writeback queue
+registers the index itself. Region guides that held the two queues in their
+halves of the central band (trial t9) kept every other cell out of the band
+as well, and placement read -2.765 ns, so they were dropped. The placer's
+draw was then compared over its seed (``PLACE_SEED``, the placer's
+``-random_seed``), judged at placement by the queues' places and the cells in
+the strip under the line buffers, and at global route:
+
+.. list-table:: Draws, ``func`` at ss_100C_1v60
+   :header-rows: 1
+
+   * - Run
+     - RTL, seed
+     - Placement
+     - Global route, after its repair
+     - End
+   * - r52
+     - first form, 1
+     - writeback queue south, -0.017 ns
+     - -2.777 ns
+     - routed repair stopped, GRT-0232 (466 % near (1449, 55) um)
+   * - r53
+     - ac5d354, 1
+     - ordering queue east, writeback queue south, +0.249 ns
+     - -1.737 ns, 20 % of the die over capacity
+     - not taken further
+   * - r54
+     - ac5d354, 3
+     - as run r51, +0.456 ns, 2,561 cells in the strip
+     - repair filled the strip: GRT-0232, 322 % near (2277, 55) um
+     - stopped
+   * - r55
+     - ac5d354, 4
+     - writeback queue low, +0.601 ns
+     - first global route overflowed (GRT-0116)
+     - stopped
+   * - r56
+     - 91a9b95, 1
+     - as run r51, +0.379 ns
+     - -1.201 ns
+     - routed, 0 markers, -0.976 ns after the routed repair
+   * - r57
+     - 91a9b95, 2
+     - as run r51, +0.468 ns, 2,262 cells in the strip
+     - first global route overflowed: 739 nets across the strip's top
+       edge against 505 tracks
+     - stopped
+   * - r58
+     - 91a9b95, 1, repair effort high
+     - +0.379 ns
+     - -1.759 ns
+     - stopped
+   * - r59
+     - 91a9b95, 3
+     - as run r51, +0.342 ns
+     - -1.573 ns
+     - stopped
+   * - r60
+     - 91a9b95, 5
+     - as run r51, +0.257 ns
+     - -2.587 ns
+     - detailed route left 1,080 markers after 6 rounds, stopped
+   * - r61
+     - 91a9b95, 6
+     - as run r51, +0.364 ns, 2,016 cells in the strip
+     - -2.758 ns (a few nets, TNS -242 ns)
+     - routed, 0 markers, +0.081 ns
+
+With the deferral index behind one clock gate per entry (commit 91a9b95),
+every draw of seeds 1, 2, 3, 5, 6 and 7 placed the ordering queue west and
+the writeback queue east, as runs r48 to r51 did; with the enable registers
+the queues had moved between draws. Draws that left over about 2,200 cells
+in the 42 um strip under the line buffers overflowed there, since those
+cells' nets leave the strip only through the channels between the macros
+and round their ends. A soft blockage of density 0.30 over the strip (trial
+t10) emptied it to 572 cells, but the queues then moved south again, so it
+was not kept.
+
+Trial t11 moved the deferral index out of the ordering queue into the
+memory port, as one entry per writeback entry holding the read's OQ index,
+released at the entry's B (81,565 synthesized cells). Both of its draws
+(seeds 1 and 3) overflowed at the first global route in the channel between
+the writeback-buffer macros (317 % and 562 % near (2277, 55) and (2277,
+428) um), where the memory port's nets already crowd, so it was not kept.
+
+Raising the repair effort (run r58) gave +0.585 ns after the clock tree but
+left the global-route repair at -1.759 ns, and it was not kept either.
+
+Run r61
+-------
+
+Run r61 (seed 6) reached the global route with -1.359 ns on few ends, its
+repair left a few long nets at up to -2.758 ns (the tag banks' initializing
+flags to the cores' CRREADY, through a buffer driving 1.21 pF), and the
+routed repair closed them::
+
+   timing: 6_3_limits func_slow setup worst slack -0.159 ns TNS -0.534 ns
+   timing: 6_3_eco func_slow setup worst slack 0.115 ns TNS 0.000 ns
+   route: 0 router markers, 0 antenna violations
+   timing: 6_final func_slow setup worst slack 0.081 ns TNS 0.000 ns, hold worst slack 0.352 ns
+   timing: 6_final func_fast setup worst slack 2.888 ns TNS 0.000 ns, hold worst slack 0.033 ns
+   size: 6_final 137638 cells, 1487358 um2 of cells, utilization 62.98%
+
+Its cell area is 61,591 um2 over run r51's, of which about 27,600 are the
+synthesized deferral state and the rest repair and clock-tree cells, so the
+cell-area goal stays missed by more. Seed 6 is the make default
+(``PLACE_SEED`` in the Makefile).
+
+What was not done
+-----------------
+
+Only one draw (seed 6) met timing, so the closure of this RTL rests on one
+placement draw; the cause of the spread between draws (about 2 ns at the
+global route) was not found beyond the strip and the queues' places.
