@@ -225,7 +225,7 @@ $(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route
 # Repair on the routed design, fill, extraction and the final timing of both modes at both corners
 eco: $(FLOW_DIR)/6_final.odb
 $(STAMPS)/eco: FORCE | $(FLOW_DIR)/6_2_route.odb
-	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_2_route.odb flow/eco.tcl flow/clock_balance.tcl flow/reset_launch.tcl flow/macro_inputs.tcl flow/fill.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl flow/layer_rc.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_2_route.odb flow/eco.tcl flow/clock_balance.tcl flow/reset_launch.tcl flow/early_gates.tcl flow/macro_inputs.tcl flow/fill.tcl flow/layout_setup.tcl $(TECH_DIR)/kit.tcl flow/layer_rc.tcl \
 	  constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOKS_FILE) =ROUTE_SECONDS=$(ROUTE_SECONDS)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/eco
 	$(call layout_step,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)

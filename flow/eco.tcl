@@ -136,6 +136,20 @@ puts [format "eco: clock of %s moved from %s (%.3f ns) to %s (%.3f ns), %d nets 
   [$flop getName] [$old_net getName] $before [$new_net getName] $after $rerouted]
 detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
 
+# Hang the gate copies that the clock reaches after 3.90 ns on an earlier leaf net (flow/early_gates.tcl)
+# The flow read 0.12 ns less than sign-off at the latest gate copies of run r62, so 3.90 ns here keeps
+# their registers under the 4.0 ns insertion bound.
+source flow/early_gates.tcl
+set places [cell_places]
+global_route -start_incremental
+set changed [early_gate_clocks 3.90 150.0]
+lassign [unroute_moved $places $changed] moved rerouted
+global_route -end_incremental
+puts "eco: [expr {[llength $changed] / 2}] gate copies hung on earlier leaf nets, $rerouted nets to route again"
+if {$rerouted > 0} {
+  detailed_route -output_drc $out_dir/6_3_eco_drc.rpt -droute_time_limit $route_seconds -verbose 1
+}
+
 # Buffer the long nets whose far loads the flow reads within the slew margin of the limit, on extracted wires
 # of the slow rules, and route what changed
 # The routed repair runs its limit repair only where the flow reads a limit broken, so a pin that the flow
