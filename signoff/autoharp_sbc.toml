@@ -20,7 +20,7 @@ gds = "$stream"
 top = "tb_autoharp"
 files = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
          "tb/ref_model.sv", "tb/tb_agents.sv", "tb/tb_autoharp.sv"]
-plusargs = ["+test=snoop_order", "+test=pair_stale", "+test=stray_cr", "+test=read_room", "+test=write_fair", "+test=write_rate", "+test=room_m2", "+test=pair_window", "+test=held_read"]
+plusargs = ["+test=snoop_order", "+test=pair_stale", "+test=stray_cr", "+test=read_room", "+test=write_fair", "+test=write_rate", "+test=room_m2", "+test=pair_window", "+test=held_read", "+test=deep_snoop"]
 
 # Modes
 [[mode]]
