@@ -7,7 +7,7 @@ OQ_DEPTH ?= 56
 SCAN_MEM_CHAINS ?= 1
 PLACE_DENSITY ?= 0.55
 # The placer's draw: of seeds 1, 2, 3, 5 and 6 on this RTL only seed 6 (run r61) routed and met timing
-# (runs/route_r52_r62.rst)
+# (runs/route_r52_r63.rst)
 PLACE_SEED ?= 6
 DESIGN_FILE ?= design.json
 BUILD ?= build

@@ -9,11 +9,11 @@ the specification, section Floorplan. These notes give what you need to place it
 at the chip level. The port behaviour is in the interface specification, and
 the floorplan and clocking are in the specification.
 
-The layout is run r51's (commit b7da811), the record run of release 1.2,
+The layout is run r63's (commit 61f145e), the record run of release 1.2,
 which is not released: its cell area misses the goal of 1,300,000 um2. On
-run r51 the sign-off reads setup +0.141 ns and hold +0.036 ns, a workload power
-of 198.91 mW, a ``clk_bus`` insertion delay of 3.111 to 3.929 ns at
-ss_100C_1v60 and no pin over the slew limit (``runs/route_r48_r51.rst``).
+run r63 the sign-off reads setup +0.110 ns and hold +0.054 ns, a workload
+power of 202.96 mW and no pin over the slew limit, and the clocks check
+passes with a port skew of 0.350 ns (``runs/route_r52_r63.rst``).
 The tables below still carry the figures of run r39 (commit f5acadc), the
 an earlier layout, before the defect mends and the frozen outline, where a table
 or figure names it, and run r37's for the port registers. The notes of

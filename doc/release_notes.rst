@@ -10,13 +10,13 @@ Release 1.2 (not released)
 
 Release 1.2 recovers power and area in the clock network, the SRAMs and the
 repair, and mends the defects that simulation from the pins found. It is
-not signed off, and nothing is released. Run r51, the record run of commit
-b7da811, gave SIGNOFF OPEN: 28 groups passed, and only the cell-area goal
-is open (1,425,767 um2 against 1,300,000; 1,384,216 um2 on run r41 before the
-mends). The workload power goal of 220 mW is met (198.91 mW on run r51,
-estimate, against 243.46 mW on run r35). The RC correlation of the wire
+not signed off, and nothing is released. Run r63, the record run of commit
+61f145e, gave SIGNOFF OPEN: 28 groups passed, and only the cell-area goal
+is open (1,487,276 um2 against 1,300,000; 1,425,767 um2 on run r51 before the
+read deferral). The workload power goal of 220 mW is met (202.96 mW on run
+r63, estimate, against 243.46 mW on run r35). The RC correlation of the wire
 values, a check of the project's own, is over its bar. Every open item
-stands in ``signoff/pending`` (``runs/route_r48_r51.rst``).
+stands in ``signoff/pending`` (``runs/route_r52_r63.rst``).
 
 - Changed since 1.1, each with the run that showed the reason:
 
@@ -63,6 +63,13 @@ stands in ``signoff/pending`` (``runs/route_r48_r51.rst``).
     - AWREADY and ARREADY of a pair whose enable changes are low from cycle
       61 to the boundary, since a request taken after the busy check
       crossed it and was lost (``test=pair_window``).
+    - A memory read whose probe finds writes of its line is deferred until
+      the youngest of them has its B, and the next read is offered
+      meanwhile. A read of a line that two cores kept writing had stopped
+      every memory read for as long as the writes went on. A memory reset
+      withdraws the offer, so the interrupted reads are reissued first,
+      oldest first (334 ``clk_mem`` cycles after the release before,
+      ``test=held_read``).
 
   - The outline is held from RTL freeze (822 rows, 3,013.00 x 2,257.60 um)
     and the floorplan check compares the die with it: run r41 had 821 rows.
@@ -75,6 +82,12 @@ stands in ``signoff/pending`` (``runs/route_r48_r51.rst``).
     of every buffer that the router's antenna repair hangs on a clock net:
     run r50 read four pins of one such tap over the slew limit, and a
     ``buf_1`` on a macro's gated clock failed the cell-list check.
+  - The placer's seed is a make variable (``PLACE_SEED``). Seed 6 is used,
+    the one draw of five on the deferral RTL that routed and met timing
+    (run r61, ``runs/route_r52_r63.rst``).
+  - The routed repair hangs each clock-gate copy that the clock reaches
+    after 3.90 ns on the earliest leaf net within 150 um: run r62 clocked 11
+    port registers at 4.124 ns, 0.551 ns after the registers' mean.
   - The wire values stamp every stage that reads them, and the FIFO-row
     crossing waiver names its readers, each loaded under the FIFO's valid.
   - Reports: the baseline of run r35 (clock gating, SRAM selection, repair
@@ -91,7 +104,11 @@ stands in ``signoff/pending`` (``runs/route_r48_r51.rst``).
   ``runs/route_r36_r38.rst``. Buffers for the far loads of long nets that
   the flow reads over 85 % of the slew limit (runs r43 to r46) and wire
   values refitted to run r41 (run r47), both in
-  ``runs/route_r42_r47.rst``.
+  ``runs/route_r42_r47.rst``. For the deferral RTL: region guides for the
+  two queues (trial t9), a partial blockage over the strip under the line
+  buffers (trial t10), the deferral index kept in the memory port (trial
+  t11) and a higher repair effort (run r58), all in
+  ``runs/route_r52_r63.rst``.
 
 Release 1.1
 -----------

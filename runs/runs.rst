@@ -9,7 +9,7 @@ they are estimates. Other records: :doc:`placement_closure`,
 :doc:`clock_tree`, :doc:`bench`, :doc:`route_r5_r6`, :doc:`route_r7`, :doc:`route_r8_r13`, :doc:`route_r14`, :doc:`route_r15_r16`, :doc:`route_r17_r19`,
 :doc:`route_r20_r25`, :doc:`release_r26`, :doc:`route_r27_r32`, :doc:`release_r35`,
 :doc:`baseline_r35`, :doc:`mutants_r35`, :doc:`route_r36_r38`, :doc:`record_r39`,
-:doc:`route_r42_r47`, :doc:`route_r48_r51`.
+:doc:`route_r42_r47`, :doc:`route_r48_r51`, :doc:`route_r52_r63`.
 
 .. list-table::
    :header-rows: 1
@@ -500,9 +500,116 @@ they are estimates. Other records: :doc:`placement_closure`,
      - 0 markers, 0 antenna faults
      - 1.426
      - :doc:`route_r48_r51`
-
+   * - r52
+     - deferral RTL, first form (enable registers), seed 1; routed repair stopped at GRT-0232
+     - -2.777 (flow, global route)
+     - -1921 (flow)
+     - -0.143 (flow, global route)
+     - 2 % of the die over capacity, 466 % at the strip
+     - not reached
+     - 1.526
+     - :doc:`route_r52_r63`
+   * - r53
+     - ac5d354, seed 1: writeback queue south
+     - -1.737 (flow, global route)
+     - -286.1 (flow)
+     - -0.123 (flow, global route)
+     - 20 % of the die over capacity
+     - not checked
+     - 1.473
+     - :doc:`route_r52_r63`
+   * - r54
+     - ac5d354, seed 3; global-route repair overflowed the strip (GRT-0232)
+     - -2.206 (flow, before the repair)
+     - -585.7 (flow)
+     - not reached
+     - 12 % of the die over capacity
+     - not reached
+     - 1.397 (clock tree)
+     - :doc:`route_r52_r63`
+   * - r55
+     - ac5d354, seed 4; first global route overflowed (GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - 13 % of the die over capacity
+     - not reached
+     - 1.408 (clock tree)
+     - :doc:`route_r52_r63`
+   * - r56
+     - 91a9b95, seed 1; routed and repaired
+     - -0.976 (flow)
+     - -219.8 (flow)
+     - +0.298 (flow, slow)
+     - 0 edges over free tracks
+     - 0 markers
+     - 1.476
+     - :doc:`route_r52_r63`
+   * - r57
+     - 91a9b95, seed 2; first global route overflowed at the strip (GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - 7 % of the die over capacity
+     - not reached
+     - 1.390 (clock tree)
+     - :doc:`route_r52_r63`
+   * - r58
+     - 91a9b95, seed 1, repair effort high; stopped
+     - -1.759 (flow, global route)
+     - -167.2 (flow)
+     - not recorded
+     - 13 % of the die over capacity
+     - not reached
+     - not recorded
+     - :doc:`route_r52_r63`
+   * - r59
+     - 91a9b95, seed 3; stopped
+     - -1.573 (flow, global route)
+     - -217.0 (flow)
+     - not recorded
+     - 13 % of the die over capacity
+     - not reached
+     - not recorded
+     - :doc:`route_r52_r63`
+   * - r60
+     - 91a9b95, seed 5; detailed route left 1,080 markers, stopped
+     - -2.587 (flow, global route)
+     - -34.0 (flow)
+     - not recorded
+     - 7 % of the die over capacity
+     - 1,080 markers
+     - 1.421 (clock tree)
+     - :doc:`route_r52_r63`
+   * - r61
+     - 91a9b95, seed 6; routed and repaired; sign-off slack 42 of 42 and electrical 19 of 19 (partial run)
+     - +0.081 (flow)
+     - 0.000 (flow)
+     - +0.033 (flow, fast)
+     - 0 edges over free tracks
+     - 0 markers, 0 antenna faults
+     - 1.487
+     - :doc:`route_r52_r63`
+   * - r62
+     - record run of 1adb449 (r61's layout from an empty build folder); SIGNOFF FAIL, 26 passed, mutants 25 of 30 and clock port skew 0.551 ns failed, area goal open
+     - +0.032 (sign-off; flow +0.081)
+     - 0.000 (flow)
+     - +0.026 (sign-off)
+     - 0 edges over free tracks
+     - 0 markers, 0 antenna faults
+     - 1.487
+     - :doc:`route_r52_r63`
+   * - r63
+     - record run of 61f145e: r62 with deep_snoop and the early gate clocks; SIGNOFF OPEN, 28 passed, area goal open
+     - +0.110 (sign-off; flow +0.090)
+     - 0.000 (flow)
+     - +0.054 (sign-off)
+     - 0 edges over free tracks
+     - 0 markers, 0 antenna faults
+     - 1.487
+     - :doc:`route_r52_r63`
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run r51, written by ``make signoff SIGNOFF_ARGS=--record``; run r35's, which release
+(run r63, written by ``make signoff SIGNOFF_ARGS=--record``; run r35's, which release
 1.1's release run compared with, stands at commit 45a88d3; run r26's record, which release 1.0's
 release run compared with, stands at commit eb93557); ``signoff run --record`` writes it, and the record check compares
 later runs with it.

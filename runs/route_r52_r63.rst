@@ -1,10 +1,10 @@
-Runs r52 to r62: the read deferral laid out
+Runs r52 to r63: the read deferral laid out
 ==========================================
 
 Runs r52 to r61 lay out the RTL that defers a memory read whose probe finds
 writes of its line (commit ac5d354 and the clock-gate form of commit
 91a9b95), at the outline held from RTL freeze, 8 threads, from the build
-folder of the run before unless noted. Run r62 is the record run. The
+folder of the run before unless noted. Runs r62 and r63 are record runs. The
 RTL adds 2,793 synthesized cells to run r51's 79,585 and 521 registers,
 most of them the deferral state of the 56 ordering-queue entries.
 
@@ -128,6 +128,106 @@ Its cell area is 61,591 um2 over run r51's, of which about 27,600 are the
 synthesized deferral state and the rest repair and clock-tree cells, so the
 cell-area goal stays missed by more. Seed 6 is the make default
 (``PLACE_SEED`` in the Makefile).
+
+Run r62
+-------
+
+Run r62 is the record run of commit 1adb449 (a fresh clone with an empty
+build folder, ``make signoff SIGNOFF_ARGS=--record``). Its layout equals run
+r61's, stage by stage. The sign-off gave SIGNOFF FAIL, with 26 groups
+passed, setup +0.032 ns and hold +0.026 ns, and a workload power of 202.91
+mW (estimate)::
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+           note: survivor 31 (all): rtl/ordering_queue.sv:519: u_ordering_queue.data_next[42] stuck at 1
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/ss_100C_1v60/clk_bus: 0.55091 ns (at most 0.5),
+           g_core[1].u_core_port.cd_beat_data[37]$_DFF_P_/CLK at 4.124, mean 3.574; 11 of 1800 port registers over
+   OPEN  goals        4 of 5 items passed
+           fail cell_area_um2: 1.4874e+06 (at most 1.3e+06)
+
+The mutant draw follows the RTL's lines, so the new RTL drew survivor 31:
+ordering-queue entry 42 taking every CR as carrying data. A read in that
+entry whose snoop brings no data then skips memory and returns the fill
+buffer's old line. No run had a snooped read without data in so high an
+entry. The directed run ``deep_snoop`` fills the queue with slow reads and
+puts such a read into each entry from 51 down to 36, and it fails on that
+mutant (commit aadfa77). Entries 52 to 55 take a new read only while handoff
+entries hold lower ones, and the run does not reach them.
+
+The 11 port registers sat behind two gate copies on leaf net
+``clock_leaf_132``, whose tap ends in a pad of 0.53 ns into 0.23 pF. They
+also broke the specification's 4.0 ns ``clk_bus`` insertion. The routed
+repair now hangs each gate copy that the flow reaches after 3.90 ns on the
+earliest leaf net within 150 um (``flow/early_gates.tcl``, commit b3f2f25),
+as it already did for the reset release flop. On run r61's routed design
+that moved 13 copies, and the clocks group then passed (16 of 16, partial
+run)::
+
+   eco: 13 gate copies hung on earlier leaf nets, 8 nets to route again
+   timing: 6_final func_slow setup worst slack 0.090 ns TNS 0.000 ns, hold worst slack 0.353 ns
+   timing: 6_final func_fast setup worst slack 2.885 ns TNS 0.000 ns, hold worst slack 0.035 ns
+   PASS  clocks       16 of 16 items passed
+
+The make target stops at a failing sign-off, so run r62's own checks did not
+run.
+
+Run r63
+-------
+
+Run r63 is the record run of commit 61f145e, which adds the directed run
+``deep_snoop`` and the early gate clocks to run r62. It ran in a fresh clone
+with run r62's build folder copied in; the technology stage's stamp names
+the build folder's real path, so every stage was built again. Its placement,
+clock tree and routed design up to the new step equal run r61's. Sign-off
+gave SIGNOFF OPEN, with 28 groups passed, clocks 16 of 16 and mutants 26 of
+30 and 17 of 20 among them, and only the cell-area goal open::
+
+   eco: 13 gate copies hung on earlier leaf nets, 8 nets to route again
+   route: 0 router markers, 0 antenna violations
+   timing: 6_final func_slow setup worst slack 0.090 ns TNS 0.000 ns, hold worst slack 0.353 ns
+   size: 6_final 137647 cells, 1487276 um2 of cells, utilization 62.98%
+   SIGNOFF OPEN autoharp_sbc (not signed off): 28 passed; open: goals
+
+.. list-table:: Sign-off figures, runs r51, r62 and r63
+   :header-rows: 1
+
+   * - Figure
+     - r51
+     - r62
+     - r63
+   * - Setup, ``func`` at ss_100C_1v60 (ns)
+     - +0.141
+     - +0.032
+     - +0.110
+   * - Hold, worst (ns)
+     - +0.036
+     - +0.026
+     - +0.054
+   * - Port skew of ``clk_bus`` (ns, at most 0.5)
+     - 0.247
+     - 0.551
+     - 0.350
+   * - Workload power (mW, estimate)
+     - 198.91
+     - 202.91
+     - 202.96
+   * - Cell area (um2)
+     - 1,425,767
+     - 1,487,358 (flow)
+     - 1,487,276
+   * - Synthesized cells
+     - 79,585
+     - 82,366
+     - 82,366
+   * - Mutants caught, all and control
+     - 26 of 30, 17 of 20
+     - 25 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+
+The mutant check's survivors on run r63 are 1, 6, 21, 23, 91, 94 and 95, as
+listed by the sign-off. The own checks run after the sign-off, and at this commit they had not finished on run r63.
 
 What was not done
 -----------------

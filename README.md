@@ -6,61 +6,66 @@ lockstep-capable quad-core safety microcontroller. It connects four ACE cores
 data from TDM slot tables so that every core has a bounded worst-case latency,
 keeps eight duplicate-tag banks that filter snoops, orders outstanding lines
 and writebacks, and compares lockstep core pairs. It is one flat block,
-`autoharp_sbc`, on sky130hd at 100 MHz, with 79,585 synthesized cells at
+`autoharp_sbc`, on sky130hd at 100 MHz, with 82,366 synthesized cells at
 `OQ_DEPTH` 56 and 12 SRAM macros (eight 256x32 tag banks, four 512x32
 line-buffer macros).
 
-![Routed layout of run r51](runs/route_r51.png)
+![Routed layout of run r63](runs/route_r63.png)
 
 **Release 1.2 is not signed off, and nothing is released.** Its cell-area
-goal (at most 1,300,000 um2) is missed: run r51 places 1,425,767 um2, where run
-r41 placed 1,384,216 um2 before the defect mends of this release added 2,043
-synthesized cells, among them the 576 flip-flops of the deeper W FIFO. Its workload power goal
-(at most 220 mW) is met at 198.91 mW (estimate). Run r51, the record run of
-commit b7da811 (a fresh clone with an empty build folder, `make signoff
-SIGNOFF_ARGS=--record`), gave **SIGNOFF OPEN**: 28 groups passed, among them drc, lvs, routing, clocks, electrical (no pin over the slew limit) and slack, and only the cell-area goal is open. Of the own checks, the scan shift (16 of 16), the cell lists, the clock insertion, the four-state reset check, the stage margins, the views and the timing abstract pass, and the RC correlation fails as on run r41. Every open item
-stands in `signoff/pending`, and the runs of this layout are in
-`runs/route_r48_r51.rst`. The signed-off release is still release 1.1
-(commit 45a88d3, run r35, `runs/release_r35.rst`). The release notes are in
-`doc/release_notes.rst`.
+goal (at most 1,300,000 um2) is missed: run r63 places 1,487,276 um2, where run
+r51 placed 1,425,767 um2 before the read deferral of this release added its
+state to the 56 ordering-queue entries (82,366 synthesized cells against
+79,585). Its workload power goal (at most 220 mW) is met at 202.96 mW
+(estimate). Run r63, the record run of commit 61f145e (a fresh clone,
+`make signoff SIGNOFF_ARGS=--record`; the build folder was copied from run
+r62, but the technology stage names the folder's real path, so every stage
+was built again), gave **SIGNOFF OPEN**: 28 groups passed, among them drc,
+lvs, routing, clocks, electrical, slack and mutants, and only the cell-area
+goal is open. The own checks of run r63 had not finished at this commit; their rows name run r51's figures. Every open item stands in `signoff/pending`, and the runs
+of this layout are in `runs/route_r52_r63.rst`. The signed-off release is
+still release 1.1 (commit 45a88d3, run r35, `runs/release_r35.rst`). The
+release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-Figures are run r51's unless a row names another run. Figures on paths into
+Figures are run r63's unless a row names another run. Figures on paths into
 the SRAM macros rest on their typical-only timing views, and the macros'
 power on the specification's figures, so those are estimates.
 
-| Target | Specification | Run r51 | Status |
+| Target | Specification | Run r63 | Status |
 |---|---|---|---|
-| Setup, `func`, ss_100C_1v60 | slack >= 0 | +0.141 ns (sign-off; flow +0.084 ns) | met |
-| Setup, tt, ff and `shift` | slack >= 0 | +2.659 ns at tt, +3.373 ns at ff, +5.553 ns in `shift` | met |
-| Hold, every mode and corner | slack >= 0 | +0.036 ns | met |
-| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 3.111 to 3.929 ns (own check) | met |
-| Clock-pin slew | sign-off's clocks check, 150 ps | clocks 16 of 16 (worst clock-pin slew 132.8 ps) | met |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | electrical 19 of 19 (run r50: 4 pins on one clock tap, mended) | met |
-| Workload power | <= 220 mW | 198.91 mW, estimate (run r35: 243.46) | met |
-| Cell area | <= 1,300,000 um2 | 1,425,767 um2 (run r41: 1,384,216) | open |
-| Cells | about 78,000 | 79,585 synthesized at OQ_DEPTH 56 (sign-off's count); 131,279 placed | met |
+| Setup, `func`, ss_100C_1v60 | slack >= 0 | +0.110 ns (sign-off; flow +0.090 ns) | met |
+| Setup, tt, ff and `shift` | slack >= 0 | +2.238 ns at tt, +2.944 ns at ff, +6.253 ns in `shift` | met |
+| Hold, every mode and corner | slack >= 0 | +0.054 ns | met |
+| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | own check not finished on run r63 at this commit (run r51: 3.111 to 3.929 ns) | not checked |
+| Clock-pin slew and port skew | sign-off's clocks check, 150 ps, 0.5 ns | clocks 16 of 16 (worst clock-pin slew 124.2 ps, port skew 0.350 ns; run r62: 0.551 ns, mended) | met |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | electrical 19 of 19 | met |
+| Workload power | <= 220 mW | 202.96 mW, estimate (run r51: 198.91) | met |
+| Cell area | <= 1,300,000 um2 | 1,487,276 um2 (run r51: 1,425,767) | open |
+| Cells | about 78,000 | 82,366 synthesized at OQ_DEPTH 56 (sign-off's count); 137,647 placed | met |
 | Outline | held from RTL freeze | die 3,013.00 x 2,257.60 um (6,802,148.80 um2), 822 rows | met |
-| Routing, antennas | no overflow, marker, open or short | 0 router markers, 0 antenna faults, route gate passed | met |
-| DRC and LVS | the kit's decks clean | drc 3 of 3, lvs 11 of 11, routing 6 of 6 | met |
-| Static IR drop | <= 3 % per rail | 0.45 % (ir 2 of 2), estimate | met |
-| Per-layer R and C before routing | within 5 % of extraction | R within 0.3 %; C met1 1.046, met2 1.048, met3 1.085, met4 1.059 (own check) | open |
-| Stage margins | no endpoint that met its stage target fails at sign-off | holds at placement and clock tree (own check) | met |
-| Timing abstract | never more slack than flat timing | within 0.002 ns (bound 0.010 ns) | met |
-| Sustained data rate | >= 245 lines per 1000 cycles | 250 on the workload; 250.0 on the write stream (`test=write_rate`) | met |
-| Bench, gate-level simulation, coverage, mutants | sign-off's bars | bench 16 of 16 (twelve runs and eight directed runs), gatesim 24 of 24, coverage 3 of 3 (lines 99.9 %, branches 99.6 %), mutants 26 of 30 and 17 of 20 | met |
-| Scan | 16 chains, every chain shifts | 16 of 16 shift (own check) | met |
+| Routing, antennas | no overflow, marker, open or short | 0 router markers, 0 antenna faults, routing 6 of 6 | met |
+| DRC and LVS | the kit's decks clean | drc 3 of 3, lvs 11 of 11 | met |
+| Static IR drop | <= 3 % per rail | 0.44 % (ir 2 of 2), estimate | met |
+| Per-layer R and C before routing | within 5 % of extraction | own check not finished on run r63 at this commit (run r51: C met1 1.046 to met3 1.085) | open |
+| Stage margins | no endpoint that met its stage target fails at sign-off | own check not finished on run r63 at this commit | not checked |
+| Timing abstract | never more slack than flat timing | own check not finished on run r63 at this commit | not checked |
+| Sustained data rate | >= 245 lines per 1000 cycles | 250 on the workload; `test=write_rate` (bound 245 lines per 1000 cycles on the write stream) passed | met |
+| Bench, gate-level simulation, coverage, mutants | sign-off's bars | bench 16 of 16 (twelve runs and ten directed runs), gatesim 24 of 24, coverage 3 of 3, mutants 26 of 30 and 17 of 20 | met |
+| Scan | 16 chains, every chain shifts | own check not finished on run r63 at this commit (run r51: 16 of 16) | not checked |
 | Equivalence of the routed netlist with the RTL | proved | sign-off's equiv and rtl passed | met |
 
 ## Open
 
-- Cell area: 1,425,767 um2 against 1,300,000 (`signoff/pending`). Repair
+- Cell area: 1,487,276 um2 against 1,300,000 (`signoff/pending`). Repair
   buffers and rebuilt logic that the long routes of this floorplan need, and
   the clock-gate copies that the load bound of a copy keeps small, make up
-  most of it (`runs/route_r36_r38.rst`), and the mends of this release add
-  the deeper W FIFO.
-- RC correlation: wire capacitance reads 4.6 to 8.5 % (met1 1.046, met2 1.048, met3 1.085, met4 1.059, run r51) over the per-layer
+  most of it (`runs/route_r36_r38.rst`); the mends of this release add the
+  deeper W FIFO and the read deferral's state. Run r63, on the one placement
+  draw of the deferral RTL that met timing, places 61,509 um2 more than run
+  r51 (`runs/route_r52_r63.rst`).
+- RC correlation: wire capacitance reads 4.6 to 8.5 % (met1 1.046, met2 1.048, met3 1.085, met4 1.059, run r51; not measured on run r63) over the per-layer
   values. Values refitted to run r41 met the bar on run r47 but cost cell
   area and left one antenna fault that the routed stage could not mend, so
   they are not used (`signoff/pending`).
@@ -69,15 +74,21 @@ power on the specification's figures, so those are estimates.
   `runs/route_r48_r51.rst`; a pairing change relies on software cleaning and
   invalidating both caches (interface rule 9), which the controller cannot
   check; the write bound of the room list (24 entries taken out of turn) is
-  argued and not measured; a read that was offered but not issued before a
-  memory reset is reissued ahead of older replayed reads.
+  argued and not measured; the bound that `test=held_read` holds a deferred
+  read to counts writes rather than WBQ entries, so it is loose (498 cycles
+  measured against 3,883); after a memory reset an older read that was not
+  yet issued goes ahead of the reissued reads, which no bench run drives;
+  the pipeline model keeps the stricter memory-read rule, and neither model
+  checks that a stream of writes cannot starve a read; timing of this RTL
+  was met by one placement draw of five (`runs/route_r52_r63.rst`).
 
 ## Building and checking
 
 You need the installed `signoff` command, which is the project's sign-off,
 and the tools named in `tools/README.rst`. The tool commands live in `tools/`
 only. `build/` may be a link to a folder elsewhere; it starts empty in a
-fresh clone.
+fresh clone. The layout needs no ECO or metal-change script beside the
+flow's own routed-repair stage (`make eco`), and the tree holds none.
 
 | Command | What it does |
 |---|---|
@@ -85,7 +96,7 @@ fresh clone.
 | `make signoff` | Every stage from a clean checkout to GDS and the hand-off views, the whole sign-off and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views` | One stage each, redone only when its inputs' content changes |
 | `make checks` | The project's own checks (below) |
-| `make -f tools/bench.mk bench`, `bench-extra` | The twelve bench runs of `design.json`, and the eight directed runs that the sign-off runs as an extra bench |
+| `make -f tools/bench.mk bench`, `bench-extra` | The twelve bench runs of `design.json`, and the nine directed runs that the sign-off runs as an extra bench |
 | `make power-groups` | After a sign-off: the workload power by group of cells |
 | `make equivalence` | Proof of the routed netlist against the RTL |
 
