@@ -14,7 +14,7 @@ which is not released: its cell area misses the goal of 1,300,000 um2. On
 run r63 the sign-off reads setup +0.110 ns and hold +0.054 ns, a workload
 power of 202.96 mW and no pin over the slew limit, and the clocks check
 passes with a port skew of 0.350 ns (``runs/route_r52_r63.rst``).
-The tables below still carry the figures of run r39 (commit f5acadc), the
+The tables below still carry the figures of run r39 (commit f5acadc),
 an earlier layout, before the defect mends and the frozen outline, where a table
 or figure names it, and run r37's for the port registers. The notes of
 release 1.1 (run r35, signed off) are in git history at commit 45a88d3, and
