@@ -15,7 +15,7 @@ not signed off, and nothing is released. Run r63, the record run of commit
 is open (1,487,276 um2 against 1,300,000; 1,425,767 um2 on run r51 before the
 read deferral). The workload power goal of 220 mW is met (202.96 mW on run
 r63, estimate, against 243.46 mW on run r35). The RC correlation of the wire
-values, a check of the project's own, is over its bar on run r51 and was not measured on run r63. Every open item
+values, a check of the project's own, is over its bar (met4 1.116 on run r63). Every open item
 stands in ``signoff/pending`` (``runs/route_r52_r63.rst``).
 
 - Changed since 1.1, each with the run that showed the reason:

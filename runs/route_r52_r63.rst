@@ -227,7 +227,12 @@ gave SIGNOFF OPEN, with 28 groups passed, clocks 16 of 16 and mutants 26 of
      - 26 of 30, 17 of 20
 
 The mutant check's survivors on run r63 are 1, 6, 21, 23, 91, 94 and 95, as
-listed by the sign-off. The own checks run after the sign-off, and at this commit they had not finished on run r63.
+listed by the sign-off. The own checks that follow passed but one: scan
+shift 16 of 16, the four-state reset check, ``clk_bus`` insertion 3.246 to
+3.721 ns at ss_100C_1v60, cell lists 12 of 12, stage margins, views, and the
+abstract at most 0.002 ns optimistic (0.288 ns pessimistic on the memory
+port outputs). The RC correlation fails as before: C met1 1.054, met2
+1.061, met3 1.082, met4 1.116, all long nets 1.091, R within 0.2 %.
 
 What was not done
 -----------------

@@ -22,7 +22,7 @@ state to the 56 ordering-queue entries (82,366 synthesized cells against
 r62, but the technology stage names the folder's real path, so every stage
 was built again), gave **SIGNOFF OPEN**: 28 groups passed, among them drc,
 lvs, routing, clocks, electrical, slack and mutants, and only the cell-area
-goal is open. The own checks of run r63 had not finished at this commit; their rows name run r51's figures. Every open item stands in `signoff/pending`, and the runs
+goal is open. Of the own checks, the scan shift (16 of 16), the cell lists, the clock insertion, the four-state reset check, the stage margins, the views and the timing abstract pass, and the RC correlation fails as on run r51. Every open item stands in `signoff/pending`, and the runs
 of this layout are in `runs/route_r52_r63.rst`. The signed-off release is
 still release 1.1 (commit 45a88d3, run r35, `runs/release_r35.rst`). The
 release notes are in `doc/release_notes.rst`.
@@ -38,7 +38,7 @@ power on the specification's figures, so those are estimates.
 | Setup, `func`, ss_100C_1v60 | slack >= 0 | +0.110 ns (sign-off; flow +0.090 ns) | met |
 | Setup, tt, ff and `shift` | slack >= 0 | +2.238 ns at tt, +2.944 ns at ff, +6.253 ns in `shift` | met |
 | Hold, every mode and corner | slack >= 0 | +0.054 ns | met |
-| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | own check not finished on run r63 at this commit (run r51: 3.111 to 3.929 ns) | not checked |
+| `clk_bus` insertion, ss_100C_1v60 | <= 4.0 ns | 3.246 to 3.721 ns (own check) | met |
 | Clock-pin slew and port skew | sign-off's clocks check, 150 ps, 0.5 ns | clocks 16 of 16 (worst clock-pin slew 124.2 ps, port skew 0.350 ns; run r62: 0.551 ns, mended) | met |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | electrical 19 of 19 | met |
 | Workload power | <= 220 mW | 202.96 mW, estimate (run r51: 198.91) | met |
@@ -48,12 +48,12 @@ power on the specification's figures, so those are estimates.
 | Routing, antennas | no overflow, marker, open or short | 0 router markers, 0 antenna faults, routing 6 of 6 | met |
 | DRC and LVS | the kit's decks clean | drc 3 of 3, lvs 11 of 11 | met |
 | Static IR drop | <= 3 % per rail | 0.44 % (ir 2 of 2), estimate | met |
-| Per-layer R and C before routing | within 5 % of extraction | own check not finished on run r63 at this commit (run r51: C met1 1.046 to met3 1.085) | open |
-| Stage margins | no endpoint that met its stage target fails at sign-off | own check not finished on run r63 at this commit | not checked |
-| Timing abstract | never more slack than flat timing | own check not finished on run r63 at this commit | not checked |
+| Per-layer R and C before routing | within 5 % of extraction | R within 0.2 %; C met1 1.054, met2 1.061, met3 1.082, met4 1.116 (own check) | open |
+| Stage margins | no endpoint that met its stage target fails at sign-off | holds at placement and clock tree (own check) | met |
+| Timing abstract | never more slack than flat timing | within 0.002 ns (bound 0.010 ns) | met |
 | Sustained data rate | >= 245 lines per 1000 cycles | 250 on the workload; `test=write_rate` (bound 245 lines per 1000 cycles on the write stream) passed | met |
 | Bench, gate-level simulation, coverage, mutants | sign-off's bars | bench 16 of 16 (twelve runs and ten directed runs), gatesim 24 of 24, coverage 3 of 3, mutants 26 of 30 and 17 of 20 | met |
-| Scan | 16 chains, every chain shifts | own check not finished on run r63 at this commit (run r51: 16 of 16) | not checked |
+| Scan | 16 chains, every chain shifts | 16 of 16 shift (own check) | met |
 | Equivalence of the routed netlist with the RTL | proved | sign-off's equiv and rtl passed | met |
 
 ## Open
@@ -65,11 +65,11 @@ power on the specification's figures, so those are estimates.
   deeper W FIFO and the read deferral's state. Run r63, on the one placement
   draw of the deferral RTL that met timing, places 61,509 um2 more than run
   r51 (`runs/route_r52_r63.rst`).
-- RC correlation: wire capacitance reads 4.6 to 8.5 % (met1 1.046, met2 1.048, met3 1.085, met4 1.059, run r51; not measured on run r63) over the per-layer
+- RC correlation: wire capacitance reads 4.6 to 8.5 % (met1 1.046, met2 1.048, met3 1.085, met4 1.059 on run r51; met1 1.054, met2 1.061, met3 1.082, met4 1.116 on run r63) over the per-layer
   values. Values refitted to run r41 met the bar on run r47 but cost cell
   area and left one antenna fault that the routed stage could not mend, so
   they are not used (`signoff/pending`).
-- Weaknesses: the timing abstract is up to 0.215 ns pessimistic
+- Weaknesses: the timing abstract is up to 0.288 ns pessimistic
   on the memory port outputs; the mutant check's survivors are listed in
   `runs/route_r48_r51.rst`; a pairing change relies on software cleaning and
   invalidating both caches (interface rule 9), which the controller cannot
